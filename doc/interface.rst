@@ -1,0 +1,159 @@
+.. ==========================================================================
+.. interface.rst  Juterbog-HDC ports and registers
+.. ==========================================================================
+
+==========================================
+Juterbog-HDC ports and registers, revision A0
+==========================================
+
+1. Ports
+========
+
+Every output is driven straight from a register. No AXI output depends
+combinationally on an AXI input.
+
+The following table gives every port of ``hdc``.
+
+==================  =====  =====  ==========  =====  ====================================================
+Port                Dir    Width  Clock       Edge   Description
+==================  =====  =====  ==========  =====  ====================================================
+``clk_core``        in     1                  north  core clock, 140 MHz
+``clk_axi``         in     1                  north  AXI clock, 70 MHz, synchronous 2:1 with ``clk_core``
+``rst_core_n``      in     1      async       north  core reset, asserted low
+``rst_axi_n``       in     1      async       north  AXI reset, asserted low
+``smp_i``           in     8      clk_core    west   sample I, signed
+``smp_q``           in     8      clk_core    west   sample Q, signed
+``smp_valid``       in     1      clk_core    west   sample present
+``smp_sof``         in     1      clk_core    west   first sample of a frame, with ``smp_valid``
+``sym_i``           out    8      clk_core    east   payload symbol I, signed
+``sym_q``           out    8      clk_core    east   payload symbol Q, signed
+``sym_valid``       out    1      clk_core    east   payload symbol present
+``sym_sof``         out    1      clk_core    east   first payload symbol of a frame
+``sym_eof``         out    1      clk_core    east   last payload symbol of a frame
+``hdr_valid``       out    1      clk_core    east   one-cycle pulse, a decoded header
+``hdr_pls``         out    7      clk_core    east   PLS field ``{b, n, j}``
+``hdr_vlsnr``       out    6      clk_core    east   VL-SNR field ``{n, j}``
+``hdr_conf``        out    8      clk_core    east   confidence of the VL-SNR decision
+``s_axi_awaddr``    in     12     clk_axi     north  write address
+``s_axi_awprot``    in     3      clk_axi     north  ignored
+``s_axi_awvalid``   in     1      clk_axi     north
+``s_axi_awready``   out    1      clk_axi     north
+``s_axi_wdata``     in     32     clk_axi     north
+``s_axi_wstrb``     in     4      clk_axi     north  byte enables
+``s_axi_wvalid``    in     1      clk_axi     north
+``s_axi_wready``    out    1      clk_axi     north
+``s_axi_bresp``     out    2      clk_axi     north  OKAY (00) or SLVERR (10)
+``s_axi_bvalid``    out    1      clk_axi     north
+``s_axi_bready``    in     1      clk_axi     north
+``s_axi_araddr``    in     12     clk_axi     north  read address
+``s_axi_arprot``    in     3      clk_axi     north  ignored
+``s_axi_arvalid``   in     1      clk_axi     north
+``s_axi_arready``   out    1      clk_axi     north
+``s_axi_rdata``     out    32     clk_axi     north
+``s_axi_rresp``     out    2      clk_axi     north  OKAY (00) or SLVERR (10)
+``s_axi_rvalid``    out    1      clk_axi     north
+``s_axi_rready``    in     1      clk_axi     north
+``irq``             out    1      clk_axi     north  interrupt, active high, a registered level
+``scan_en``         in     1      shift       south  scan shift enable
+``scan_mode``       in     1      shift       south  test mode, bypasses the reset synchronizers
+``scan_in``         in     8      shift       south  chain inputs
+``scan_out``        out    8      shift       south  chain outputs
+==================  =====  =====  ==========  =====  ====================================================
+
+In the RTL ``scan_out`` is tied low. The chains are stitched in the layout
+flow, where chains 0 to 6 take ``clk_core`` flops and chain 7 takes ``clk_axi``
+flops.
+
+2. AXI4-Lite slave
+==================
+
+The slave handles one transaction at a time. ``s_axi_awready`` and
+``s_axi_wready`` are raised together for one cycle once both ``s_axi_awvalid``
+and ``s_axi_wvalid`` are high, and ``s_axi_bvalid`` follows in the next cycle
+and holds until ``s_axi_bready``. ``s_axi_arready`` is raised for one cycle when
+``s_axi_arvalid`` is high and no write is being taken, and ``s_axi_rvalid``
+follows in the next cycle and holds until ``s_axi_rready``. No new address is
+taken while a response waits.
+
+When a write and a read are both valid in the same cycle, the write is taken
+first and the read afterwards, so that the read returns the written value.
+Addresses are byte addresses of 32-bit registers. Bits 1 and 0 of the address
+are ignored. Byte lanes with ``s_axi_wstrb`` low keep their old value. An
+address that holds no register reads 0 with SLVERR, and a write to it
+completes with SLVERR and has no effect. ``s_axi_awprot`` and ``s_axi_arprot``
+are ignored.
+
+3. Registers
+============
+
+The following table gives the register map. RW registers read back the
+value written. Fields not listed read 0.
+
+=======  ============  ====  ============  ======================================================
+Offset   Register      Type  Reset         Fields
+=======  ============  ====  ============  ======================================================
+0x000    ``ID``        RO    0x48444341    block identifier
+0x010    ``LAYOUT``    RW    0x0001_0800   [15:0] ``PAY_LEN``, [16] ``PILOTS``
+0x014    ``SEGMENT``   RW    0x0000_05A0   [10:0] ``SEG_LEN``
+0x018    ``WEIGHT``    RW    0x0000_0010   [4:0] ``W``
+0x01C    ``COMMIT``    RW    0             write: [0] 1 requests a commit; read: [0] ``COMMIT_PENDING``
+0x020    ``COMMAND``   WO    0             [0] ``CLEAR_SUMS``, [1] ``CLEAR_STATS``; reads 0
+0x030    ``STATUS``    W1C   0             [0] ``LOOP_ABORT``, [1] ``PHASE_LATE``, [2] ``FRAME_CUT``,
+                                           [3] ``HDR_DONE``, [4] reserved (reads 0), [8]
+                                           ``COMMIT_PENDING`` (RO), [9] ``CORE_READY`` (RO)
+0x034    ``IRQ_EN``    RW    0             [3:0] enables for ``STATUS`` [3:0]
+0x040    ``LOOP_STAT`` RO    0x0000_F000   [7:0] ``FILL_MAX``, [11:8] ``ITER_LAST``, [15:12] ``ITER_MIN``
+0x044    ``STEP_MAX``  RO    0             [11:0] largest pilot step of the last frame, 1/4096 turn
+0x048    ``HEADER``    RO    0             [6:0] ``PLS``, [12:7] ``VLSNR``, [20:13] ``CONF``, [31] ``VALID``
+0x04C    ``FRAMES``    RO    0             [15:0] starts of frame since the core reset, wrapping
+=======  ============  ====  ============  ======================================================
+
+Writes that are refused complete with SLVERR and change nothing. The
+following table gives them.
+
+===============================  ===========================================================
+Write                            Refused when
+===============================  ===========================================================
+``LAYOUT``                       ``COMMIT_PENDING`` is high, or the written ``PAY_LEN`` is 0
+``SEGMENT``                      ``COMMIT_PENDING`` is high, or ``SEG_LEN`` is outside 128 to 1,440
+``WEIGHT``                       ``COMMIT_PENDING`` is high, or ``W`` is above 16
+``COMMIT``                       ``COMMIT_PENDING`` is high
+``COMMAND``                      ``CORE_READY`` is low
+``ID``, ``LOOP_STAT``,           always (read-only)
+``STEP_MAX``, ``HEADER``,
+``FRAMES``
+===============================  ===========================================================
+
+A write of 0 to ``COMMIT`` bit 0 is accepted and has no effect. The range
+checks apply to the value that results after the byte enables.
+
+``ITER_LAST`` is the number of iterations that the most recent frame's loop
+completed, and ``ITER_MIN`` the smallest such number since reset or
+``CLEAR_STATS``. Both are updated when a loop ends or is aborted. ``STATUS``
+[3:0] are sticky: a write of 1 clears a bit, and an event in the same cycle
+wins over the clear. ``irq`` is the registered OR of ``STATUS`` [3:0] and
+``IRQ_EN`` [3:0].
+
+4. Requests that meet
+=====================
+
+The following table gives the outcome wherever two requests can meet on one
+register or resource.
+
+=====================================================  ===========================================================
+Case                                                   Outcome
+=====================================================  ===========================================================
+AXI write and read valid in the same cycle             write first, the read returns the new value
+Core event and a W1C clear of its bit in one cycle     the bit stays set
+``COMMIT`` written in the cycle of a start of frame    the start of frame runs on the old shadows, the commit
+                                                       applies at the next start of frame
+Start of frame while a commit is pending               the shadows load the committed set, then the frame starts
+Layout write while a commit is pending                 SLVERR, no effect
+``COMMAND`` write while the core is in reset           SLVERR, no effect
+AXI reset while a commit is pending                    the commit is cancelled; the core keeps its shadows
+Core reset while a commit is pending                   the commit stays pending and applies after release
+``CLEAR_SUMS`` and a start of frame in one cycle       the clear applies at the following start of frame
+Pilot SRAM write and read in one cycle                 the write is done, the read waits one cycle
+``smp_sof`` while the loop runs                        the loop stops, ``LOOP_ABORT``, no ``hdr_valid``
+``smp_sof`` before a frame's last payload symbol       ``FRAME_CUT``, the cut frame leaves without ``sym_eof``
+=====================================================  ===========================================================

@@ -1,0 +1,527 @@
+.. ==========================================================================
+.. spec.rst  Juterbog-HDC block specification
+.. ==========================================================================
+
+=============================================
+Juterbog-HDC VL-SNR header combiner, revision A0
+=============================================
+
+1. Design
+=========
+
+Juterbog-HDC (level and top module ``hdc``) sits between the demodulator's
+timing recovery and the LDPC decoder of the DVB-S2X terminal modem. It takes
+one soft sample per cycle of ``clk_core`` (140 MHz), separates the PLHEADER,
+the VL-SNR header and the pilot blocks from the payload, and combines each
+frame's header with the running sums of earlier frames. A first-order
+Reed-Muller decoder decodes the PLS code and the VL-SNR header from those sums
+in a decision-directed loop that re-estimates a phase for every 32-symbol
+header block, three times per frame. The payload is delayed by exactly 1,900
+cycles, derotated by a phase interpolated between pilot blocks, and leaves on
+the east edge. Configuration and status use an AXI4-Lite slave on ``clk_axi``
+(70 MHz, synchronous 2:1 with ``clk_core``).
+
+The block is one flat level in IHP SG13G2 with seven single-port SRAMs of 256
+words. The sizing parameter ``LANES`` is the number of header symbols that the
+loop handles per cycle. It is 2 in revision A0, which gives three iterations
+per frame. A value of 4 gives five iterations.
+
+2. Frame format
+===============
+
+2.1 Segments
+------------
+
+The block assumes the frame below. Positions count valid samples
+(``smp_valid`` high) from the sample that carries ``smp_sof`` (position 0).
+Header symbols are BPSK on the real axis after the demodulator's own
+pi/2 de-rotation, so symbol value +1 is sent as a positive I sample.
+
+The following table gives the segments in the order in which they arrive.
+
+=============  ================  ==============  =========================================
+Segment        Positions         Header symbol   Content
+=============  ================  ==============  =========================================
+SOF            0 to 25           h = 0 to 25     known sequence, one sample per symbol
+PLS code       26 to 89          h = 26 to 89    64-symbol PLS codeword, one sample per symbol
+VL-SNR header  90 to 1,889       h = 90 to 989   900 symbols, each spread as a chip pair
+Payload        from 1,890        none            ``PAY_LEN`` symbols with pilot blocks between segments
+=============  ================  ==============  =========================================
+
+The header therefore holds 990 symbols in 1,890 samples. Each VL-SNR symbol
+arrives as two equal chips in consecutive valid samples. The despread symbol
+is ``floor((c0 + c1) / 2)`` for each of I and Q, where ``c0`` and ``c1`` are the
+clamped chips (section 4.1).
+
+The SOF sequence is the 26-bit value 0x18D2E82, sent most significant bit
+first. Bit value 0 is the symbol +1 and bit value 1 is the symbol -1.
+
+The 900 VL-SNR symbols are 28 code blocks of 32 symbols (h = 90 to 985) and
+four tail symbols (h = 986 to 989) whose value is +1. All 28 code blocks carry
+the same RM(1,5) codeword, the one of the 6-bit VL-SNR field.
+
+2.2 Payload and pilot blocks
+----------------------------
+
+The payload holds ``PAY_LEN`` symbols, one sample each. With ``PILOTS`` set, a
+pilot block of 36 samples follows every ``SEG_LEN`` payload symbols, as long as
+more payload follows. Payload segment ``s`` is the run of payload symbols
+``s * SEG_LEN`` to ``(s + 1) * SEG_LEN - 1``, and pilot block ``s`` closes it.
+The last segment has no closing pilot block. A pilot symbol is the
+unmodulated point 1 + 0j.
+
+A frame ends with its last payload symbol. Valid samples after it and before
+the next ``smp_sof`` are discarded. A ``smp_sof`` before the end of a frame cuts
+that frame (status ``FRAME_CUT``) and starts a new one.
+
+2.3 Code definitions
+--------------------
+
+A 32-symbol block is decoded as a biorthogonal RM(1,5) codeword. For the index
+``j`` (5 bits) and the complement bit ``n``, the codeword bit at block position
+``k`` (0 to 31) is ``n XOR parity(j AND k)``, and bit 0 is sent as +1.
+
+The PLS codeword is one aligned 64-symbol block (header symbols h = 26 to 89).
+Its first half is the RM(1,5) codeword ``u`` of ``(j, n)``, and its second half is
+``u`` when ``b`` is 0 and the complement of ``u`` when ``b`` is 1. The PLS field is
+``hdr_pls = {b, n, j[4:0]}``, which gives 128 candidates.
+
+The VL-SNR field is ``hdr_vlsnr = {n, j[4:0]}`` of the codeword that all 28 code
+blocks carry.
+
+3. Memories and header addressing
+=================================
+
+3.1 SRAMs
+---------
+
+All seven SRAMs are RM_IHPSG13_1P macros of 256 words, behind wrappers. Read
+data is captured by a register at the pins in the cycle after the read, so a
+read address registered in cycle t gives registered data in cycle t + 2.
+
+The following table gives each instance and its use.
+
+=========  =================================  ===========  ==========================================================
+Instance   Macro                              Wrapper      Contents and access
+=========  =================================  ===========  ==========================================================
+u_dly0     RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly payload delay line, even words, four 16-bit slots a word
+u_dly1     RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly payload delay line, odd words
+u_sum0     RM_IHPSG13_1P_256x48_c2_bm_bist    hdc_sram_sum header sums, even words, two symbols of 12-bit I and Q
+u_sum1     RM_IHPSG13_1P_256x48_c2_bm_bist    hdc_sram_sum header sums, odd words
+u_raw0     RM_IHPSG13_1P_256x32_c2_bm_bist    hdc_sram_raw raw header, even words, two symbols of 8-bit I and Q
+u_raw1     RM_IHPSG13_1P_256x32_c2_bm_bist    hdc_sram_raw raw header, odd words
+u_pilot    RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly pilot blocks, 16 slots of 16 words, four symbols a word
+=========  =================================  ===========  ==========================================================
+
+The wrappers tie the BIST inputs inactive and A_DLY to 1. Nothing is assumed
+about SRAM contents after power-up or reset.
+
+3.2 Header addressing
+---------------------
+
+Header symbol ``h`` is stored at symbol address ``a = h + 6``, so that the PLS
+codeword is aligned to a 64-symbol boundary. Word ``w = a / 2`` holds symbols
+``2w`` and ``2w + 1``, bank ``w mod 2`` holds the word, and ``w / 2`` is its
+address in the bank. The 1,024 addresses form 32 loop blocks of 32 symbols.
+
+The following table gives the loop blocks.
+
+===========  =================  ========================================================
+Loop block   Addresses          Content
+===========  =================  ========================================================
+0            0 to 31            addresses 0 to 5 unused, 6 to 31 the SOF (known)
+1, 2         32 to 95           PLS codeword, first and second half
+3 to 30      96 to 991          VL-SNR code blocks
+31           992 to 1,023       992 to 995 the tail symbols (known), the rest unused
+===========  =================  ========================================================
+
+Unused addresses are never written. The loop reads them and replaces their
+sums and raw values by 0.
+
+4. Processing
+=============
+
+All arithmetic is on two's complement integers. ``x >>> k`` is an arithmetic
+shift right (rounding toward minus infinity), ``sat(x, m)`` clamps x to
+``[-m, m]``, and phases are 12-bit unsigned fractions of a turn (4,096 is one
+turn) that wrap modulo 4,096.
+
+4.1 Front end
+-------------
+
+Every input is registered first. A sample ``-128`` on I or Q is clamped to
+``-127``, so that ``-128`` never occurs in a clamped sample.
+
+A frame starts at a valid sample with ``smp_sof`` high. At that sample the front
+end latches the configuration shadows (section 6.3) as the frame's layout and
+increments the frame counter. ``smp_sof`` with ``smp_valid`` low is ignored, and
+so are valid samples while no frame is open.
+
+The front end correlates the 26 SOF samples with the known sequence:
+``CI = sum(s_k * I_k)``, ``CQ = sum(s_k * Q_k)``, where ``s_k`` is the k-th SOF
+symbol. The arctangent of section 4.6 gives the frame's reference phase
+``theta_ref = atan(CI, CQ)``.
+
+Every header symbol (SOF, PLS and despread VL-SNR symbols, h = 0 to 989) is
+derotated by ``theta_ref`` before it is stored, with the rotation of section
+4.7 and ``sat(., 127)``. Symbols wait in a first-in first-out buffer of 48
+entries until ``theta_ref`` is known. The derotated symbol is the header
+symbol ``x_h`` of the accumulator and of the raw header.
+
+4.2 Header accumulator
+----------------------
+
+For each header symbol, the sum at address ``a = h + 6`` becomes
+
+``S = sat(((w * S) >>> 4) + x_h, 2047)``, separately for I and Q,
+
+where ``w`` is the frame's weight (0 to 16, 16 being 1.0). The raw header SRAM
+receives ``x_h`` at the same address. While the fresh flag is set the sum is
+written as ``S = x_h`` without reading it. The fresh flag is set by a core
+reset, and by a start of frame that follows a ``CLEAR_SUMS`` command. It is
+cleared when a frame's header has been written completely (h = 989).
+
+4.3 Decode loop
+---------------
+
+The loop starts once the last header symbol (h = 989) has been written, and
+runs ``ITER`` iterations (3 at ``LANES`` = 2, 5 at 4). Each iteration reads all
+1,024 addresses in order, ``LANES`` symbols per cycle, which takes 512 cycles at
+2 lanes. The block phases ``phi_b`` (b = 0 to 31) are 0 at the start of the
+first iteration. An iteration starts when the previous iteration's last phase
+has been written.
+
+For each symbol at address ``a`` in block ``b`` and position ``k = a mod 32``:
+
+1. Derotation of the sum by ``phi_b`` (real part of section 4.7, no
+   saturation): ``x = (S_I * c + S_Q * s + 512) >>> 10``.
+2. Demapping: ``q_k = sat(x >>> 3, 255)``, and 0 at an unused address.
+3. Transform: ``F[j] = sum over k of q_k * (-1)^parity(j AND k)``, j = 0 to 31.
+4. Decision: ``j*`` is the smallest ``j`` with the largest ``|F[j]|``, and
+   ``n* = 1`` when ``F[j*] < 0``.
+5. Remodulation: ``d_k = +1`` when ``n* XOR parity(j* AND k)`` is 0, else ``-1``.
+   Blocks 0 and 31 use their known symbols instead: ``d_k`` is the SOF symbol
+   ``s_(k-6)`` for k = 6 to 31 in block 0, and +1 in block 31.
+6. Correlation with the raw block ``r_k`` (0 at unused addresses):
+   ``CI = sum(d_k * rI_k)``, ``CQ = sum(d_k * rQ_k)``.
+7. New phase: ``phi_b = atan(CI, CQ)``, written to the block's phase-table
+   entry. The next iteration derotates block b with it.
+
+At the end of each iteration the header decision register is loaded once:
+
+- PLS: with ``F1`` and ``F2`` the transforms of blocks 1 and 2 of that
+  iteration, ``P_0[j] = F1[j] + F2[j]`` and ``P_1[j] = F1[j] - F2[j]``. The
+  candidate ``{b, j}`` with the largest ``|P_b[j]|`` wins, the smallest index
+  ``32b + j`` on a tie, and ``n = 1`` when that ``P_b[j] < 0``.
+- VL-SNR: ``A[j] = sum of F_b[j]`` over blocks 3 to 30 of that iteration. The
+  smallest ``j`` with the largest ``|A[j]|`` wins, and ``n = 1`` when
+  ``A[j] < 0``.
+- Confidence: ``hdr_conf = min(255, |A[j*]| >>> 8)``.
+
+The header phase ``phi_hdr = theta_ref + phi_30`` (block 30 of that iteration)
+is updated at the same time. After the last iteration the decision leaves on
+the header port (section 5.3). A ``smp_sof`` while the loop runs aborts it
+(status ``LOOP_ABORT``); such a frame gives no ``hdr_valid``.
+
+4.4 Loop fill budget
+--------------------
+
+The fill of an iteration is the number of cycles from the first sum read of
+block 0 to the cycle in which block 0's new phase is in the derotator's
+coefficient register. The loop counts it in hardware as the cycles from that
+read to the phase-table write, plus the fixed depth of the coefficient path
+(table read, sine and cosine, coefficient register). The largest value since
+the last ``CLEAR_STATS`` is ``FILL_MAX``, which is at most 56 by the
+specification.
+
+The following table gives the budget at 2 lanes. The RTL's own figure is
+reported by ``FILL_MAX`` and recorded in the README.
+
+=====================================================  ======
+Loop stage                                             Cycles
+=====================================================  ======
+Address register to registered SRAM read data          2
+Bank mux and derotation                                2
+Demapping                                              1
+Collecting one block (32 symbols at 2 a cycle)         16
+Transform, 5 butterfly stages                          3
+Maximum search over 64 candidates                      3
+Remodulation and correlation with the raw block        3
+Arctangent                                             7
+Phase-table write                                      1
+Phase-table read, sine and cosine, coefficient         3
+Total                                                  41
+=====================================================  ======
+
+The joint PLS and VL-SNR decisions are taken beside the loop from the
+transform outputs, so they add nothing to the fill. At 4 lanes the collection
+takes 8 cycles and the fill is about 33.
+
+4.5 Pilot blocks
+----------------
+
+Pilot samples (clamped) are written to the pilot SRAM as they arrive, four a
+word, pilot block ``n`` in slot ``n mod 16``. The front end numbers pilot blocks
+with a 6-bit sequence number that counts every pilot block that starts. A
+block cut short by ``smp_sof`` is dropped. A write to the pilot SRAM wins over
+a read in the same cycle.
+
+The re-estimator takes complete pilot blocks in order, whenever the loop is
+idle. For block ``n`` it forms ``CI = sum(I)``, ``CQ = sum(Q)`` over its 36
+samples and measures ``phi_meas = atan(CI, CQ)``. It then computes the wrapped
+step from the previously measured pilot phase,
+
+``step = ((phi_meas - phi_prev + 2048) mod 4096) - 2048``,
+
+where ``phi_prev`` is the last measured phase of the same frame, or ``phi_hdr``
+for the frame's first pilot block. ``phi_prev`` is loaded with every
+measurement, whatever happens to the accepted phase. ``STEP_MAX`` holds the
+largest ``|step|`` of the frame whose pilots were processed last.
+
+The accepted phase is loaded with ``phi_meas`` through a load enable, which is
+always high in revision A0, and written with the tag ``n`` into entry
+``n mod 16`` of the pilot phase table. Revision A1 gates that load enable when
+``|step| > 1024`` (a strict quarter turn), so that the entry receives the
+previously accepted phase.
+
+4.6 Arctangent
+--------------
+
+``atan(X, Y)`` takes 14-bit signed inputs and gives a 12-bit phase by CORDIC
+with a 16-bit angle ``z`` (65,536 per turn) and 18-bit ``x`` and ``y``:
+
+1. If ``X < 0``: ``x = -X``, ``y = -Y``, ``z = 32768``. Else ``x = X``, ``y = Y``,
+   ``z = 0``. Then ``x = 4x``, ``y = 4y``.
+2. For i = 0 to 11: if ``y >= 0``: ``x, y, z = x + (y >>> i), y - (x >>> i),
+   z + A_i``; else ``x, y, z = x - (y >>> i), y + (x >>> i), z - A_i``. All
+   three take the old values.
+3. ``phi = ((z + 8) mod 65536) >> 4``.
+
+The angles ``A_i`` are 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5
+(``round(65536 * atan(2^-i) / 2pi)``).
+
+4.7 Rotation, sine and cosine
+-----------------------------
+
+A phase ``phi`` selects ``k = phi >> 4`` (8 bits). The quarter table ``T[i]`` for
+i = 0 to 64 is ``floor(1024 * cos(2 pi i / 256) + 0.5)``. With quadrant
+``q = k >> 6`` and ``i = k mod 64``:
+
+=====  ============  ============
+q      c             s
+=====  ============  ============
+0      T[i]          T[64 - i]
+1      -T[64 - i]    T[i]
+2      -T[i]         -T[64 - i]
+3      T[64 - i]     -T[i]
+=====  ============  ============
+
+Rotation by ``-phi`` of a complex value ``(I, Q)`` gives
+
+``I' = (I * c + Q * s + 512) >>> 10`` and ``Q' = (Q * c - I * s + 512) >>> 10``.
+
+4.8 Payload delay line and derotator
+------------------------------------
+
+Every cycle, the front end writes one 16-bit slot (I, Q) into the delay line:
+the clamped sample for a payload symbol, ``(-128, 1)`` for the sample that
+carries ``smp_sof``, and ``(-128, 0)`` for every other cycle (header and pilot
+samples, gaps, discarded samples). The slot is read exactly 1,900 cycles
+after it was written, less the fixed depth of the output pipeline. The
+delay line is a ring of 2,048 slots in ``u_dly0`` and ``u_dly1``, four slots a
+word, with the banks interleaved by word.
+
+Each frame's layout (``PAY_LEN``, ``SEG_LEN``, ``PILOTS``, the sequence number of
+its first pilot block and ``R = floor(2^24 / SEG_LEN)``) is pushed into a queue
+of two entries at its start of frame, and the output side takes it when the
+frame's start marker leaves the delay line. The output side counts the
+frame's payload symbols ``p`` from 0 and tracks its segment ``s``.
+
+At the first symbol of each segment the derotator fixes two endpoint phases:
+
+- Opening phase: ``phi_hdr`` for segment 0, else the closing phase used for
+  segment ``s - 1``.
+- Closing phase: the pilot phase table's entry for the closing pilot block,
+  if that entry holds the block's tag. If it does not, the pilot phase is
+  late: the closing phase is the opening phase and status ``PHASE_LATE`` is
+  set. The last segment of a frame, and every segment without pilots, uses
+  the opening phase as its closing phase.
+
+For payload symbol ``m`` of the segment (m = 0, 1, ...), with
+``delta = ((close - open + 2048) mod 4096) - 2048`` and ``slope = delta * R``:
+
+``phi(m) = (open + ((m * slope) >>> 24)) mod 4096``,
+
+and the symbol is rotated by ``-phi(m)`` (section 4.7) with ``sat(., 127)`` on
+both parts.
+
+4.9 Latency and deadlines
+-------------------------
+
+A payload sample driven in cycle ``t`` (captured at the end of that cycle)
+leaves on ``sym_*`` with ``sym_valid`` high in cycle ``t + 1900``. This holds
+for every payload symbol, with any pattern of gaps.
+
+The header's last sample enters at cycle 0 of the frame's time line. Its
+derotated symbol is written within 8 cycles, the loop starts by cycle 12 and
+three iterations of at most 512 + 56 cycles end by cycle 1,716. Pilot blocks
+that arrive while the loop runs wait in the pilot SRAM and are processed
+afterwards, at most 20 cycles each. The first payload symbol leaves at cycle
+1,901.
+
+A pilot phase is on time when its block has been processed before the first
+symbol of the segment that it closes leaves. Without gaps that holds for
+``SEG_LEN`` from 128 to 1,440. Gaps in a payload segment and its closing pilot
+block delay that pilot block. The phase of pilot block ``s`` is on time
+whenever its last sample enters at least 40 cycles before the first symbol of
+segment ``s`` leaves, and the loop has ended. Otherwise the rule of section 4.8
+holds the opening phase for the whole segment and sets ``PHASE_LATE``.
+
+A frame whose payload and pilots take fewer than 1,760 samples may have its
+loop aborted by the next start of frame.
+
+4.10 Limits of use
+------------------
+
+The following table gives the ranges that the block is designed for.
+
+========================  ==============================================
+Quantity                  Range
+========================  ==============================================
+``PAY_LEN``               1 to 65,535 symbols
+``SEG_LEN``               128 to 1,440 symbols
+Weight ``w``              0 to 16 (16 is 1.0)
+Frame length              at least 1,890 + 1,760 samples for a full loop
+Pilot blocks in flight    at most 16 between arrival and output
+========================  ==============================================
+
+5. Outputs
+==========
+
+5.1 Symbols
+-----------
+
+``sym_i`` and ``sym_q`` carry the derotated payload symbol, with ``sym_valid``
+high. ``sym_sof`` marks payload symbol 0 of a frame and ``sym_eof`` payload symbol
+``PAY_LEN - 1``. A frame cut by an early start of frame leaves without
+``sym_eof``. In cycles with ``sym_valid`` low, ``sym_i``, ``sym_q``, ``sym_sof`` and
+``sym_eof`` are 0.
+
+5.2 Throughput
+--------------
+
+The block accepts one sample in every cycle without limit. The sustained
+throughput is one sample per cycle, and every payload symbol leaves exactly
+1,900 cycles after it entered.
+
+5.3 Header
+----------
+
+After the last iteration of a frame, ``hdr_pls``, ``hdr_vlsnr`` and ``hdr_conf``
+take the decision and ``hdr_valid`` is high for one cycle. The three fields
+hold their values until the next frame's decision.
+
+6. Clocks, resets and configuration
+===================================
+
+6.1 Clocks
+----------
+
+``clk_axi`` comes from the same root as ``clk_core`` at half its frequency, and
+each rising edge of ``clk_axi`` coincides with a rising edge of ``clk_core``.
+Paths between the two are timed as synchronous paths with no exception and no
+synchronizer.
+
+The following table gives the clocks by mode.
+
+======  ==============  ==============  ==================================
+Mode    ``clk_core``    ``clk_axi``     ``scan_mode``, ``scan_en``
+======  ==============  ==============  ==================================
+func    140 MHz         70 MHz          0, 0
+shift   50 MHz          50 MHz          1, 1 (the same shift clock on both)
+======  ==============  ==============  ==================================
+
+In ``shift`` every clock gate is forced on by its test enable (``scan_en``), and
+each reset synchronizer is bypassed by ``scan_mode``. Scan chains do not mix
+clock domains.
+
+6.2 Resets
+----------
+
+``rst_core_n`` and ``rst_axi_n`` are asserted low, asynchronously, and each is
+released through a two-flop synchronizer of its own clock. Each reset must be
+held low for at least 8 cycles of ``clk_core`` (4 cycles of ``clk_axi``), long
+enough for the other domain to see it for two of its own cycles.
+
+Registers whose outputs the other domain reads take their own domain's
+synchronized reset through the D input, so that their reset change is a
+timed synchronous path. All other flops take it on their asynchronous reset
+pin.
+
+The following table gives what each reset does when it is asserted alone.
+
+==============  ==========================================  ==================================================
+Reset           Own domain                                  Seen by the other domain
+==============  ==========================================  ==================================================
+``rst_core_n``  front end, accumulator, loop, delay line,   AXI reads ``CORE_READY`` = 0, core status at reset
+                output and shadows to reset values; fresh   values; ``COMMAND`` writes get SLVERR; a pending
+                flag set; outputs 0; samples ignored        commit stays pending and applies at the first start
+                                                            of frame after release
+``rst_axi_n``   AXI registers, status and interrupt to      the core keeps running with its shadows; a pending
+                reset values; no AXI handshake             commit is cancelled; no command is seen
+==============  ==========================================  ==================================================
+
+After a core reset the shadows hold the reset values of section 6.3 until a
+commit is applied.
+
+6.3 Configuration crossing
+--------------------------
+
+The layout registers (``LAYOUT``, ``SEGMENT``, ``WEIGHT``) are written in the AXI
+domain. A write to ``COMMIT`` raises a request. At the first start of frame
+with the request high, the core copies the three registers into its shadows
+and acknowledges. The request falls on the acknowledge, and the acknowledge
+falls when the request has fallen. ``COMMIT_PENDING`` is high from the
+``COMMIT`` write until both have fallen. While it is high, writes to
+``LAYOUT``, ``SEGMENT``, ``WEIGHT`` and ``COMMIT`` complete with SLVERR and have no
+effect, so that a frame always runs on a complete committed set.
+
+A command (``CLEAR_SUMS``, ``CLEAR_STATS``) is a register bit that is high for
+one ``clk_axi`` cycle after the write. The core acts on its rising edge through
+a previous-value flop whose reset value is 1, so that neither reset alone
+makes an edge. ``CLEAR_SUMS`` sets the fresh flag at the next start of frame.
+``CLEAR_STATS`` sets ``FILL_MAX`` to 0 and ``ITER_MIN`` to 15.
+
+A core event that the AXI domain must see (``LOOP_ABORT``, ``PHASE_LATE``,
+``FRAME_CUT``, ``HDR_DONE``) is a level held for two core cycles. The AXI domain
+sets the sticky status bit on its rising edge, through a previous-value flop
+whose reset value is 1.
+
+7. Floorplan and clocking
+=========================
+
+The outline is a rectangle of about 2:1 at 52% utilization, where
+utilization is the area of standard cells and SRAMs over the core area. The
+SRAMs are strips 118.78 um tall with all pins on one long edge and Metal1 to
+Metal4 blocked. They stand in three rows, which bound two horizontal bands.
+
+The following table gives the rows.
+
+==========  ==================================  ===========  ===============================
+Row         SRAMs, west to east                 Orientation  Pins face
+==========  ==================================  ===========  ===============================
+North edge  ``u_sum0``, ``u_sum1``              R0           south, into the loop band
+Middle      ``u_raw0``, ``u_raw1``, ``u_pilot`` R0           south, into the payload band
+South edge  ``u_dly0``, ``u_dly1``              MX           north, into the payload band
+==========  ==================================  ===========  ===============================
+
+Samples enter on the west edge and symbols and the header leave on the east
+edge. AXI, the interrupt, clocks and resets use the north edge and the scan
+ports the south edge. Signals route on Metal1 to Metal5. The power grid uses
+Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4
+supply pins, and vertical TopMetal1 straps, which are the block's supply pins.
+TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
+
+Spare cells take at least 3% of the standard-cell area, in mixed clusters no
+more than 80 um apart. The frozen outline and the measured figures are in
+the README.
