@@ -219,7 +219,8 @@ At the end of each iteration the header decision register is loaded once:
 - Confidence: ``hdr_conf = min(255, |A[j*]| >>> 8)``.
 
 The header phase ``phi_hdr = theta_ref + phi_30`` (block 30 of that iteration)
-is updated at the same time. After the last iteration the decision leaves on
+is updated at the same time. It keeps its value when a loop is aborted before
+its first iteration ends. After the last iteration the decision leaves on
 the header port (section 5.3). A ``smp_sof`` while the loop runs aborts it
 (status ``LOOP_ABORT``); such a frame gives no ``hdr_valid``.
 
@@ -276,13 +277,15 @@ step from the previously measured pilot phase,
 where ``phi_prev`` is the last measured phase of the same frame, or ``phi_hdr``
 for the frame's first pilot block. ``phi_prev`` is loaded with every
 measurement, whatever happens to the accepted phase. ``STEP_MAX`` holds the
-largest ``|step|`` of the frame whose pilots were processed last.
+largest ``|step|`` of the frame whose pilots were processed last. It restarts
+with the step of each frame's first processed pilot block.
 
 The accepted phase is loaded with ``phi_meas`` through a load enable, which is
 always high in revision A0, and written with the tag ``n`` into entry
 ``n mod 16`` of the pilot phase table. Revision A1 gates that load enable when
 ``|step| > 1024`` (a strict quarter turn), so that the entry receives the
-previously accepted phase.
+previously accepted phase. A core reset clears every entry of
+the table, so that a lookup before the first write finds the phase late.
 
 4.6 Arctangent
 --------------
