@@ -29,11 +29,11 @@ SOF_SYMBOLS = tuple(1 - 2 * ((SOF_WORD >> (25 - k)) & 1) for k in range(26))
 # Bounds for timing that is not fixed to the cycle
 LOOP_START_EARLY = 1
 LOOP_START_LATE = 12
-ITERATION_SHORT = 512 + 30
+ITERATION_SHORT = 512 + 10
 ITERATION_LONG = 512 + 56
 ABORT_GUARD = 4
 PILOT_SHORT = 10
-PILOT_LONG = 20
+PILOT_LONG = 32
 TABLE_LEAD = 20
 QUEUE_LEAD = 50
 AXI_SLOT = 12
