@@ -1,0 +1,30 @@
+# ==========================================================================
+# tools.mk  Tool commands and their options for the flow
+# ==========================================================================
+
+THREADS    ?= $(if $(CI),8,4)
+
+# ---- Synthesis ------------------------------------------------------------
+
+SYNTH      := gatesyn
+SYNTH_RUN   = TMPDIR=/tmp $(SYNTH) tools/synth.tcl
+
+# ---- Layout ---------------------------------------------------------------
+
+PNR        := laypnr
+PNR_RUN     = $(PNR) -exit -no_init -threads $(THREADS)
+
+# ---- Simulation -----------------------------------------------------------
+
+SIM        := poppy
+SIM_RUN     = $(SIM) sim
+
+# ---- Pictures -------------------------------------------------------------
+
+VIEWER     := openroad
+VIEWER_RUN  = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash
+
+# ---- Equivalence ----------------------------------------------------------
+
+EQUIV      := eqcheck
+EQUIV_RUN   = bash tools/eqcheck.sh
