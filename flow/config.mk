@@ -1,0 +1,13 @@
+# ==========================================================================
+# config.mk  Files and folders of the layout flow, for make
+# ==========================================================================
+
+DESIGN   := hdc
+BUILD    := build/flow
+REPORTS  := $(BUILD)/reports
+LOGS     := $(BUILD)/logs
+SETUP    := flow/setup.tcl
+SDC      := constraints/hdc_func.sdc constraints/hdc_shift.sdc
+PLACED   := $(BUILD)/3_2_stitch
+PICTURE  := doc/layout_placed.png
+CONFIG   := signoff/$(DESIGN).toml

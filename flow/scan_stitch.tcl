@@ -1,0 +1,323 @@
+# ==========================================================================
+# scan_stitch.tcl  Scan chains by location and the scan_en tree
+# ==========================================================================
+
+source flow/setup.tcl
+read_stage 3_1_place
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$db getDbuPerMicron]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# ---- Clock domains --------------------------------------------------------
+
+# A flop's clock is followed back through buffers, inverters and clock
+# gates to the port that drives it.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set source [driver $net]
+        if {$source eq "NULL"} { return "" }
+        set inst [$source getInst]
+        set next NULL
+        foreach pin {CLK A} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set next [$iterm getNet]; break }
+        }
+        if {$next eq "NULL"} { return "" }
+        set net $next
+    }
+    return ""
+}
+
+set scan_masters [dict values $scan_twins]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {$clock ni {clk_core clk_axi}} { error "[$inst getName]: clocked from '$clock'" }
+    dict set flops $inst $clock
+}
+
+# ---- Chain units ----------------------------------------------------------
+
+# The two stages of a synchronizer travel as one unit, first stage ahead,
+# so no chain ends on a first stage and its output feeds only the second.
+set units {}
+set paired {}
+foreach sync $synchronizers {
+    set members {}
+    dict for {inst clock} $flops {
+        if {[string match "$sync\[./\]*" [$inst getName]]} { lappend members $inst }
+    }
+    if {[llength $members] != 2} { error "$sync: [llength $members] flops, two expected" }
+    lassign $members one two
+    if {[[$one findITerm Q] getNet] eq [[$two findITerm D] getNet]} {
+        set first $one; set second $two
+    } elseif {[[$two findITerm Q] getNet] eq [[$one findITerm D] getNet]} {
+        set first $two; set second $one
+    } else {
+        error "$sync: no stage feeds the other"
+    }
+    lappend units [list [dict get $flops $first] [center $first] [list $first $second]]
+    lappend paired $first $second
+}
+dict for {inst clock} $flops {
+    if {$inst in $paired} continue
+    lappend units [list $clock [center $inst] [list $inst]]
+}
+
+# ---- Order ----------------------------------------------------------------
+
+# Up the west half of a strip and down its east half in bands of rows, so
+# that a chain starts and ends at the south edge beside the scan ports.
+proc meander {units band} {
+    if {![llength $units]} { return {} }
+    set xs [lsort -integer [lmap unit $units { lindex $unit 1 0 }]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set west {}
+    set east {}
+    foreach unit $units {
+        lassign [lindex $unit 1] x y
+        set key [list [expr {$y / $band}] $x $unit]
+        if {$x < $middle} { lappend west $key } else { lappend east $key }
+    }
+    set order {}
+    foreach {half direction} [list $west increasing $east decreasing] {
+        set bands [dict create]
+        foreach key $half { dict lappend bands [lindex $key 0] $key }
+        foreach row [lsort -integer -$direction [dict keys $bands]] {
+            set forward [expr {($row % 2 == 0) == ($direction eq "increasing")}]
+            foreach key [lsort -integer -[expr {$forward ? "increasing" : "decreasing"}] -index 1 [dict get $bands $row]] {
+                lappend order [lindex $key 2]
+            }
+        }
+    }
+    return $order
+}
+
+set core_units [lsort -integer -index {1 0} [lsearch -all -inline -index 0 $units clk_core]]
+set axi_units  [lsearch -all -inline -index 0 $units clk_axi]
+
+set band   [um $scan_band]
+set chains {}
+set total  [tcl::mathop::+ {*}[lmap unit $core_units { llength [lindex $unit 2] }]]
+set start  0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set share [expr {($chain + 1) * $total / $core_chains}]
+    set strip {}
+    set count [expr {$chain * $total / $core_chains}]
+    while {$start < [llength $core_units] && $count < $share} {
+        set unit [lindex $core_units $start]
+        lappend strip $unit
+        incr count [llength [lindex $unit 2]]
+        incr start
+    }
+    lappend chains [meander $strip $band]
+}
+lappend chains [meander $axi_units $band]
+
+# ---- Stitch ---------------------------------------------------------------
+
+set scan_en  [port_net scan_en]
+set enables  {}
+set lengths  {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set net [port_net "scan_in\[$chain\]"]
+    set length 0
+    foreach unit [lindex $chains $chain] {
+        foreach flop [lindex $unit 2] {
+            [$flop findITerm SCD] connect $net
+            lappend enables [$flop findITerm SCE]
+            set net [output_net $flop Q]
+            incr length
+        }
+    }
+    lappend lengths $length
+
+    # The RTL drives scan_out low through a tie and maybe a buffer. A buffer
+    # stays as the port's driver and the tie goes.
+    set out [port_net "scan_out\[$chain\]"]
+    set source [driver $out]
+    set tie NULL
+    if {$source ne "NULL" && [[$source getInst] findITerm A] ne "NULL"} {
+        set buffer [$source getInst]
+        set low [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] connect $net
+        if {$low ne "NULL" && [llength [$low getITerms]] == 1} {
+            set tie [[driver $low] getInst]
+            odb::dbNet_destroy $low
+        }
+    } else {
+        if {$source ne "NULL"} { set tie [$source getInst] }
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        lassign [center $flop] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    if {$tie ne "NULL"} { odb::dbInst_destroy $tie }
+}
+puts "scan chains: [join $lengths { }] flops"
+
+# ---- scan_en tree ---------------------------------------------------------
+
+# Sinks are split along the longer side into as few groups as the fanout
+# limit allows, and each group gets a buffer at its centre.
+foreach iterm [$scan_en getITerms] { lappend enables $iterm }
+foreach iterm $enables { $iterm disconnect }
+
+proc split_groups {sinks limit {groups 0}} {
+    if {$groups == 0} { set groups [expr {([llength $sinks] + $limit - 1) / $limit}] }
+    if {$groups <= 1} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set left [expr {$groups / 2}]
+    set cut [expr {([llength $sorted] * $left + $groups - 1) / $groups}]
+    concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $left] \
+           [split_groups [lrange $sorted $cut end] $limit [expr {$groups - $left}]]
+}
+
+# A group's centre can fall on an SRAM or into a keep-out: the buffer then
+# goes to the nearest edge of it.
+set keepouts [lmap inst [sram_instances] { $inst getBBox }]
+foreach blockage [$block getBlockages] { lappend keepouts [$blockage getBBox] }
+set margin [um 2.0]
+
+proc clear_spot {x y} {
+    global keepouts margin
+    for {set round 0} {$round < 4} {incr round} {
+        set moved 0
+        foreach box $keepouts {
+            if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+            set ways [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+                           [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+                           [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+                           [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+            lassign [lindex [lsort -integer -index 0 $ways] 0] distance x y
+            set moved 1
+        }
+        if {!$moved} break
+    }
+    list $x $y
+}
+
+set sinks [lmap iterm $enables { concat [list $iterm] [center [$iterm getInst]] }]
+set level 0
+set buffers 0
+while {[llength $sinks] > $scan_en_fanout} {
+    set next {}
+    foreach group [split_groups $sinks $scan_en_fanout] {
+        set name "scan_en_buffer_${level}_[llength $next]"
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_en_buffer] $name]
+        set net [odb::dbNet_create $block "scan_en_${level}_[llength $next]"]
+        [$buffer findITerm X] connect $net
+        foreach sink $group { [lindex $sink 0] connect $net }
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        lassign [clear_spot $x $y] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr buffers
+    }
+    set sinks $next
+    incr level
+}
+foreach sink $sinks { [lindex $sink 0] connect $scan_en }
+puts "scan_en: [llength $enables] enables under $buffers buffers in $level levels"
+
+# ---- Spare flops beside the AXI registers ---------------------------------
+
+# A spare flop moves to clk_axi where clk_axi flops outnumber clk_core
+# flops within one spare pitch of it.
+set reach   [um $spare_pitch]
+set clk_axi [port_net clk_axi]
+set moved   {}
+set axi_x 0
+set axi_y 0
+dict for {flop clock} $flops {
+    if {$clock ne "clk_axi"} continue
+    lassign [center $flop] fx fy
+    incr axi_x $fx
+    incr axi_y $fy
+}
+set axi_count [llength [lsearch -all [dict values $flops] clk_axi]]
+set axi_center [list [expr {$axi_x / max(1, $axi_count)}] [expr {$axi_y / max(1, $axi_count)}]]
+set nearest {}
+foreach spare [$block getInsts] {
+    if {![string match spare_*_flop [$spare getName]]} continue
+    lassign [center $spare] sx sy
+    set near [dict create clk_core 0 clk_axi 0]
+    dict for {flop clock} $flops {
+        lassign [center $flop] fx fy
+        if {abs($fx - $sx) <= $reach && abs($fy - $sy) <= $reach} { dict incr near $clock }
+    }
+    if {[dict get $near clk_axi] > [dict get $near clk_core]} {
+        $spare setDoNotTouch 0
+        [$spare findITerm CLK] connect $clk_axi
+        $spare setDoNotTouch 1
+        lappend moved [$spare getName]
+    }
+    lappend nearest [list [expr {hypot($sx - [lindex $axi_center 0], $sy - [lindex $axi_center 1])}] $spare]
+}
+
+# Where the AXI registers mix with core logic, the nearest spare flop to
+# their centre serves them.
+if {![llength $moved] && [llength $nearest]} {
+    set spare [lindex [lsort -real -index 0 $nearest] 0 1]
+    $spare setDoNotTouch 0
+    [$spare findITerm CLK] connect $clk_axi
+    $spare setDoNotTouch 1
+    lappend moved [$spare getName]
+}
+puts "spare flops on clk_axi: [llength $moved]"
+
+# ---- Legal places ---------------------------------------------------------
+
+# Global placement leaves some repair buffers in the SRAM channels, and the
+# new scan_en buffers stand at group centres: legalizing moves them all to
+# free sites outside the keep-outs.
+global_connect
+detailed_placement
+check_placement
+
+write_stage 3_2_stitch
+write_verilog $build/3_2_stitch.v

@@ -1,0 +1,135 @@
+# ==========================================================================
+# setup.tcl  Settings and libraries of the layout stages
+# ==========================================================================
+
+# ---- Paths ----------------------------------------------------------------
+
+set build    $env(FLOW_BUILD)
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set sdc_func constraints/hdc_func.sdc
+
+# ---- Libraries ------------------------------------------------------------
+
+set tech_lef   $platform/lef/sg13g2_tech.lef
+set cell_lef   $platform/lef/sg13g2_stdcell.lef
+set sram_sizes {256x64 256x48 256x32}
+set sram_lefs  {}
+set slow_libs  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach size $sram_sizes {
+    lappend sram_lefs $sram_dir/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+    lappend slow_libs $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+}
+
+set macro_pattern RM_IHPSG13_*
+
+# ---- Floorplan ------------------------------------------------------------
+
+set utilization  0.52                ;# cells and SRAMs over the core
+set aspect       2.0                 ;# core width over height
+set core_margin  {10.08 11.34}       ;# die edge to core across and up, on the site grid
+set channel      40.0                ;# keep-out in front of SRAM pins
+set macro_halo   1.92                ;# rows cut beside an SRAM
+set min_gap      40.0                ;# least space between SRAMs of a row
+
+# Rows of SRAMs from north to south: instances west to east, orientation.
+set macro_rows {
+    north  {u_sum0 u_sum1}         R0
+    middle {u_raw0 u_raw1 u_pilot} R0
+    south  {u_dly0 u_dly1}         MX
+}
+
+# ---- Pins -----------------------------------------------------------------
+
+set pin_layer_hor Metal3
+set pin_layer_ver Metal2
+set pin_sides {
+    top    {clk_core clk_axi rst_core_n rst_axi_n s_axi_* irq}
+    left   {smp_*}
+    right  {sym_* hdr_*}
+    bottom {scan_*}
+}
+
+# ---- Power grid -----------------------------------------------------------
+
+set rail_width   0.44
+set m5_width     1.2
+set m5_pitch     52.92
+set m5_offset    20.19               ;# between the rails of rows 5 and 6, clear of the rail vias
+set tm1_width    2.2
+set tm1_pitch    50.4                ;# 75.6 left under 0.5 points of drop to spare
+set tm1_offset   13.6
+set sram_strap_width  2.0            ;# Metal5 over the SRAMs' Metal4 supply pins
+set sram_strap_pitch  24.0
+set sram_strap_offset 4.0
+
+# ---- Scan -----------------------------------------------------------------
+
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set core_chains     7                ;# chains 0 to 6; chain 7 takes clk_axi
+set synchronizers   {u_rst_core u_rst_axi}
+set scan_en_buffer  sg13g2_buf_4
+set scan_en_fanout  8
+set scan_band       30.24            ;# row band of a chain's meander
+
+# ---- Spares ---------------------------------------------------------------
+
+set spare_pitch   80.0
+set spare_gates   {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_mux2_1
+                   sg13g2_a21oi_1 sg13g2_a22oi_1 sg13g2_inv_2 sg13g2_buf_2}
+set spare_flop    sg13g2_sdfrbpq_1
+set spare_tie     sg13g2_tielo
+set tie_fanout    8
+set spare_share   0.03               ;# least spare area over cell area
+
+# ---- Placement ------------------------------------------------------------
+
+set signal_layers Metal2-Metal5      ;# Metal1 carries the rails and pins
+set place_density 0.62
+
+# ---- Procedures -----------------------------------------------------------
+
+proc read_libraries {} {
+    global tech_lef cell_lef sram_lefs slow_libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs { read_lef $lef }
+    foreach lib $slow_libs { read_liberty $lib }
+}
+
+proc read_stage {name} {
+    global build platform sdc_func
+    read_libraries
+    read_db $build/$name.odb
+    read_sdc $sdc_func
+    source $platform/setRC.tcl
+}
+
+proc write_stage {name} {
+    global build
+    write_db  $build/$name.odb
+    write_def $build/$name.def
+}
+
+proc um {value} {
+    expr {round($value * [[ord::get_db] getDbuPerMicron])}
+}
+
+proc snap {value grid} {
+    expr {floor($value / $grid + 1e-9) * $grid}
+}
+
+proc sram_instances {} {
+    global macro_pattern
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $macro_pattern [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
