@@ -157,3 +157,27 @@ Pilot SRAM write and read in one cycle                 the write is done, the re
 ``smp_sof`` while the loop runs                        the loop stops, ``LOOP_ABORT``, no ``hdr_valid``
 ``smp_sof`` before a frame's last payload symbol       ``FRAME_CUT``, the cut frame leaves without ``sym_eof``
 =====================================================  ===========================================================
+
+5. Revision A1
+==============
+
+Revision A1 changes two behaviours and nothing else at the ports.
+
+The following table gives the changes.
+
+==================  ==============================================================
+Item                Revision A1
+==================  ==============================================================
+Pilot phase         the accepted pilot phase is held when the step from the
+                    previous measured phase exceeds a quarter turn (``|step|`` >
+                    1024); a step of exactly 1,024 is accepted
+``STATUS`` [4]      ``DEC_CHANGED`` (RO), set when the PLS or VL-SNR field of the
+                    decision at a loop's last iteration differs from the decision
+                    of the iteration before
+==================  ==============================================================
+
+The confidence is not compared for ``DEC_CHANGED``. The bit is held in the
+core domain and is cleared only by ``CLEAR_STATS`` and by a core reset, so a
+write to ``STATUS`` and an AXI reset leave it. It has no interrupt enable. A
+decision change and ``CLEAR_STATS`` in one cycle leave the bit set. In
+revision A0 the bit reads 0.

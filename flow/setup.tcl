@@ -133,3 +133,69 @@ proc sram_instances {} {
     }
     return $found
 }
+
+# ---- Corners --------------------------------------------------------------
+
+set fast_libs $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach size $sram_sizes {
+    lappend fast_libs $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+
+# ---- Clock tree and repair ------------------------------------------------
+
+set cts_cluster_size  8              ;# Liberty fanout limit of 8 binds the leaves
+set cts_cluster_span  60.0
+set cts_max_skew      0.3            ;# port registers near the mean arrival
+set axi_delay_cell    sg13g2_buf_4
+set axi_balance_step  0.08
+set setup_margin      0.15
+set hold_margin       0.1            ;# SRAM data inputs need it at the fast corner
+# Latches stay barred, but the delay cells serve hold repair.
+set dont_use_cells    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+                       sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# ---- Routing --------------------------------------------------------------
+
+set route_adjust {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Slow and fast views in one session, for stages that repair hold.
+proc read_stage_corners {name} {
+    global build platform sdc_func tech_lef cell_lef sram_lefs slow_libs fast_libs
+    define_corners slow fast
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs { read_lef $lef }
+    foreach lib $slow_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
+    read_db $build/$name.odb
+    read_sdc $sdc_func
+    source $platform/setRC.tcl
+}
+
+# Worst setup and hold slack of each clock at each corner.
+proc timing_summary {file stage} {
+    set out [open $file a]
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
+            set figures {}
+            foreach delay {max min} {
+                set ends [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
+                              -group_path_count 100000 -endpoint_path_count 1]
+                set worst ""
+                set total 0.0
+                foreach end $ends {
+                    set slack [get_property $end slack]
+                    if {$worst eq "" || $slack < $worst} { set worst $slack }
+                    if {$slack < 0} { set total [expr {$total + $slack}] }
+                }
+                lappend figures $worst $total
+            }
+            puts $out [format "%-12s %-5s %-9s setup_wns %8.3f  setup_tns %9.3f  hold_wns %8.3f  hold_tns %9.3f" \
+                           $stage $corner $clock {*}$figures]
+        }
+    }
+    close $out
+}
