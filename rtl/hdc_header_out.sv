@@ -28,9 +28,11 @@ module hdc_header_out (
 
   // ---- Header port --------------------------------------------------------
 
+  // The gate also opens in reset, so that these flops see a clock edge while
+  // the reset is low even where a simulator missed the reset's falling edge.
   hdc_clock_gate u_port_gate (
     .clk     (clk),
-    .en      (take),
+    .en      (take | !rst_n),
     .test_en (test_en),
     .gclk    (port_gclk)
   );

@@ -198,6 +198,7 @@ module hdc_tb;
   int           out_ptr;
   int           stim_end;
   bit           unchecked_sof [int];
+  int           frame_kind [int];
 
   // ---- Error reporting ---------------------------------------------------
 
@@ -302,6 +303,7 @@ module hdc_tb;
   bit          fr_good    [MAX_FRAMES];
   bit          fr_done    [MAX_FRAMES];
   int          fr_eh      [MAX_FRAMES];
+  int          fr_kind    [MAX_FRAMES];
   int          payq0 [$];
   int          payq1 [$];
 
@@ -338,10 +340,7 @@ module hdc_tb;
 
   // ---- Header sums model (directed frames) -------------------------------
 
-  int          hd_pls;
-  int          hd_vl;
-  int          hd_amp;
-  int          hd_x    [1024];
+  int          hd_x    [3][1024];   // header symbols of the three frame kinds
   int          sums    [1024];
   int          sums_alt[2][1024];
   int          sums_work[1024];
@@ -364,6 +363,7 @@ module hdc_tb;
   logic [41:0] mon_half;
   bit          mon_half_ok;
   int          axi_rst_cycles;
+  int          axi_since_release;
   bit          axi_busy;
   int          last_hs;
   bit          vec_axi_done;
@@ -467,6 +467,7 @@ module hdc_tb;
       fr_dead[f] = 1'b0;
       fr_vec[f] = vec_run && (t < n_in);
       fr_vals[f] = !fr_vec[f] && !unchecked_sof.exists(t);
+      fr_kind[f] = frame_kind.exists(t) ? frame_kind[t] : 0;
       fr_poll[f] = -1;
       fr_wsel[f] = -1;
       fr_choice[f] = -1;
@@ -606,28 +607,34 @@ module hdc_tb;
     // Header sums and decisions of the directed frames
     // ==========================================================================
 
-    static function automatic int hdr_bit(int h);
+    static function automatic int hdr_bit(int h, int pls, int vl);
       int m;
       int k;
       if (h < 26) return (SOF_WORD >> (25 - h)) & 1;
       if (h < 90) begin
         m = h - 26;
         k = m % 32;
-        return ((hd_pls >> 5) & 1) ^ parity5(hd_pls & k) ^ ((m >= 32) ? ((hd_pls >> 6) & 1) : 0);
+        return ((pls >> 5) & 1) ^ parity5(pls & k) ^ ((m >= 32) ? ((pls >> 6) & 1) : 0);
       end
       if (h < 986) begin
         k = (h - 90) % 32;
-        return ((hd_vl >> 5) & 1) ^ parity5(hd_vl & k);
+        return ((vl >> 5) & 1) ^ parity5(vl & k);
       end
       return 0;
     endfunction
 
+    // Header of a frame kind: BPSK of amplitude 64, except the VL-SNR code
+    // blocks, which carry amp1 times codeword vl plus amp2 times codeword vl2.
+    static function automatic void set_header_kind(int kind, int pls, int vl, int amp1, int vl2, int amp2);
+      for (int a = 0; a < 1024; a++) hd_x[kind][a] = 0;
+      for (int h = 0; h < 990; h++) begin
+        if (h < 90 || h >= 986) hd_x[kind][h + 6] = hdr_bit(h, pls, vl) ? -64 : 64;
+        else hd_x[kind][h + 6] = (hdr_bit(h, pls, vl) ? -amp1 : amp1) + (hdr_bit(h, pls, vl2) ? -amp2 : amp2);
+      end
+    endfunction
+
     static function automatic void set_header(int pls, int vl, int amp);
-      hd_pls = pls;
-      hd_vl = vl;
-      hd_amp = amp;
-      for (int a = 0; a < 1024; a++) hd_x[a] = 0;
-      for (int h = 0; h < 990; h++) hd_x[h + 6] = hdr_bit(h) ? -amp : amp;
+      set_header_kind(0, pls, vl, amp, 0, 0);
     endfunction
 
     static function automatic bit addr_used(int a);
@@ -677,11 +684,11 @@ module hdc_tb;
       dec_pls = ((bj >= 32) ? 64 : 0) | ((p < 0) ? 32 : 0) | (bj % 32);
     endfunction
 
-    static function automatic void update_work(int w, bit is_fresh);
+    static function automatic void update_work(int kind, int w, bit is_fresh);
       for (int a = 0; a < 1024; a++) begin
         if (!addr_used(a)) sums_work[a] = 0;
-        else if (is_fresh) sums_work[a] = hd_x[a];
-        else sums_work[a] = sat(((w * sums[a]) >>> 4) + hd_x[a], 2047);
+        else if (is_fresh) sums_work[a] = hd_x[kind][a];
+        else sums_work[a] = sat(((w * sums[a]) >>> 4) + hd_x[kind][a], 2047);
       end
     endfunction
 
@@ -704,7 +711,7 @@ module hdc_tb;
       if (fresh) sums_unknown = 1'b0;
       eh_conf_dc[e] = sums_unknown;
       for (int c = 0; c < 2; c++) begin
-        update_work(fr_w[(c < fr_ncand[f]) ? c : 0][f], fresh);
+        update_work(fr_kind[f], fr_w[(c < fr_ncand[f]) ? c : 0][f], fresh);
         for (int a = 0; a < 1024; a++) sums_alt[c][a] = sums_work[a];
         decode_work();
         eh_pls[e] = dec_pls;
@@ -963,7 +970,15 @@ module hdc_tb;
         mon_r_hold = 1'b0;
         return;
       end
+      // The two-flop synchronizer holds the slave for the clk_axi cycle of
+      // the release and the two after it.
+      if (axi_rst_cycles > 0) axi_since_release = 0;
       axi_rst_cycles = 0;
+      if (axi_since_release < 3) begin
+        axi_since_release++;
+        if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} != 0)
+          err($sformatf("AXI handshake output in clk_axi cycle %0d after the AXI reset release", axi_since_release));
+      end
 
       if (s_axi_awready != s_axi_wready) err("awready and wready differ");
       if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) err("awready without awvalid and wvalid");
@@ -1404,12 +1419,12 @@ module hdc_tb;
       return {4'b0000, 1'b1, sof, 2'b00, 8'(i), 8'(q)};
     endfunction
 
-    // A frame with a clean header (every phase estimate is zero), then region
-    // samples laid out with pilot blocks after every seg payload symbols
-    // (pilot value pil_i, pil_q), and an optional gap before region sample
+    // A frame with a clean header of a kind (every phase estimate is zero),
+    // then region samples laid out with a pilot block (pil_i, pil_q) after
+    // every seg payload symbols, and an optional gap before region sample
     // gap_at. Returns the cycle after its last sample.
     static function automatic int put_frame(int start, int region, int seg, bit pilots, int pil_i, int pil_q,
-                                     int gap_at, int gap_len, bit values);
+                                           int gap_at, int gap_len, bit values, int kind = 0);
       int t;
       int h;
       int segpos;
@@ -1418,7 +1433,7 @@ module hdc_tb;
       if (t <= cycle + 1) fail_now("bench stimulus scheduled in the past");
       for (int p = 0; p < HDR_LEN; p++) begin
         h = (p < 90) ? p : 90 + (p - 90) / 2;
-        stim[t] = sample_rec(p == 0, hd_x[h + 6], 0);
+        stim[t] = sample_rec(p == 0, hd_x[kind][h + 6], 0);
         t++;
       end
       segpos = 0;
@@ -1439,6 +1454,7 @@ module hdc_tb;
         t++;
       end
       if (!values) unchecked_sof[start] = 1'b1;
+      if (kind != 0) frame_kind[start] = kind;
       if (t > stim_end) stim_end = t;
       return t;
     endfunction
@@ -2041,6 +2057,13 @@ module hdc_tb;
       int e5;
       int e6;
       int e7;
+      int e8;
+      int e9;
+      int e10;
+      int e11;
+      int e12;
+      int e13;
+      int e;
       int x;
 
       ready_mode = 1;
@@ -2103,7 +2126,38 @@ module hdc_tb;
       @(ev_axi_drive);
       rd_check(A_COMMIT, 0, 32'hFFFF_FFFF, 0, "commit after both resets");
       rd_model(A_LAYOUT, "LAYOUT after both resets");
-      void'(put_frame(e7, 2084, 1440, 1, 100, 0, -1, 0, 1'b1));
+      e8 = put_frame(e7, 2084, 1440, 1, 100, 0, -1, 0, 1'b1);
+
+      // core reset while the loop of a frame runs, then a full frame
+      e9 = put_frame(e8, 2084, 1440, 1, 100, 0, -1, 0, 1'b1);
+      x = next_even(e8 + HDR_LEN + 800);
+      put_core_reset(x, 8);
+      e10 = put_frame(e9 + 16, 2084, 1440, 1, 100, 0, -1, 0, 1'b1);
+      wait_axi_cycle(x + 30);
+      rd_check(A_LOOP_STAT, 32'h0000_F000, 32'hFFFF_FFFF, 0, "LOOP_STAT after a core reset in the loop");
+
+      // core resets early and late in a loop
+      e11 = put_frame(e10, 2084, 1440, 1, 100, 0, -1, 0, 1'b1);
+      put_core_reset(next_odd(e10 + HDR_LEN + 150), 8);
+      e12 = put_frame(e11 + 16, 2084, 1440, 1, 100, 0, -1, 0, 1'b1);
+      put_core_reset(next_even(e11 + 16 + HDR_LEN + 1300), 8);
+      e13 = put_frame(e12 + 16, 2084, 1440, 1, 100, 0, -1, 0, 1'b1);
+
+      // Sums built over fifteen short frames whose VL-SNR blocks mix two
+      // codewords, then a frame with the first codeword alone: the decided
+      // block transform is negative and above 4,096, the second codeword
+      // follows at about half of it.
+      set_header_kind(1, 7'h4B, 6'h33, 80, 6'h0A, 40);
+      set_header_kind(2, 7'h4B, 6'h33, 80, 6'h0A, 0);
+      wait_axi_cycle(e12 + 16 + HDR_LEN + 100);
+      wr(A_COMMAND, 32'h1);
+      e = e13;
+      for (int n = 0; n < 15; n++) e = put_frame(e, 1, 1440, 1, 100, 0, -1, 0, 1'b1, 1);
+      void'(put_frame(e, 2084, 1440, 1, 100, 0, -1, 0, 1'b1, 2));
+
+      // statistics restart after the cut loops
+      wait_axi_cycle(e + HDR_LEN + 100);
+      wr(A_COMMAND, 32'h2);
       axi_release();
       drain();
     endtask
@@ -2368,6 +2422,7 @@ module hdc_tb;
       mon_half = 0;
       mon_half_ok = 1'b0;
       axi_rst_cycles = 0;
+      axi_since_release = 3;
       axi_busy = 1'b0;
       last_hs = 0;
       foreach (stim[i]) stim[i] = 0;
