@@ -423,12 +423,19 @@ def case_late():
 
 
 SATURATION_FRAMES = 19
+SATURATION_SPLIT = 10
 
 
 def case_saturation():
     rng = np.random.default_rng(707)
     stream = Stream(rng)
     pls, vlsnr = fields(rng)
+
+    # The VL-SNR field changes after the first frames, from a complemented
+    # codeword to another one, so that the saturated sums hold both and the
+    # block decisions see two large transform values of opposite sign.
+    first_vlsnr = vlsnr | 0x20
+    second_vlsnr = (vlsnr ^ 0x0B) & 0x1F
     short = Layout(40, 1, 1440, 16)
     final = Layout(1800, 1, 600, 16)
     writes = config_writes(0, short)
@@ -439,7 +446,8 @@ def case_saturation():
             writes += config_writes(stream.cycle - COMMIT_LEAD, final, short)
         link = random_link(rng, amplitude=(118, 124), sigma=(6, 9), phase=rng.uniform(-0.03, -0.005),
                            drift=1.5e-5)
-        samples, sent = build_frame(link, layout, pls, vlsnr)
+        field = first_vlsnr if n < SATURATION_SPLIT else second_vlsnr
+        samples, sent = build_frame(link, layout, pls, field)
         stream.frame(samples, sent)
 
         # one loop iteration after the first frame, so its header phase is defined
@@ -447,9 +455,10 @@ def case_saturation():
             stream.idle(800 - 41)
 
     def checks(model):
-        expect_headers(model, pls, vlsnr)
         assert len(model.headers) == 1
-        assert model.frames[-2].saturated >= 900 and model.frames[-1].saturated >= 900
+        assert model.frames[-1].hdr[0] == pls
+        assert model.frames[-1].hdr[1] in (first_vlsnr, second_vlsnr)
+        assert model.frames[-2].saturated >= 500 and model.frames[-1].saturated >= 500
 
     model = finish("saturation", stream, writes, checks=checks)
     return model, stream

@@ -20,11 +20,22 @@ module hdc_header_out (
   output logic        hdr_status_valid
 );
 
+  logic load_last;
   logic take;
   logic port_gclk;
   logic status_gclk;
 
-  assign take = dec_load & dec_last;
+  // The decision register shows its new value in the cycle after its load,
+  // so the header is taken one cycle after the last iteration's load.
+  assign load_last = dec_load & dec_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take <= 1'b0;
+    end else begin
+      take <= load_last;
+    end
+  end
 
   // ---- Header port --------------------------------------------------------
 
