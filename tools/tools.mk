@@ -18,11 +18,17 @@ PNR_RUN     = $(PNR) -exit -no_init -threads $(THREADS)
 
 SIM        := poppy
 SIM_RUN     = $(SIM) sim
+SIM_CHECK   = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 
 # ---- Pictures -------------------------------------------------------------
 
 VIEWER     := openroad
 VIEWER_RUN  = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash
+
+# ---- Layout stream --------------------------------------------------------
+
+STREAM     := klayout
+STREAM_RUN  = $(STREAM) -zz -r
 
 # ---- Equivalence ----------------------------------------------------------
 
