@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile  Synthesis, layout to global placement, and checks
+# Makefile  Synthesis, layout to GDS, and checks
 # ==========================================================================
 
 include tools/tools.mk
@@ -11,8 +11,9 @@ STAMP    := $(PYTHON) scripts/stamp.py
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all ci ci-flow synth floorplan place report picture equivalence early \
-        check-floorplan test-check-floorplan check-tools bench signoff clean FORCE
+.PHONY: power-sources
+.PHONY: all ci ci-flow synth floorplan place report cts route final gds picture picture-routed \
+        equivalence early check-floorplan test-check-floorplan check-tools bench signoff clean FORCE
 
 all: place
 
@@ -72,6 +73,26 @@ floorplan: $(BUILD)/2_4_spares.odb
 place: $(REPORTS)/place_summary.txt
 report: $(REPORTS)/place_summary.txt
 
+# ---- Clock trees, routing and the final layout ----------------------------
+
+$(eval $(call layout,4_cts,$(PLACED).odb,flow/cts.tcl))
+$(eval $(call layout,5_1_grt,$(BUILD)/4_cts.odb,flow/global_route.tcl))
+$(eval $(call layout,5_2_route,$(BUILD)/5_1_grt.odb,flow/route.tcl))
+$(eval $(call layout,6_1_fill,$(BUILD)/5_2_route.odb,flow/fill.tcl))
+$(eval $(call layout,6_final,$(BUILD)/6_1_fill.odb,flow/final.tcl))
+
+$(FINAL).gds: $(FINAL).odb flow/gds.py
+	@start=$$(date +%s%N); \
+	$(STREAM_RUN) flow/gds.py -rd def_file=$(FINAL).def -rd top_name=$(DESIGN) -rd gds_file=$@ \
+	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }; \
+	echo "6_gds $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(LOGS)/times.txt
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_2_route.odb
+final: $(FINAL).odb
+	@cat $(REPORTS)/6_final_summary.txt
+gds: $(FINAL).gds
+
 # ---- Picture --------------------------------------------------------------
 
 picture: $(PLACED).odb
@@ -79,6 +100,12 @@ picture: $(PLACED).odb
 	    || { tail -20 $(LOGS)/picture.log; exit 1; }
 	$(PYTHON) scripts/shrink_png.py $(REPORTS)/layout_placed.ppm $(PICTURE) 2
 	@size=$$(stat -c %s $(PICTURE)); echo "$(PICTURE): $$size bytes"; test $$size -lt 300000
+
+picture-routed: $(FINAL).odb
+	FLOW_PICTURE=$(REPORTS)/layout_routed.ppm $(VIEWER_RUN) flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+	$(PYTHON) scripts/shrink_png.py $(REPORTS)/layout_routed.ppm $(ROUTED_PICTURE) 2
+	@size=$$(stat -c %s $(ROUTED_PICTURE)); echo "$(ROUTED_PICTURE): $$size bytes"; test $$size -lt 300000
 
 # ---- Checks ---------------------------------------------------------------
 
@@ -89,6 +116,23 @@ check-floorplan: $(REPORTS)/place_summary.txt test-check-floorplan
 test-check-floorplan:
 	$(PYTHON) tests/check_floorplan/run.py
 
+# The netlists are read as they stand and never rebuilt here.
+.PHONY: scan-check test-scan-check xcheck test-xcheck
+SCAN_NETLISTS ?= $(FINAL).v $(PLACED).v
+
+scan-check:
+	$(PYTHON) scripts/scan_check.py $(addprefix --netlist ,$(SCAN_NETLISTS)) --work build/scancheck \
+	    --sim "$(SIM_CHECK)"
+
+test-scan-check:
+	$(PYTHON) tests/scan/run_broken.py --netlist $(FINAL).v --work build/scancheck/broken --sim "$(SIM_CHECK)"
+
+xcheck:
+	$(PYTHON) tests/xcheck/run.py --work build/xcheck --sim "$(SIM_CHECK)" --netlist $(FINAL).v $(RTL)
+
+test-xcheck:
+	$(PYTHON) tests/xcheck/run_broken.py --work build/xcheck/broken --sim "$(SIM_CHECK)" $(RTL)
+
 equivalence: $(PLACED).odb
 	$(EQUIV_RUN) $(PLACED).v $(BUILD)/synth_stages $(BUILD)/equivalence $(THREADS) $(RTL)
 
@@ -96,10 +140,15 @@ early: $(PLACED).odb
 	signoff run $(CONFIG) --early $(PLACED).def --out build/signoff/hdc.early
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/hdc.bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/hdc.bench
 
-signoff: $(PLACED).odb
-	signoff run $(CONFIG)
+signoff: $(FINAL).gds
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+
+# ---- Supply feed points ---------------------------------------------------
+
+power-sources: $(FINAL).odb
+	$(PYTHON) scripts/power_sources.py $(FINAL).def signoff/hdc_power.toml
 
 # ---- CI -------------------------------------------------------------------
 

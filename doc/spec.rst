@@ -524,7 +524,20 @@ ports the south edge. Signals route on Metal1 to Metal5. The power grid uses
 Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4
 supply pins, and vertical TopMetal1 straps, which are the block's supply pins.
 TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
+The chip's TopMetal2 straps are not placed yet, so the block is taken to be
+fed where horizontal TopMetal2 straps, 300 um apart and the first 150 um above
+the die's south edge, cross its TopMetal1 straps.
 
 Spare cells take at least 3% of the standard-cell area, in mixed clusters no
-more than 80 um apart. The frozen outline and the measured figures are in
-the README.
+more than 80 um apart.
+
+The outline was sized from the first synthesis of the full design (766,000
+um2 of standard cells and 520,218 um2 of SRAMs) at 52% utilization and 2:1,
+and is frozen with the RTL. The following table gives it.
+
+=============  =====================  ===============
+Item           Width x height (um)    Area (um2)
+=============  =====================  ===============
+Die            2,390.40 x 1,202.04    2,873,356
+Core           2,370.24 x 1,179.36    2,795,366
+=============  =====================  ===============

@@ -2,12 +2,14 @@
 # config.mk  Files and folders of the layout flow, for make
 # ==========================================================================
 
-DESIGN   := hdc
-BUILD    := build/flow
-REPORTS  := $(BUILD)/reports
-LOGS     := $(BUILD)/logs
-SETUP    := flow/setup.tcl
-SDC      := constraints/hdc_func.sdc constraints/hdc_shift.sdc
-PLACED   := $(BUILD)/3_2_stitch
-PICTURE  := doc/layout_placed.png
-CONFIG   := signoff/$(DESIGN).toml
+DESIGN         := hdc
+BUILD          := build/flow
+REPORTS        := $(BUILD)/reports
+LOGS           := $(BUILD)/logs
+SETUP          := flow/setup.tcl
+SDC            := constraints/hdc_func.sdc constraints/hdc_shift.sdc
+PLACED         := $(BUILD)/3_2_stitch
+FINAL          := $(BUILD)/6_final
+PICTURE        := doc/layout_placed.png
+ROUTED_PICTURE := doc/layout_routed.png
+CONFIG         := signoff/$(DESIGN).toml

@@ -50,28 +50,24 @@ foreach {row names orient} $macro_rows {
 
 # ---- Outline --------------------------------------------------------------
 
-# One spare cluster stands on each point of a grid at the spare pitch, so
-# their area follows the core; three rounds settle it.
+# The outline is frozen with the RTL. It was sized from the first synthesis
+# of the full design (cells, their scan twins and the spare clusters) at 52%
+# utilization and 2:1 (the specification, section 7).
+set core_width  2370.24
+set core_height 1179.36
+set row_height  3.78
+set site_width  0.48
+
 set cluster_area 0.0
 foreach name [concat $spare_gates [lrepeat 3 $spare_tie]] {
     set cluster_area [expr {$cluster_area + [master_area [$db findMaster $name]]}]
 }
 set cluster_area [expr {$cluster_area + [master_area [$db findMaster $spare_flop]] / 2}]
+set clusters   [expr {($core_width * $core_height - $macro_area) / ($spare_pitch * $spare_pitch)}]
+set spare_area [expr {$clusters * $cluster_area}]
 
-set spare_area [expr {$cell_area * 0.05}]
-for {set round 0} {$round < 3} {incr round} {
-    set core_area [expr {($cell_area + $spare_area + $macro_area) / $utilization}]
-    set clusters  [expr {($core_area - $macro_area) / ($spare_pitch * $spare_pitch)}]
-    set spare_area [expr {$clusters * $cluster_area}]
-}
-
-set row_height 3.78
-set site_width 0.48
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
 if {$core_width < $widest_row} {
-    set core_width  [snap [expr {ceil($widest_row / $site_width) * $site_width}] $site_width]
-    set core_height [snap [expr {$core_area / $core_width}] $row_height]
+    error "the widest SRAM row needs [format %.2f $widest_row] um of core width"
 }
 
 lassign $core_margin margin_x margin_y

@@ -148,18 +148,23 @@ set cts_cluster_span  60.0
 set cts_max_skew      0.3            ;# port registers near the mean arrival
 set axi_delay_cell    sg13g2_buf_4
 set axi_balance_step  0.08
+set port_buffer_cell  sg13g2_buf_4
+set well_keepout      3.0            ;# sites kept clear of an SRAM's n-well edge
 set setup_margin      0.15
-set hold_margin       0.1            ;# SRAM data inputs need it at the fast corner
+set hold_margin       0.15           ;# SRAM data inputs and port paths at the fast corner
+
 # Latches stay barred, but the delay cells serve hold repair.
 set dont_use_cells    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
                        sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
 # ---- Routing --------------------------------------------------------------
 
-set route_adjust {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
-set antenna_cell sg13g2_antennanp
+set route_adjust   {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.05}
+set antenna_cell   sg13g2_antennanp
 set antenna_margin 10
-set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---- Procedures of the later stages ---------------------------------------
 
 # Slow and fast views in one session, for stages that repair hold.
 proc read_stage_corners {name} {

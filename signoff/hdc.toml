@@ -2,7 +2,7 @@
 # hdc.toml  Juterbog-HDC sign-off configuration
 # ---------------------------------------------------------------------------
 
-include = "signoff/hdc.limits.toml"
+include = ["signoff/hdc.limits.toml", "signoff/hdc_power.toml"]
 design  = "design.json"
 
 # clk_axi is clk_core divided by two at the root, edges aligned.
@@ -10,7 +10,8 @@ related_clocks = [["clk_axi", "clk_core"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-def   = "build/flow/3_2_stitch.def"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # SRAMs: u_dly0, u_dly1 and u_pilot are 256x64, u_sum0 and u_sum1 256x48,

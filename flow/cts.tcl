@@ -1,0 +1,163 @@
+# ==========================================================================
+# cts.tcl  Clock trees, port budgets on the tree, timing repair
+# ==========================================================================
+
+source flow/setup.tcl
+read_stage_corners 3_2_stitch
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+file delete $reports/4_cts_summary.txt
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+# ---- Spares ---------------------------------------------------------------
+
+# Spare gates stay as placed. The spare flops are freed, since the tree
+# builder refuses a dont_touch sink.
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {[string match *_flop [$inst getName]]} {
+        $inst setDoNotTouch 0
+    } else {
+        set_dont_touch [$inst getName]
+    }
+}
+
+# ---- Wells beside the SRAMs -----------------------------------------------
+
+# An SRAM's n-well reaches its west edge and, upright, its north edge. The
+# cells' n-wells in the nearest sites lie 1.68 to 1.79 um from it, under the
+# 1.8 um of rule NW.b1, so those sites are kept empty.
+set zones {}
+foreach sram [sram_instances] {
+    set box [$sram getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set keep [um $well_keepout]
+    lappend zones [list [expr {$x0 - $keep}] [expr {$y0 - $keep}] $x0 [expr {$y1 + $keep}]]
+    if {[$sram getOrient] eq "R0"} {
+        lappend zones [list [expr {$x0 - $keep}] $y1 [expr {$x1 + $keep}] [expr {$y1 + $keep}]]
+    }
+}
+foreach zone $zones { odb::dbBlockage_create $block {*}$zone }
+
+# Spare cells in a kept zone move out with the rest and are fixed again.
+set freed {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach zone $zones {
+        lassign $zone zx0 zy0 zx1 zy1
+        if {[$box xMin] < $zx1 && $zx0 < [$box xMax] && [$box yMin] < $zy1 && $zy0 < [$box yMax]} {
+            $inst setPlacementStatus PLACED
+            lappend freed $inst
+            break
+        }
+    }
+}
+detailed_placement
+foreach inst $freed { $inst setPlacementStatus FIRM }
+puts "wells: [llength $zones] zones kept clear, [llength $freed] spare cells moved"
+
+# ---- Port buffers ---------------------------------------------------------
+
+# Every port that switches meets a buffer of its own, also the scan ports
+# that case analysis holds in one mode.
+buffer_ports
+foreach port {scan_en scan_mode} {
+    set net [[$block findBTerm $port] getNet]
+    if {[llength [$net getITerms]] > 1} {
+        insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered
+    }
+}
+detailed_placement
+
+# ---- Trees ----------------------------------------------------------------
+
+estimate_parasitics -placement
+timing_summary $reports/4_cts_summary.txt placed
+
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_span -max_skew $cts_max_skew -apply_ndr none
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+
+# ---- clk_axi against clk_core ---------------------------------------------
+
+# The builder gives the small clk_axi tree one level under its port, so
+# its leaf buffers are split under buffers of at most 8 loads.
+proc pin_names {net} {
+    lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }
+}
+proc centre {pins} {
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] found px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]
+}
+
+set axi_net [[$block findBTerm clk_axi] getNet]
+set leaves  [lmap pair [lsort -real -index 0 [lmap pin [pin_names $axi_net] { list [lindex [centre [list $pin]] 0] $pin }]] {
+    lindex $pair 1
+}]
+set groups  [expr {int(ceil([llength $leaves] / double($cts_cluster_size)))}]
+set size    [expr {int(ceil([llength $leaves] / double($groups)))}]
+if {$groups > 1} {
+    for {set first 0} {$first < [llength $leaves]} {incr first $size} {
+        set group [lrange $leaves $first [expr {$first + $size - 1}]]
+        insert_buffer -buffer_cell $axi_delay_cell -load_pins $group -location [centre $group] \
+            -buffer_name clk_axi_split -net_name clk_axi_split
+    }
+}
+
+# clk_core's tree is far deeper than clk_axi's. A chain at clk_axi's root
+# brings its mean arrival to clk_core's, so that the crossings between the
+# two need no hold padding.
+set chain_at [centre [pin_names $axi_net]]
+for {set stage 0} {$stage < 32} {incr stage} {
+    estimate_parasitics -placement
+    set lag [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axi slow]}]
+    puts [format "clk_axi balance: %d stages, clk_core later by %.3f ns" $stage $lag]
+    if {$lag < $axi_balance_step} break
+    insert_buffer -buffer_cell $axi_delay_cell -net $axi_net -location $chain_at \
+        -buffer_name clk_axi_delay -net_name clk_axi_delay
+}
+foreach corner {slow fast} {
+    puts [format "mean arrival at %s: clk_core %.3f ns, clk_axi %.3f ns" $corner \
+              [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_axi $corner]]
+}
+
+detailed_placement
+
+# ---- Port budgets on the tree ---------------------------------------------
+
+read_sdc $sdc_func
+estimate_parasitics -placement
+timing_summary $reports/4_cts_summary.txt tree
+report_clock_skew > $reports/4_cts_skew.rpt
+
+# ---- Repair ---------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+timing_summary $reports/4_cts_summary.txt repaired
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 3 > $reports/4_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $reports/4_cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+
+write_stage 4_cts

@@ -1,0 +1,97 @@
+# ==========================================================================
+# global_route.tcl  SRAM antenna diodes, global routes, antenna repair
+# ==========================================================================
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_stage_corners 4_cts
+
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+set reports $build/reports
+file delete $reports/5_1_grt_summary.txt
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+# ---- Diodes at the SRAMs --------------------------------------------------
+
+# The SRAMs' LEFs state no antenna areas, so the router's own check can't
+# see a long wire into one. Each input that logic drives gets a diode, and
+# so does each gate that an SRAM output drives.
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+set diode_master [$db findMaster $antenna_cell]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+
+foreach sram [sram_instances] {
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {[$iterm isInputSignal]} {
+            if {![tied $net]} { add_diode $net $x $y }
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load getInst] eq $sram || ![$load isInputSignal]} continue
+                lassign [$load getAvgXY] ok lx ly
+                add_diode $net $lx $ly
+            }
+        }
+    }
+}
+puts "SRAM diodes: $diodes"
+
+global_connect
+detailed_placement
+check_placement
+
+# ---- Global routes --------------------------------------------------------
+
+foreach {layer adjust} $route_adjust {
+    set_global_routing_layer_adjustment $layer $adjust
+}
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+timing_summary $reports/5_1_grt_summary.txt routed
+
+# ---- Repair on the routes -------------------------------------------------
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+timing_summary $reports/5_1_grt_summary.txt repaired
+
+# ---- Antennas -------------------------------------------------------------
+
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
+check_antennas -report_file $reports/5_1_grt_antennas.rpt
+
+estimate_parasitics -global_routing
+timing_summary $reports/5_1_grt_summary.txt antennas
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 3 > $reports/5_1_grt_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $reports/5_1_grt_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+
+write_stage 5_1_grt
+write_guides $build/5_1_grt.guide
