@@ -11,7 +11,7 @@ STAMP    := $(PYTHON) scripts/stamp.py
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: power-sources
+.PHONY: power-sources signoff-run
 .PHONY: all ci ci-flow synth floorplan place report cts route final gds picture picture-routed \
         equivalence early check-floorplan test-check-floorplan check-tools bench signoff clean FORCE
 
@@ -142,8 +142,13 @@ early: $(PLACED).odb
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/hdc.bench
 
+# The whole sign-off and the project's own checks; SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 signoff: $(FINAL).gds
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+	@$(PYTHON) scripts/run_steps.py signoff-run check-floorplan scan-check xcheck
+
+signoff-run: $(FINAL).gds
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS)
 
 # ---- Supply feed points ---------------------------------------------------
 
