@@ -17,57 +17,92 @@ through the plan. The testbench runs are named by their plusarg
 
 The following table gives the findings of the first review.
 
-====  ==========================================  ========  ==================================================  ================================================
-Id    Failing case                                Severity  Fix                                                 Cover
-====  ==========================================  ========  ==================================================  ================================================
-R1    A command kept as a toggle: a reset of one  high      A command is a one-cycle level, and the core acts   ``axi_reset`` (after one and after two
-      domain alone flips one copy and the core                on its rising edge through a previous-value flop    ``CLEAR_SUMS``), ``core_reset`` (a command
-      clears the sums of earlier frames                       that resets to 1; commands during a core reset get  during the reset gets SLVERR), ``registers``
-                                                              SLVERR
-R2    Asynchronous reset assertion of one domain  high      Registers read by the other domain take their own   sign-off ``crossings`` and ``slack`` on the
-      reaches flops of the other domain untimed               synchronized reset through the D input              layout; ``axi_reset`` and ``core_reset`` from
-                                                                                                                  random starts in gate-level simulation
-R3    The output side used the next frame's       high      Each frame's layout travels with it in the delay     ``layout`` (pilots on, off, other lengths, back
-      layout for the tail of the current frame                line's queue and is taken when its start marker     to back)
-                                                              leaves
-R4    A layout written as two registers is split  medium    The layout takes effect at the first start of        ``commit_sof`` (a commit in each cycle around a
-      by a start of frame between the writes                  frame after a ``COMMIT`` write                       start of frame)
-R5    A gap inside a frame was counted as a       medium    Positions count valid samples, and a gap passes      ``gaps`` (gaps in header, pilots and payload,
-      position and shifted every boundary                     the delay line as a slot that leaves with            every symbol checked at 1,900 cycles)
-                                                              ``sym_valid`` low
-R6    A short first frame after reset left        medium    The sums are written without reading them until     ``sof`` (a header cut at about 500 symbols after
-      unwritten sums that the next frame adds to              one complete header has been written                 a reset, then full frames)
-R7    The fill budget left out the raw read and   medium    The raw block is read with its sums and buffered,   ``FILL_MAX`` in every traffic run, held at 56 by
-      the way back to the derotator                           and the fill counts to the derotator's use           the goal ``bench_max_fill_max``
-R8    Change (a) of A1 held the step too, tested  medium    A0 computes the wrapped step before writing a       ``steps`` (``STEP_MAX`` at steps of 1,023, 1,024
-      the boundary wrongly and needed 36 gates                pilot phase and reports each frame's largest;        and 1,025 in both directions); the A1 case and
-                                                              the derotator's slope comes from the stored          the patch's gate count come with the respin
-                                                              endpoints; A1 gates only the load enable
-====  ==========================================  ========  ==================================================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A command kept as a toggle: a reset of one domain alone flips one copy, and the core clears the sums of earlier frames
+     - high
+     - A command is a one-cycle level, and the core acts on its rising edge through a previous-value flop that resets to 1. Commands during a core reset get SLVERR.
+     - ``axi_reset`` (after one and after two ``CLEAR_SUMS``), ``core_reset`` (a command during the reset gets SLVERR), ``registers``
+   * - R2
+     - Asynchronous reset assertion of one domain reaches flops of the other domain untimed
+     - high
+     - Registers read by the other domain take their own synchronized reset through the D input.
+     - sign-off ``crossings`` and ``slack`` on the routed layout (runs 5 and 6, both pass); ``axi_reset`` and ``core_reset`` in gate-level simulation from random starts (``gatesim``)
+   * - R3
+     - The output side used the next frame's layout for the tail of the current frame
+     - high
+     - Each frame's layout travels with it in the delay line's queue and is taken when its start marker leaves.
+     - ``layout`` (pilots on, off, other lengths, back to back)
+   * - R4
+     - A layout written as two registers is split by a start of frame between the writes
+     - medium
+     - The layout takes effect at the first start of frame after a ``COMMIT`` write.
+     - ``commit_sof`` (a commit in each cycle around a start of frame)
+   * - R5
+     - A gap inside a frame was counted as a position and shifted every boundary
+     - medium
+     - Positions count valid samples, and a gap passes the delay line as a slot that leaves with ``sym_valid`` low.
+     - ``gaps`` (gaps in header, pilots and payload, every symbol checked at 1,900 cycles)
+   * - R6
+     - A short first frame after reset left unwritten sums that the next frame adds to
+     - medium
+     - The sums are written without reading them until one complete header has been written.
+     - ``sof`` (a header cut at about 500 symbols after a reset, then full frames)
+   * - R7
+     - The fill budget left out the raw read and the way back to the derotator
+     - medium
+     - The raw block is read with its sums and buffered, and the fill counts to the derotator's use.
+     - ``FILL_MAX`` in every traffic run (36 cycles), held at 56 by the goal ``bench_max_fill_max``
+   * - R8
+     - Change (a) of A1 held the step too, tested the boundary wrongly and needed 36 gates
+     - medium
+     - A0 computes the wrapped step before writing a pilot phase and reports each frame's largest. The derotator's slope comes from the stored endpoints, and A1 gates only the load enable.
+     - ``steps`` (``STEP_MAX`` at steps of 1,023, 1,024 and 1,025 in both directions); the A1 patch holds at 1,025 and not at 1,024, in 7 gates (A1 record)
 
 The following table gives the findings of the second review.
 
-====  ==========================================  ========  ==================================================  ================================================
-Id    Failing case                                Severity  Fix                                                 Cover
-====  ==========================================  ========  ==================================================  ================================================
-S1    With the step measured from the accepted    high      The step is measured from a previous measured       ``steps`` (a step followed by blocks at the new
-      phase, a real phase jump held once is held              phase that every measurement loads, and the          phase); the held case runs with the A1 respin
-      for every later block of the frame                      accepted phase is a separate register with the
-                                                              load enable
-S2    Repeated headers at 0 and 180 degrees       high      Each frame's reference phase is measured on its     ``workload`` (one frame turned by 180 degrees),
-      cancel in the sums, and a single header at              26 known SOF symbols, and every header symbol is     ``saturation`` (phase wrapping through 0)
-      180 degrees decodes as its complement                   derotated by it before it is summed and stored
-S3    Two 32-symbol PLS halves decided apart      medium    The PLS code is one aligned 64-symbol block with a  every vector run checks ``hdr_pls``;
-      cannot separate codewords that agree in                 joint decision over 128 candidates from the two     ``FILL_MAX`` shows that the phase blocks, still
-      one half and are complements in the other               halves' transforms, beside the loop                   32 symbols, keep the fill
-S4    Input gaps delay the closing pilot block    medium    The specification gives the closing-phase deadline  ``late`` (pilot 0 late by a wide margin,
-      past the time its segment must leave                    and, when it is missed, holds the opening phase      ``PHASE_LATE``), ``gaps`` (gaps within the
-                                                              for the segment and sets ``PHASE_LATE``              deadline)
-S5    A weight written after a commit and before  medium    Layout writes get SLVERR while a commit is          ``registers``, ``commit_sof``, ``axi_reset``
-      the start of frame runs with the committed              pending, and the request is an AXI-domain flop, so
-      layout, and an AXI reset during a pending               an AXI reset cancels the commit with the
-      commit loads reset values                               configuration
-====  ==========================================  ========  ==================================================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - With the step measured from the accepted phase, a real phase jump held once is held for every later block of the frame
+     - high
+     - The step is measured from a previous measured phase that every measurement loads, and the accepted phase is a separate register with the load enable.
+     - ``steps`` (a step followed by blocks at the new phase); with the A1 patch only the first block of 0, 100, 100, 100 degrees is held (A1 record)
+   * - S2
+     - Repeated headers at 0 and 180 degrees cancel in the sums, and a single header at 180 degrees decodes as its complement
+     - high
+     - Each frame's reference phase is measured on its 26 known SOF symbols, and every header symbol is derotated by it before it is summed and stored.
+     - ``workload`` (one frame turned by 180 degrees), ``saturation`` (phase wrapping through 0)
+   * - S3
+     - Two 32-symbol PLS halves decided apart cannot separate codewords that agree in one half and are complements in the other
+     - medium
+     - The PLS code is one aligned 64-symbol block with a joint decision over 128 candidates from the two halves' transforms, beside the loop.
+     - every vector run checks ``hdr_pls``; ``FILL_MAX`` shows that the phase blocks, still 32 symbols, keep the fill
+   * - S4
+     - Input gaps delay the closing pilot block past the time its segment must leave
+     - medium
+     - The specification gives the closing-phase deadline and, when it is missed, holds the opening phase for the segment and sets ``PHASE_LATE``.
+     - ``late`` (pilot 0 late by a wide margin), ``gaps`` (gaps within the deadline)
+   * - S5
+     - A weight written after a commit and before the start of frame runs with the committed layout, and an AXI reset during a pending commit loads reset values
+     - medium
+     - Layout writes get SLVERR while a commit is pending, and the request is an AXI-domain flop, so an AXI reset cancels the commit together with the configuration.
+     - ``registers``, ``commit_sof``, ``axi_reset``
 
 2. Cases that held
 ==================

@@ -89,40 +89,38 @@ are ignored.
 The following table gives the register map. RW registers read back the
 value written. Fields not listed read 0.
 
-=======  ============  ====  ============  ======================================================
-Offset   Register      Type  Reset         Fields
-=======  ============  ====  ============  ======================================================
-0x000    ``ID``        RO    0x48444341    block identifier
-0x010    ``LAYOUT``    RW    0x0001_0800   [15:0] ``PAY_LEN``, [16] ``PILOTS``
-0x014    ``SEGMENT``   RW    0x0000_05A0   [10:0] ``SEG_LEN``
-0x018    ``WEIGHT``    RW    0x0000_0010   [4:0] ``W``
-0x01C    ``COMMIT``    RW    0             write: [0] 1 requests a commit; read: [0] ``COMMIT_PENDING``
-0x020    ``COMMAND``   WO    0             [0] ``CLEAR_SUMS``, [1] ``CLEAR_STATS``; reads 0
-0x030    ``STATUS``    W1C   0             [0] ``LOOP_ABORT``, [1] ``PHASE_LATE``, [2] ``FRAME_CUT``,
-                                           [3] ``HDR_DONE``, [4] reserved (reads 0), [8]
-                                           ``COMMIT_PENDING`` (RO), [9] ``CORE_READY`` (RO)
-0x034    ``IRQ_EN``    RW    0             [3:0] enables for ``STATUS`` [3:0]
-0x040    ``LOOP_STAT`` RO    0x0000_F000   [7:0] ``FILL_MAX``, [11:8] ``ITER_LAST``, [15:12] ``ITER_MIN``
-0x044    ``STEP_MAX``  RO    0             [11:0] largest pilot step of the last frame, 1/4096 turn
-0x048    ``HEADER``    RO    0             [6:0] ``PLS``, [12:7] ``VLSNR``, [20:13] ``CONF``, [31] ``VALID``
-0x04C    ``FRAMES``    RO    0             [15:0] starts of frame since the core reset, wrapping
-=======  ============  ====  ============  ======================================================
+=======  ==============  ====  ============  ==============================================================
+Offset   Register        Type  Reset         Fields
+=======  ==============  ====  ============  ==============================================================
+0x000    ``ID``          RO    0x48444341    block identifier
+0x010    ``LAYOUT``      RW    0x0001_0800   [15:0] ``PAY_LEN``, [16] ``PILOTS``
+0x014    ``SEGMENT``     RW    0x0000_05A0   [10:0] ``SEG_LEN``
+0x018    ``WEIGHT``      RW    0x0000_0010   [4:0] ``W``
+0x01C    ``COMMIT``      RW    0             write: [0] 1 requests a commit; read: [0] ``COMMIT_PENDING``
+0x020    ``COMMAND``     WO    0             [0] ``CLEAR_SUMS``, [1] ``CLEAR_STATS``; reads 0
+0x030    ``STATUS``      W1C   0             [0] ``LOOP_ABORT``, [1] ``PHASE_LATE``, [2] ``FRAME_CUT``,
+                                             [3] ``HDR_DONE``, [4] reserved (reads 0), [8]
+                                             ``COMMIT_PENDING`` (RO), [9] ``CORE_READY`` (RO)
+0x034    ``IRQ_EN``      RW    0             [3:0] enables for ``STATUS`` [3:0]
+0x040    ``LOOP_STAT``   RO    0x0000_F000   [7:0] ``FILL_MAX``, [11:8] ``ITER_LAST``, [15:12] ``ITER_MIN``
+0x044    ``STEP_MAX``    RO    0             [11:0] largest pilot step of the last frame, 1/4096 turn
+0x048    ``HEADER``      RO    0             [6:0] ``PLS``, [12:7] ``VLSNR``, [20:13] ``CONF``, [31] ``VALID``
+0x04C    ``FRAMES``      RO    0             [15:0] starts of frame since the core reset, wrapping
+=======  ==============  ====  ============  ==============================================================
 
 Writes that are refused complete with SLVERR and change nothing. The
 following table gives them.
 
-===============================  ===========================================================
-Write                            Refused when
-===============================  ===========================================================
-``LAYOUT``                       ``COMMIT_PENDING`` is high, or the written ``PAY_LEN`` is 0
-``SEGMENT``                      ``COMMIT_PENDING`` is high, or ``SEG_LEN`` is outside 128 to 1,440
-``WEIGHT``                       ``COMMIT_PENDING`` is high, or ``W`` is above 16
-``COMMIT``                       ``COMMIT_PENDING`` is high
-``COMMAND``                      ``CORE_READY`` is low
-``ID``, ``LOOP_STAT``,           always (read-only)
-``STEP_MAX``, ``HEADER``,
-``FRAMES``
-===============================  ===========================================================
+====================  ====================================================================
+Write                 Refused when
+====================  ====================================================================
+``LAYOUT``            ``COMMIT_PENDING`` is high, or the written ``PAY_LEN`` is 0
+``SEGMENT``           ``COMMIT_PENDING`` is high, or ``SEG_LEN`` is outside 128 to 1,440
+``WEIGHT``            ``COMMIT_PENDING`` is high, or ``W`` is above 16
+``COMMIT``            ``COMMIT_PENDING`` is high
+``COMMAND``           ``CORE_READY`` is low
+read-only registers   always
+====================  ====================================================================
 
 A write of 0 to ``COMMIT`` bit 0 is accepted and has no effect. The range
 checks apply to the value that results after the byte enables.

@@ -101,17 +101,17 @@ read address registered in cycle t gives registered data in cycle t + 2.
 
 The following table gives each instance and its use.
 
-=========  =================================  ===========  ==========================================================
-Instance   Macro                              Wrapper      Contents and access
-=========  =================================  ===========  ==========================================================
-u_dly0     RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly payload delay line, even words, four 16-bit slots a word
-u_dly1     RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly payload delay line, odd words
-u_sum0     RM_IHPSG13_1P_256x48_c2_bm_bist    hdc_sram_sum header sums, even words, two symbols of 12-bit I and Q
-u_sum1     RM_IHPSG13_1P_256x48_c2_bm_bist    hdc_sram_sum header sums, odd words
-u_raw0     RM_IHPSG13_1P_256x32_c2_bm_bist    hdc_sram_raw raw header, even words, two symbols of 8-bit I and Q
-u_raw1     RM_IHPSG13_1P_256x32_c2_bm_bist    hdc_sram_raw raw header, odd words
-u_pilot    RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly pilot blocks, 16 slots of 16 words, four symbols a word
-=========  =================================  ===========  ==========================================================
+=========  =================================  ============  ==========================================================
+Instance   Macro                              Wrapper       Contents and access
+=========  =================================  ============  ==========================================================
+u_dly0     RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly  payload delay line, even words, four 16-bit slots a word
+u_dly1     RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly  payload delay line, odd words
+u_sum0     RM_IHPSG13_1P_256x48_c2_bm_bist    hdc_sram_sum  header sums, even words, two symbols of 12-bit I and Q
+u_sum1     RM_IHPSG13_1P_256x48_c2_bm_bist    hdc_sram_sum  header sums, odd words
+u_raw0     RM_IHPSG13_1P_256x32_c2_bm_bist    hdc_sram_raw  raw header, even words, two symbols of 8-bit I and Q
+u_raw1     RM_IHPSG13_1P_256x32_c2_bm_bist    hdc_sram_raw  raw header, odd words
+u_pilot    RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly  pilot blocks, 16 slots of 16 words, four symbols a word
+=========  =================================  ============  ==========================================================
 
 The wrappers tie the BIST inputs inactive and A_DLY to 1. Nothing is assumed
 about SRAM contents after power-up or reset.
@@ -471,7 +471,7 @@ Reset           Own domain                                  Seen by the other do
                 flag set; outputs 0; samples ignored        commit stays pending and applies at the first start
                                                             of frame after release
 ``rst_axi_n``   AXI registers, status and interrupt to      the core keeps running with its shadows; a pending
-                reset values; no AXI handshake             commit is cancelled; no command is seen
+                reset values; no AXI handshake              commit is cancelled; no command is seen
 ==============  ==========================================  ==================================================
 
 After a core reset the shadows hold the reset values of section 6.3 until a
@@ -510,13 +510,13 @@ Metal4 blocked. They stand in three rows, which bound two horizontal bands.
 
 The following table gives the rows.
 
-==========  ==================================  ===========  ===============================
-Row         SRAMs, west to east                 Orientation  Pins face
-==========  ==================================  ===========  ===============================
-North edge  ``u_sum0``, ``u_sum1``              R0           south, into the loop band
-Middle      ``u_raw0``, ``u_raw1``, ``u_pilot`` R0           south, into the payload band
-South edge  ``u_dly0``, ``u_dly1``              MX           north, into the payload band
-==========  ==================================  ===========  ===============================
+==========  ====================================  ===========  ===============================
+Row         SRAMs, west to east                   Orientation  Pins face
+==========  ====================================  ===========  ===============================
+North edge  ``u_sum0``, ``u_sum1``                R0           south, into the loop band
+Middle      ``u_raw0``, ``u_raw1``, ``u_pilot``   R0           south, into the payload band
+South edge  ``u_dly0``, ``u_dly1``                MX           north, into the payload band
+==========  ====================================  ===========  ===============================
 
 Samples enter on the west edge and symbols and the header leave on the east
 edge. AXI, the interrupt, clocks and resets use the north edge and the scan

@@ -74,6 +74,19 @@ foreach port {scan_en scan_mode} {
 }
 detailed_placement
 
+# Repair may split a port's own net and leave a pin on the port unbuffered
+# (seen on rst_core_n), so the nets between ports and their buffers are
+# kept as they are. The clock ports are left to the tree builder.
+set held_port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk_core clk_axi}} { continue }
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    $net setDoNotTouch 1
+    incr held_port_nets
+}
+puts "ports: $held_port_nets port nets held"
+
 # ---- Trees ----------------------------------------------------------------
 
 estimate_parasitics -placement
