@@ -3,20 +3,20 @@
 .. ==========================================================================
 
 =========================================
-Juterbog-HDC own c  hecks, revision A0
+Juterbog-HDC own checks, revision A0
 =========================================
 
 1. Design
 =========
 
-The sign-off comma  nd neither traces the scan chains nor runs a four-state
-simulation, so the   block carries two checks of its own. Each prints one line
-a check and closes   with ``N passed, N failed``. Each exits non-zero on any
-failure, and a che  ck that cannot run (a missing netlist or RTL file, a
-simulator error, a   time-out) counts as failed. Neither target rebuilds a
-netlist: both read   a copy of what the flow last wrote.
+The sign-off command neither traces the scan chains nor runs a four-state
+simulation, so the block carries two checks of its own. Each prints one line
+a check and closes with ``N passed, N failed``. Each exits non-zero on any
+failure, and a check that cannot run (a missing netlist or RTL file, a
+simulator error, a time-out) counts as failed. Neither target rebuilds a
+netlist: both read a copy of what the flow last wrote.
 
-The following tabl  e gives the checks.
+The following table gives the checks.
 
 ====================  =========  ==========================================================  ========
 Target                Result     Figures                                                     Time (s)

@@ -4,3 +4,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 3,2026-12-23,08db079,routed and filled,0.409,0.000,0.029,0,605,1019192
 4,2026-12-23,08db079,routed and filled,0.296,0.000,0.056,0,0,1030737
 5,2026-12-23,ff73acc,routed and filled,0.542,0.000,0.036,1,0,1033087
+6,2026-12-23,e286e55,routed and filled,0.392,0.000,0.085,1,0,1029699
