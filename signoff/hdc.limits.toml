@@ -114,3 +114,8 @@ min    = 3
 [[goal]]
 figure = "bench_max_fill_max"        # loop fill in cycles
 max    = 56
+
+[[goal]]
+figure = "die_area_um2"              # frozen outline, 2,390.40 x 1,202.04 um at 52%
+min    = 2873356
+max    = 2873357
