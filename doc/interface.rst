@@ -2,9 +2,9 @@
 .. interface.rst  Juterbog-HDC ports and registers
 .. ==========================================================================
 
-==========================================
+=============================================
 Juterbog-HDC ports and registers, revision A0
-==========================================
+=============================================
 
 1. Ports
 ========

@@ -2,9 +2,9 @@
 .. spec.rst  Juterbog-HDC block specification
 .. ==========================================================================
 
-=============================================
+================================================
 Juterbog-HDC VL-SNR header combiner, revision A0
-=============================================
+================================================
 
 1. Design
 =========
@@ -529,7 +529,60 @@ fed where horizontal TopMetal2 straps, 300 um apart and the first 150 um above
 the die's south edge, cross its TopMetal1 straps.
 
 Spare cells take at least 3% of the standard-cell area, in mixed clusters no
-more than 80 um apart.
+more than 80 um apart. The mix is set for changes that are not yet known,
+and sized on the two changes of revision A1. A 13-bit compare, as in the
+decision-change status, needs 13 XOR functions, a reduction of 13 inputs and
+a register. A hold on a large step, as in the pilot phase hold, needs about
+a dozen NAND and NOR functions and a buffer for each polarity of an enable
+with 12 loads. A routed change can also need a stronger driver or a delay
+for hold, which nothing else in a cluster provides.
+
+The following table gives one cluster. The gates stand in one row, and the
+flop and the tie cells in the row above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cells
+     - Count
+     - Use
+   * - ``xor2_1``, ``xnor2_1``
+     - 1 each
+     - compares and parity, in either polarity
+   * - ``nand4_1``, ``nor4_1``
+     - 1 each
+     - reduction of a compare, or a NAND or NOR of two or three inputs
+   * - ``nand2_1``, ``nor2_1``
+     - 1 each
+     - enables and gating
+   * - ``a21oi_1``, ``o21ai_1``, ``a22oi_1``
+     - 1 each
+     - AND-OR and OR-AND terms, set and clear of a sticky bit
+   * - ``mux2_1``
+     - 1
+     - a select, or an XOR with ``inv_2`` on one input
+   * - ``inv_2``, ``buf_2``, ``buf_4``
+     - 1 each
+     - polarity, and loads of up to 12 flops
+   * - ``dlygate4sd3_1``
+     - 1
+     - hold repair of a changed path
+   * - ``sdfrbpq_1``
+     - 1 in every second cluster
+     - a register, on a clock leaf and in a scan chain
+
+Every gate input and the flop's D input are tied low, and the flop's reset
+is tied high, so that a spare is still until it is wired in. A flop takes
+``clk_core`` unless ``clk_axi`` registers outnumber ``clk_core`` registers
+within one pitch of it, and it is stitched into the chain of its clock like
+any other flop, so that a change can take it without touching the clock
+tree or the chains.
+
+On the 80 um grid, about seven clusters lie within 120 um of any register.
+They hold 14 XOR functions, 7 wide NAND and 7 wide NOR gates and three or
+four flops, which cover a 13-bit compare with its reduction and register at
+one place. The 366 clusters take 84,669 um2, 8.4% of the placed cell area.
 
 The outline was sized from the first synthesis of the full design (766,000
 um2 of standard cells and 520,218 um2 of SRAMs) at 52% utilization and 2:1,

@@ -160,6 +160,7 @@ report_clock_skew > $reports/4_cts_skew.rpt
 
 # ---- Repair ---------------------------------------------------------------
 
+set_max_transition $data_slew [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

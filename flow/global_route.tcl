@@ -72,6 +72,8 @@ timing_summary $reports/5_1_grt_summary.txt routed
 # ---- Repair on the routes -------------------------------------------------
 
 global_route -start_incremental
+set_max_transition $data_slew [current_design]
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -72,6 +72,62 @@ foreach inst [$block getInsts] {
     dict set flops $inst $clock
 }
 
+# ---- Spare flops beside the AXI registers ---------------------------------
+
+# A spare flop moves to clk_axi where clk_axi flops outnumber clk_core
+# flops within one spare pitch of it.
+set reach   [um $spare_pitch]
+set clk_axi [port_net clk_axi]
+set moved   {}
+set axi_x 0
+set axi_y 0
+dict for {flop clock} $flops {
+    if {$clock ne "clk_axi"} continue
+    lassign [center $flop] fx fy
+    incr axi_x $fx
+    incr axi_y $fy
+}
+set axi_count [llength [lsearch -all [dict values $flops] clk_axi]]
+set axi_center [list [expr {$axi_x / max(1, $axi_count)}] [expr {$axi_y / max(1, $axi_count)}]]
+set nearest {}
+foreach spare [$block getInsts] {
+    if {![string match spare_*_flop [$spare getName]]} continue
+    lassign [center $spare] sx sy
+    set near [dict create clk_core 0 clk_axi 0]
+    dict for {flop clock} $flops {
+        lassign [center $flop] fx fy
+        if {abs($fx - $sx) <= $reach && abs($fy - $sy) <= $reach} { dict incr near $clock }
+    }
+    if {[dict get $near clk_axi] > [dict get $near clk_core]} {
+        $spare setDoNotTouch 0
+        [$spare findITerm CLK] connect $clk_axi
+        $spare setDoNotTouch 1
+        lappend moved [$spare getName]
+    }
+    lappend nearest [list [expr {hypot($sx - [lindex $axi_center 0], $sy - [lindex $axi_center 1])}] $spare]
+}
+
+# Where the AXI registers mix with core logic, the nearest spare flop to
+# their centre serves them.
+if {![llength $moved] && [llength $nearest]} {
+    set spare [lindex [lsort -real -index 0 $nearest] 0 1]
+    $spare setDoNotTouch 0
+    [$spare findITerm CLK] connect $clk_axi
+    $spare setDoNotTouch 1
+    lappend moved [$spare getName]
+}
+puts "spare flops on clk_axi: [llength $moved]"
+
+# Spare flops join the chains of their clocks, so that a respin can take one
+# that is already on a clock leaf and in a chain.
+set spare_flops {}
+foreach spare [$block getInsts] {
+    if {![string match spare_*_flop [$spare getName]]} continue
+    $spare setDoNotTouch 0
+    dict set flops $spare [clock_port [[$spare findITerm CLK] getNet]]
+    lappend spare_flops $spare
+}
+
 # ---- Chain units ----------------------------------------------------------
 
 # The two stages of a synchronizer travel as one unit, first stage ahead,
@@ -263,52 +319,7 @@ while {[llength $sinks] > $scan_en_fanout} {
 }
 foreach sink $sinks { [lindex $sink 0] connect $scan_en }
 puts "scan_en: [llength $enables] enables under $buffers buffers in $level levels"
-
-# ---- Spare flops beside the AXI registers ---------------------------------
-
-# A spare flop moves to clk_axi where clk_axi flops outnumber clk_core
-# flops within one spare pitch of it.
-set reach   [um $spare_pitch]
-set clk_axi [port_net clk_axi]
-set moved   {}
-set axi_x 0
-set axi_y 0
-dict for {flop clock} $flops {
-    if {$clock ne "clk_axi"} continue
-    lassign [center $flop] fx fy
-    incr axi_x $fx
-    incr axi_y $fy
-}
-set axi_count [llength [lsearch -all [dict values $flops] clk_axi]]
-set axi_center [list [expr {$axi_x / max(1, $axi_count)}] [expr {$axi_y / max(1, $axi_count)}]]
-set nearest {}
-foreach spare [$block getInsts] {
-    if {![string match spare_*_flop [$spare getName]]} continue
-    lassign [center $spare] sx sy
-    set near [dict create clk_core 0 clk_axi 0]
-    dict for {flop clock} $flops {
-        lassign [center $flop] fx fy
-        if {abs($fx - $sx) <= $reach && abs($fy - $sy) <= $reach} { dict incr near $clock }
-    }
-    if {[dict get $near clk_axi] > [dict get $near clk_core]} {
-        $spare setDoNotTouch 0
-        [$spare findITerm CLK] connect $clk_axi
-        $spare setDoNotTouch 1
-        lappend moved [$spare getName]
-    }
-    lappend nearest [list [expr {hypot($sx - [lindex $axi_center 0], $sy - [lindex $axi_center 1])}] $spare]
-}
-
-# Where the AXI registers mix with core logic, the nearest spare flop to
-# their centre serves them.
-if {![llength $moved] && [llength $nearest]} {
-    set spare [lindex [lsort -real -index 0 $nearest] 0 1]
-    $spare setDoNotTouch 0
-    [$spare findITerm CLK] connect $clk_axi
-    $spare setDoNotTouch 1
-    lappend moved [$spare getName]
-}
-puts "spare flops on clk_axi: [llength $moved]"
+foreach spare $spare_flops { $spare setDoNotTouch 1 }
 
 # ---- Legal places ---------------------------------------------------------
 

@@ -81,10 +81,13 @@ set scan_band       30.24            ;# row band of a chain's meander
 # ---- Spares ---------------------------------------------------------------
 
 set spare_pitch   80.0
-set spare_gates   {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_mux2_1
-                   sg13g2_a21oi_1 sg13g2_a22oi_1 sg13g2_inv_2 sg13g2_buf_2}
+set spare_gates   {sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_nand4_1 sg13g2_nor4_1
+                   sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+                   sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_inv_2 sg13g2_buf_2
+                   sg13g2_buf_4 sg13g2_dlygate4sd3_1}
 set spare_flop    sg13g2_sdfrbpq_1
 set spare_tie     sg13g2_tielo
+set spare_high    sg13g2_tiehi
 set tie_fanout    8
 set spare_share   0.03               ;# least spare area over cell area
 
@@ -150,7 +153,8 @@ set axi_delay_cell    sg13g2_buf_4
 set axi_balance_step  0.08
 set port_buffer_cell  sg13g2_buf_4
 set well_keepout      3.0            ;# sites kept clear of an SRAM's n-well edge
-set setup_margin      0.15
+set setup_margin      0.30           ;# long nets extract up to 1.6 times their route estimate
+set data_slew         0.60           ;# repair's own limit, under the library's
 set hold_margin       0.15           ;# SRAM data inputs and port paths at the fast corner
 
 # Latches stay barred, but the delay cells serve hold repair.

@@ -46,15 +46,25 @@ proc is_free {x0 y0 x1 y1} {
 # ---- Cluster --------------------------------------------------------------
 
 # Gates in one row, the flop and the ties in the row above. Every gate input
-# and every flop input is tied low, the flop's reset too, so a spare holds
-# still until it is wired in.
+# and the flop's D are tied low, so a spare holds still until it is wired
+# in. The flop's reset is tied high and its scan pins are left to the
+# stitch, so that it shifts in a chain like any other flop.
 set row_height [[$db findMaster sg13g2_inv_1] getHeight]
 set site       [um 0.48]
 
-set gate_width 0
-foreach name $spare_gates { incr gate_width [[$db findMaster $name] getWidth] }
+set gate_width  0
+set gate_inputs 0
+foreach name $spare_gates {
+    set master [$db findMaster $name]
+    incr gate_width [$master getWidth]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { incr gate_inputs }
+    }
+}
 set tie_width  [[$db findMaster $spare_tie] getWidth]
+set high_width [[$db findMaster $spare_high] getWidth]
 set flop_width [[$db findMaster $spare_flop] getWidth]
+set tie_count  [expr {($gate_inputs + 1 + $tie_fanout - 1) / $tie_fanout}]
 
 proc tie_inputs {cluster cells} {
     global block db spare_tie tie_fanout
@@ -63,7 +73,7 @@ proc tie_inputs {cluster cells} {
     foreach inst $cells {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-            if {[[$iterm getMTerm] getName] eq "CLK"} continue
+            if {[[$iterm getMTerm] getName] in {CLK SCD SCE RESET_B}} continue
             if {$count % $tie_fanout == 0} {
                 set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "${cluster}_tie[expr {$count / $tie_fanout}]"]
                 set net [odb::dbNet_create $block "${cluster}_low[expr {$count / $tie_fanout}]"]
@@ -100,7 +110,7 @@ set spare_area 0.0
 for {set j 0} {$j < $lines} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {
         set with_flop [expr {($i + $j) % 2 == 0}]
-        set width [expr {max($gate_width, 3 * $tie_width + ($with_flop ? $flop_width : 0))}]
+        set width [expr {max($gate_width, $tie_count * $tie_width + ($with_flop ? $flop_width + $high_width : 0))}]
 
         # Nearest free spot to the grid point, searched outwards row by row
         set cx [expr {[$core xMin] + round(($i + 0.5) * $step_x)}]
@@ -133,7 +143,11 @@ for {set j 0} {$j < $lines} {incr j} {
         if {$with_flop} {
             set flop [odb::dbInst_create $block [$db findMaster $spare_flop] "${cluster}_flop"]
             [$flop findITerm CLK] connect $clk_core
-            lappend upper $flop
+            set high [odb::dbInst_create $block [$db findMaster $spare_high] "${cluster}_high"]
+            set high_net [odb::dbNet_create $block "${cluster}_high"]
+            [$high findITerm L_HI] connect $high_net
+            [$flop findITerm RESET_B] connect $high_net
+            lappend upper $flop $high
             incr flops
         }
         set ::ties {}

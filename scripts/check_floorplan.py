@@ -370,8 +370,7 @@ def main():
     # ---- Scan chains ----
     twins = settings["scan_twins"].split()
     scan_masters = set(twins[1::2])
-    flops = {name for name, part in design["components"].items()
-             if part["master"] in scan_masters and not name.startswith("spare_")}
+    flops = {name for name, part in design["components"].items() if part["master"] in scan_masters}
     synchronizers = settings["synchronizers"].split()
     first_stages = set()
     for flop in flops:
@@ -470,6 +469,8 @@ def main():
                 if direction != "INPUT" or use != "SIGNAL":
                     continue
                 net = pin_of[name].get(pin)
+                if pin in ("SCD", "SCE"):
+                    continue
                 if pin == "CLK":
                     clock = clock_of(name)
                     axi_flops += clock == "clk_axi"
