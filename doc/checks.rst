@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. checks.rst  Own checks of scan shift and unknown outputs
+.. checks.rst  Own checks of floorplan, scan shift and unknown outputs
 .. ==========================================================================
 
 =========================================
@@ -32,3 +32,75 @@ Target                Result     Figures                                        
                                  ``s_axi_awready`` and ``s_axi_wready`` in 64, 3 of 4
                                  responses
 ====================  =========  ==========================================================  ========
+
+2. Floorplan check
+==================
+
+``check-floorplan`` reads the placed and stitched DEF (``3_2_stitch.def``) with
+the flow's settings and holds it to the floorplan of the specification,
+section 7. ``test-check-floorplan`` runs it on a broken DEF
+(``tests/check_floorplan/bad.def``) and passes only when all seven faults in
+it are reported. Both run in CI.
+
+The following table gives the items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Passes when
+   * - utilization
+     - cells and SRAMs over the core lie between 1 point under and 4 points
+       over the planned 52%
+   * - outline
+     - the core is 2:1 within 10%
+   * - sram rows
+     - the seven SRAMs stand in the three rows, order and orientations of the
+       floorplan table
+   * - keep-outs
+     - every SRAM channel and middle-row gap carries its placement blockage,
+       and no cell stands in one
+   * - pins
+     - every port is on the edge and layer that the interface gives
+   * - layers
+     - signals end at Metal5, the grid is on Metal1, Metal5 and TopMetal1, and
+       nothing is on TopMetal2
+   * - scan chains
+     - eight chains run from ``scan_in`` to ``scan_out`` with every scan flop once,
+       each on one clock, and none ends on a synchronizer's first stage
+   * - scan_en tree
+     - every scan enable hangs on the ``scan_en`` buffer tree, at a fanout of 8
+       at most
+   * - spares
+     - every cluster holds the full mix, fixed and tied, the clusters are at
+       most 80 um apart and take at least 3% of the cell area, and spare flops
+       sit on both clocks
+
+The outline was sized at 52% on the first synthesis and then frozen, so the
+window is measured from that plan. One point under it allows synthesis to
+shrink the logic a little. Four points over it cover what is added before
+the check reads the placement: the spare clusters (3.0 points), the
+``scan_en`` tree and the port buffers. The clock trees, the hold and repair
+buffers and the antenna diodes come after the check and are not held to it.
+
+The following table gives the utilization at each stage, from the flow's
+stage logs and summaries of the current layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Utilization
+     - Source
+   * - Floorplan, with spares
+     - 53.26%
+     - ``2_4_spares.log``
+   * - Placed and stitched
+     - 54.87%
+     - ``place_summary.txt``, ``check-floorplan``
+   * - Final, without fillers
+     - 57.56%
+     - ``6_final_summary.txt``
+

@@ -144,7 +144,7 @@ for {set j 0} {$j < $lines} {incr j} {
             set flop [odb::dbInst_create $block [$db findMaster $spare_flop] "${cluster}_flop"]
             [$flop findITerm CLK] connect $clk_core
             set high [odb::dbInst_create $block [$db findMaster $spare_high] "${cluster}_high"]
-            set high_net [odb::dbNet_create $block "${cluster}_high"]
+            set high_net [odb::dbNet_create $block "${cluster}_one"]
             [$high findITerm L_HI] connect $high_net
             [$flop findITerm RESET_B] connect $high_net
             lappend upper $flop $high
@@ -169,11 +169,19 @@ for {set j 0} {$j < $lines} {incr j} {
 global_connect
 
 set cell_area 0.0
+set sram_area 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set cell_area [expr {$cell_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    set area [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    if {[[$inst getMaster] isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "floorplan utilization: %.2f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
+          [expr {100 * ($cell_area + $sram_area) / $core_area}] $cell_area $sram_area $core_area]
 puts [format "spares: %d clusters, %d with a flop, %.0f um2, %.1f%% of the cell area" \
           $clusters $flops $spare_area [expr {100 * $spare_area / $cell_area}]]
 if {$spare_area < $spare_share * $cell_area} { error "spare area under [expr {100 * $spare_share}]% of the cell area" }
