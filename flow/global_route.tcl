@@ -28,12 +28,14 @@ proc tied {net} {
 
 set diode_master [$db findMaster $antenna_cell]
 set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
+set guarded {}
+proc add_diode {pin x y} {
+    global block diode_master diodes guarded
     set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
-    [$diode findITerm A] connect $net
+    [$diode findITerm A] connect [$pin getNet]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    lappend guarded $diode $pin
     incr diodes
 }
 
@@ -43,12 +45,12 @@ foreach sram [sram_instances] {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         lassign [$iterm getAvgXY] ok x y
         if {[$iterm isInputSignal]} {
-            if {![tied $net]} { add_diode $net $x $y }
+            if {![tied $net]} { add_diode $iterm $x $y }
         } else {
             foreach load [$net getITerms] {
                 if {[$load getInst] eq $sram || ![$load isInputSignal]} continue
                 lassign [$load getAvgXY] ok lx ly
-                add_diode $net $lx $ly
+                add_diode $load $lx $ly
             }
         }
     }
@@ -76,6 +78,19 @@ set_max_transition $data_slew [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# A buffer that repair puts in front of an SRAM pin takes the pin onto a new
+# net, and the diode must follow the pin.
+set moved 0
+foreach {diode pin} $guarded {
+    set anode [$diode findITerm A]
+    if {[$anode getNet] ne [$pin getNet]} {
+        $anode connect [$pin getNet]
+        incr moved
+    }
+}
+puts "SRAM diodes moved to their pins' new nets: $moved"
+
 detailed_placement
 global_route -end_incremental
 
