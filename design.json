@@ -58,18 +58,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+4",
       "+test=gaps",
-      "+test=sof",
-      "+test=layout",
-      "+test=steps",
-      "+test=late",
-      "+test=saturation",
-      "+test=reset",
-      "+test=registers",
-      "+test=axi_reset",
-      "+test=core_reset",
-      "+test=commit_sof"
+      "+test=framing",
+      "+test=pilots",
+      "+test=sums",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=axi_reset +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+16",
+      "+test=commit_sof +verilator+rand+reset+2 +verilator+seed+20"
     ]
   },
   "spec": "doc/spec.rst",

@@ -88,6 +88,26 @@ def build_frame(link, layout, pls, vlsnr, payload_phase=None, pilot_samples=None
     sent = [qpsk[k[1]] if k[0] == "p" else None for k in plan]
     return samples, [None] * hm.HEADER_SAMPLES + sent
 
+
+def exact_frame(rng, layout, header, amplitude):
+    """A frame without noise or carrier: header symbols as integer (I, Q) pairs, QPSK payload."""
+    samples = [header[n] if n < 90 else header[90 + (n - 90) // 2] for n in range(hm.HEADER_SAMPLES)]
+    sent = [None] * hm.HEADER_SAMPLES
+    bits = rng.integers(0, 2, (layout.pay_len, 2))
+    for kind in frame_plan(layout):
+        if kind[0] == "p":
+            i, q = (1 - 2 * int(b) for b in bits[kind[1]])
+            samples.append((amplitude * i, amplitude * q))
+            sent.append(complex(i, q) / math.sqrt(2))
+        else:
+            samples.append((amplitude, 0))
+            sent.append(None)
+    return samples, sent
+
+
+def scaled(symbols, scale):
+    return [(int(round(scale * v.real)), int(round(scale * v.imag))) for v in np.asarray(symbols, dtype=complex)]
+
 # ---- Stream ---------------------------------------------------------------
 
 
@@ -154,8 +174,8 @@ def case_end(model):
     return max(ends)
 
 
-def finish(name, stream, writes, reads_at=None, checks=None):
-    """Runs the model, adds the closing reads, pads the stream and writes the files."""
+def complete(stream, writes, reads_at=None, checks=None):
+    """Runs the model, adds the closing reads, pads the stream and checks the result."""
     writes = sorted(writes, key=lambda w: w[0])
     model = hm.HdcModel(stream.records, writes).run()
     reads = list(reads_at(model)) if reads_at else []
@@ -165,6 +185,12 @@ def finish(name, stream, writes, reads_at=None, checks=None):
     model = hm.HdcModel(stream.records, writes, reads).run()
     if checks:
         checks(model)
+    return model
+
+
+def finish(name, stream, writes, reads_at=None, checks=None):
+    """Completes a case and writes its files."""
+    model = complete(stream, writes, reads_at, checks)
     write_case(name, model)
     return model
 
@@ -231,7 +257,7 @@ def fields(rng):
     return int(rng.integers(0, 128)), int(rng.integers(0, 64))
 
 
-def case_workload():
+def part_workload():
     rng = np.random.default_rng(101)
     stream = Stream(rng)
     pls, vlsnr = fields(rng)
@@ -246,11 +272,11 @@ def case_workload():
             writes += config_writes(stream.cycle - COMMIT_LEAD, lighter, layout)
         samples, sent = build_frame(random_link(rng, phase=phase), lighter if n >= 2 else layout, pls, vlsnr)
         stream.frame(samples, sent)
-    model = finish("workload", stream, writes, None, lambda m: expect_headers(m, pls, vlsnr))
+    model = complete(stream, writes, None, lambda m: expect_headers(m, pls, vlsnr))
     return model, stream
 
 
-def case_gaps():
+def part_gaps():
     rng = np.random.default_rng(202)
     stream = Stream(rng)
     pls, vlsnr = fields(rng)
@@ -264,11 +290,56 @@ def case_gaps():
     for _ in range(3):
         samples, sent = build_frame(random_link(rng), layout, pls, vlsnr)
         stream.frame(samples, sent, gaps=gaps, stray_sof=0.02)
-    model = finish("gaps", stream, writes, checks=lambda m: expect_headers(m, pls, vlsnr))
+    model = complete(stream, writes, checks=lambda m: expect_headers(m, pls, vlsnr))
     return model, stream
 
 
-def case_sof():
+HEADER_HOLE = 60
+PLS_GAP_PERIOD = 8
+
+
+def part_header_gaps():
+    rng = np.random.default_rng(909)
+    stream = Stream(rng)
+    vlsnr = int(rng.integers(0, 64))
+    layout = Layout(1800, 1, 600, 16)
+    writes = config_writes(0, layout)
+    stream.idle(FIRST_SOF)
+
+    # Both PLS indexes have bit 2 set and differ in bit 1. A sum word that
+    # took the old value of the word four symbols before would count against
+    # the first field and for the second, which the second frame carries in
+    # the larger share.
+    first = int(rng.integers(0, 32)) | 4
+    second = first ^ 2
+    plain = hm.header_symbols(first, vlsnr)
+    mixed = hm.header_symbols(second, vlsnr)
+    mixed = plain[:26] + [0.4 * a + 0.6 * b for a, b in zip(plain[26:90], mixed[26:90])] + plain[90:]
+
+    # The hole empties the header FIFO, so that the PLS symbols reach the
+    # accumulator at the input's own timing. One idle cycle after every
+    # eighth PLS symbol then issues a sum operation three cycles after one on
+    # the other bank, the spacing at which the bank check of the
+    # read-modify-write decides between holding and issuing.
+    def pls_gaps(position):
+        if position == 26:
+            return HEADER_HOLE
+        return int(26 < position < 90 and (position - 27) % PLS_GAP_PERIOD == 1)
+
+    samples, sent = exact_frame(rng, layout, scaled(plain, 100), 70)
+    stream.frame(samples, sent)
+    samples, sent = exact_frame(rng, layout, scaled(mixed, 100), 70)
+    stream.frame(samples, sent, gaps=pls_gaps)
+
+    def checks(model):
+        assert [f.fresh for f in model.frames] == [True, False]
+        assert [h[:2] for h in model.headers] == [(first, vlsnr)] * 2
+
+    model = complete(stream, writes, checks=checks)
+    return model, stream
+
+
+def part_sof():
     rng = np.random.default_rng(303)
     stream = Stream(rng)
     pls, vlsnr = fields(rng)
@@ -292,11 +363,11 @@ def case_sof():
         assert len(model.headers) == 5
         assert model.frames[1].fresh and model.frames[1].hdr is not None
 
-    model = finish("sof", stream, writes, checks=checks)
+    model = complete(stream, writes, checks=checks)
     return model, stream
 
 
-def case_layout():
+def part_layout():
     rng = np.random.default_rng(404)
     stream = Stream(rng)
     pls, vlsnr = fields(rng)
@@ -322,7 +393,7 @@ def case_layout():
         for w in model.writes:
             assert w.resp == (0x02 if (w.cycle, w.addr, w.strobe, w.data) in refused else 0x00), w
 
-    model = finish("layout", stream, writes + refused, checks=checks)
+    model = complete(stream, writes + refused, checks=checks)
     return model, stream
 
 
@@ -346,7 +417,7 @@ def pilot_point(phase):
 STEPS = (1023, 1024, 1025, -1023, -1024, -1025)
 
 
-def case_steps():
+def part_steps():
     rng = np.random.default_rng(505)
     stream = Stream(rng)
     pls, vlsnr = fields(rng)
@@ -389,11 +460,11 @@ def case_steps():
             assert sum(abs(b.step) == abs(big) for b in frame.pilots) == 1
         assert [r.value for r in model.reads[:6]] == [abs(s) for s in STEPS]
 
-    model = finish("steps", stream, writes, reads_at, checks)
+    model = complete(stream, writes, reads_at, checks)
     return model, stream
 
 
-def case_late():
+def part_late():
     rng = np.random.default_rng(606)
     stream = Stream(rng)
     pls, vlsnr = fields(rng)
@@ -418,7 +489,7 @@ def case_late():
         assert block.window[0] - late[0].leave > 500
         assert [r.value for r in model.reads[:2]] == [0, 2]
 
-    model = finish("late", stream, writes, reads_at, checks)
+    model = complete(stream, writes, reads_at, checks)
     return model, stream
 
 
@@ -426,7 +497,7 @@ SATURATION_FRAMES = 19
 SATURATION_SPLIT = 10
 
 
-def case_saturation():
+def part_saturation():
     rng = np.random.default_rng(707)
     stream = Stream(rng)
     pls, vlsnr = fields(rng)
@@ -460,11 +531,110 @@ def case_saturation():
         assert model.frames[-1].hdr[1] in (first_vlsnr, second_vlsnr)
         assert model.frames[-2].saturated >= 500 and model.frames[-1].saturated >= 500
 
-    model = finish("saturation", stream, writes, checks=checks)
+    model = complete(stream, writes, checks=checks)
     return model, stream
 
 
-def case_reset():
+WINNER_FRAMES = 11
+STRONG_TRANSFORM = 4096
+
+
+def part_winners():
+    rng = np.random.default_rng(1010)
+    stream = Stream(rng)
+    short = Layout(40, 1, 1440, 16)
+    final = Layout(1800, 1, 600, 16)
+    writes = config_writes(0, short)
+    stream.idle(FIRST_SOF)
+
+    # Every code block carries its own codeword with the complement bit set,
+    # at an index of its own, over the VL-SNR field's codeword at a quarter
+    # of the level. At weight 16 the sums of 11 frames put each block's
+    # decided transform below -4,096, with the field's value above the rest
+    # of that magnitude. The PLS halves do the same with a second PLS field.
+    field = int(rng.integers(0, 32))
+    indexes = [(field + 1 + b) % 32 for b in range(28)]
+    pls = (1 << 5) | (field + 29) % 32
+    pls_weak = (field + 30) % 32
+    plain = hm.header_symbols(pls, field)
+    weak_pls = hm.pls_symbols(pls_weak)
+    field_code = hm.rm_symbols(field, 0)
+
+    # The last frame turns the weaker codewords over, so that correlating
+    # its raw blocks with them gives a phase half a turn from the right one.
+    for n in range(WINNER_FRAMES):
+        layout = final if n == WINNER_FRAMES - 1 else short
+        sign = -1 if layout is final else 1
+        if layout is final:
+            writes += config_writes(stream.cycle - COMMIT_LEAD, final, short)
+        header = plain[:26] + [a + sign * 0.25 * b for a, b in zip(plain[26:90], weak_pls)]
+        for j in indexes:
+            header += [a + sign * 0.25 * b for a, b in zip(hm.rm_symbols(j, 1), field_code)]
+        header += plain[986:]
+        samples, sent = exact_frame(rng, layout, scaled(header, 100), 70)
+        stream.frame(samples, sent)
+
+    def checks(model):
+        assert model.headers == [(pls, field, model.frames[-1].hdr[2])]
+        decided = set()
+        for f in model.frames[-1].iterations[0].transforms[1:31]:
+            j = hm.strongest(f)
+            runner_up = max(abs(v) for k, v in enumerate(f) if k != j)
+            assert f[j] < -STRONG_TRANSFORM and runner_up >= -f[j] - STRONG_TRANSFORM, (j, f[j], runner_up)
+            decided.add(j)
+        assert decided == set(indexes) | {pls & 31}
+
+    model = complete(stream, writes, checks=checks)
+    return model, stream
+
+
+PHASE_FRAMES = 10
+
+
+def part_phases():
+    rng = np.random.default_rng(1111)
+    stream = Stream(rng)
+    short = Layout(40, 1, 1440, 16)
+    final = Layout(1800, 1, 600, 16)
+    writes = config_writes(0, short)
+    stream.idle(FIRST_SOF)
+
+    # The SOF and tail are real, so that the reference phase is 0 and each
+    # header symbol is summed exactly as sent. Every other symbol has an odd
+    # Q part and its block a phase of its own between 45 and 75 degrees, so
+    # that the least significant bit of the Q sums reaches the demapper's
+    # rounding in the second and third iterations. The VL-SNR index is below
+    # 4, so that every fourth position of a block has one codeword sign.
+    pls = int(rng.integers(0, 128))
+    vlsnr = int(rng.integers(1, 4))
+    symbols = hm.header_symbols(pls, vlsnr)
+    header = [(64 * int(v), 0) for v in symbols[:26]]
+    for b in range(29):
+        angle = math.radians(45 + 30 * b / 28)
+        level_i = int(round(48 * math.cos(angle)))
+        level_q = 2 * int(24 * math.sin(angle)) + 1
+        first, last = (26, 90) if b == 0 else (90 + 32 * (b - 1), 122 + 32 * (b - 1))
+        header += [(level_i * int(v), level_q * int(v)) for v in symbols[first:last]]
+    header += [(64 * int(v), 0) for v in symbols[986:]]
+    for n in range(PHASE_FRAMES):
+        layout = final if n == PHASE_FRAMES - 1 else short
+        if layout is final:
+            writes += config_writes(stream.cycle - COMMIT_LEAD, final, short)
+        samples, sent = exact_frame(rng, layout, header, 70)
+        stream.frame(samples, sent)
+
+    def checks(model):
+        frame = model.frames[-1]
+        assert all(f.theta_ref == 0 for f in model.frames)
+        assert all(model._header_symbol(f, h)[1] % 2 for f in model.frames for h in range(26, 986))
+        assert frame.hdr[:2] == (pls, vlsnr) and frame.hdr[2] < 255
+        assert all(455 <= p <= 910 for p in frame.iterations[1].phases[1:31]), frame.iterations[1].phases
+
+    model = complete(stream, writes, checks=checks)
+    return model, stream
+
+
+def part_reset():
     rng = np.random.default_rng(808)
     stream = Stream(rng)
     pls, vlsnr = fields(rng)
@@ -492,13 +662,71 @@ def case_reset():
         assert cut.end == "reset" and 0 < cut.emitted < layout.pay_len
         assert model.frames[2].fresh and model.frames[2].layout == layout and model.frames[2].first_seq == 0
 
-    model = finish("reset", stream, writes, checks=checks)
+    model = complete(stream, writes, checks=checks)
     return model, stream
 
 
-CASE_LIST = [("workload", case_workload), ("gaps", case_gaps), ("sof", case_sof), ("layout", case_layout),
-             ("steps", case_steps), ("late", case_late), ("saturation", case_saturation),
-             ("reset", case_reset)]
+# ---- Cases of several parts --------------------------------------------------
+
+PART_RESET = 8
+PART_SETTLE = 20
+
+
+def sticky_bits(model, cycle):
+    return sum(bit for bit in (1, 2, 4, 8)
+               if any(e[0] == bit and e[2] + hm.EVENT_CROSS < cycle for e in model.events))
+
+
+def check_parts(combined, parts, offsets):
+    """Each part must give in the case exactly what it gives alone, moved by its offset."""
+    ends = offsets[1:] + [len(combined.stream)]
+    headers = []
+    writes = iter(combined.writes)
+    reads = iter(combined.reads)
+    for (model, _), offset, end in zip(parts, offsets, ends):
+        moved = [(s[0] + offset,) + tuple(s[1:]) for s in model.symbols]
+        if [s for s in combined.symbols if offset <= s[0] < end] != moved:
+            raise AssertionError(f"the part at cycle {offset} leaves other symbols than alone")
+        headers += model.headers
+        for alone in model.writes:
+            if next(writes).resp != alone.resp:
+                raise AssertionError(f"write at {alone.cycle} of the part at {offset} answers otherwise")
+        sticky = sticky_bits(combined, offset)
+        for alone in model.reads:
+            read = next(reads)
+            value = alone.value | (sticky & alone.mask) if alone.addr & 0xFFC == STATUS else alone.value
+            if (read.resp, read.value) != (alone.resp, value):
+                raise AssertionError(f"read at {alone.cycle} of the part at {offset} gives {read.value:#x}")
+    if combined.headers != headers:
+        raise AssertionError("the header pulses differ from those of the parts")
+
+
+def combine(parts):
+    """Plays the parts one after another, each later one after a core reset of 8 cycles."""
+    stream = Stream(None)
+    writes, reads, offsets = [], [], []
+    for n, (model, part) in enumerate(parts):
+        if n:
+            for _ in range(PART_RESET):
+                stream.sample(0, 0, reset=True, valid=False)
+            stream.idle(PART_SETTLE)
+        offset = stream.cycle
+        offsets.append(offset)
+        stream.records += part.records
+        stream.sent.update({t + offset: v for t, v in part.sent.items()})
+        writes += [(w.cycle + offset, w.addr, w.strobe, w.data) for w in model.writes]
+        reads += [(r.cycle + offset, r.addr, r.mask) for r in model.reads]
+    combined = hm.HdcModel(stream.records, writes, reads).run()
+    check_parts(combined, parts, offsets)
+    return combined, stream
+
+
+CASE_LIST = [("workload", [part_workload]),
+             ("gaps", [part_gaps, part_header_gaps]),
+             ("framing", [part_sof, part_layout]),
+             ("pilots", [part_late, part_steps]),
+             ("sums", [part_saturation, part_winners, part_phases]),
+             ("reset", [part_reset])]
 
 
 def main():
@@ -506,10 +734,11 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names, all when none is given")
     args = parser.parse_args()
     os.makedirs(CASES_DIR, exist_ok=True)
-    for name, build in CASE_LIST:
+    for name, parts in CASE_LIST:
         if args.cases and name not in args.cases:
             continue
-        model, stream = build()
+        model, stream = combine([build() for build in parts])
+        write_case(name, model)
         summary(name, model, stream)
     return 0
 

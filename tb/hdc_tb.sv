@@ -377,6 +377,34 @@ module hdc_tb;
                                    32'd1439, 32'h0000_0800};
   logic [31:0] weight_values [7] = '{32'd17, 32'd16, 32'd0, 32'd31, 32'd1, 32'hFFFF_FFF0, 32'd9};
 
+  // ---- Reset sweeps ------------------------------------------------------
+
+  localparam int RESET_LEN    = 8;     // minimum length of either reset, core cycles
+  localparam int SWEEP_REGION = 64;
+  localparam int LAY_RESET    = 0;
+  localparam int LAY_A        = 1;
+  localparam int LAY_B        = 2;
+  localparam int LAY_SHORT    = 3;
+  localparam int LAY_PILOT    = 4;
+  localparam int EV_CUT       = 0;
+  localparam int EV_ABORT     = 1;
+  localparam int EV_HDR       = 2;
+  localparam int EV_LATE      = 3;
+
+  int          lay_pay [5] = '{2048, 40, 56, 8, 129};
+  int          lay_seg [5] = '{1440, 1440, 1440, 1440, 128};
+  int          lay_pil [5] = '{1, 0, 0, 0, 1};
+  int          power_order;      // 0: both resets together, 1: core reset first, 2: AXI reset first
+  int          core_low;         // samples with rst_core_n low, up to 2
+  int          axi_low;
+  int          hdr_last_cycle;
+  int          hdr_last_conf;
+  int          hdr_optional;     // frame whose header pulse a sweep reset may cut
+  int          hdr_delay;        // start of frame to hdr_valid of a loop that runs out
+  int          write_lag;        // drive point of a write to its handshake
+  int          irq_rises;
+  bit          irq_last;
+
   // ==========================================================================
   // Bench procedures
   // ==========================================================================
@@ -426,7 +454,8 @@ module hdc_tb;
       int e;
       e = fr_eh[f];
       if (e < 0) return;
-      if (!sure && !fr_vec[f]) err($sformatf("bench stimulus: frame %0d ends its loop in the uncertain window", f));
+      if (!sure && !fr_vec[f] && f != hdr_optional)
+        err($sformatf("bench stimulus: frame %0d ends its loop in the uncertain window", f));
       eh_cancel[e] = 1'b1;
       if (defer_frame == f) begin
         defer_frame = -1;
@@ -583,13 +612,15 @@ module hdc_tb;
         core_in_rst = 1'b1;
         return;
       end
+      // The two-flop synchronizer holds the front end in reset for the
+      // cycle of the release and the one after it.
       if (core_in_rst) begin
         core_in_rst = 1'b0;
         core_rst_end = t;
-        guard_until = t + 6;
+        guard_until = t + 2;
       end
       if (t < guard_until) begin
-        if (v && s) $display("NOTE cycle %0d: start of frame right after a core reset is taken as ignored", t);
+        if (v && s) $display("NOTE cycle %0d: start of frame in the synchronizer's cycles after a core reset, ignored", t);
         return;
       end
 
@@ -766,7 +797,7 @@ module hdc_tb;
           err($sformatf("frame %0d mixes layouts: symbols follow the %s set, the confidence the %s weight", f, chosen ? "new" : "old", fr_wsel[f] ? "new" : "old"));
       end
       fr_choice[f] = chosen;
-      fr_good[f] = chosen >= 0 && !killed && !of_badvec;
+      fr_good[f] = chosen >= 0 && (!killed || of_k == fr_pay[chosen][f]) && !of_badvec;
       fr_done[f] = 1'b1;
       of_active = 1'b0;
     endfunction
@@ -937,7 +968,11 @@ module hdc_tb;
       end
 
       // header port
-      if (hdr_valid && !core_rst) hdr_pulse(cycle);
+      if (hdr_valid && !core_rst) begin
+        hdr_last_cycle = cycle;
+        hdr_last_conf = hdr_conf;
+        hdr_pulse(cycle);
+      end
       if (!hdr_valid && !core_rst && !rst_prev && hdr_now != hdr_prev)
         err($sformatf("hdr fields changed without hdr_valid: %06h to %06h", hdr_prev, hdr_now));
       hdr_prev = hdr_now;
@@ -1002,14 +1037,20 @@ module hdc_tb;
       if (s_axi_arready) mon_r_out = 1'b1;
     endfunction
 
+    // Each domain is judged from the second sample in its first reset, so
+    // that nothing of the random start state is judged.
     static function automatic void sample_step();
-      if (abs_cycle < 8) return;
-      if ($isunknown({sym_i, sym_q, sym_valid, sym_sof, sym_eof, hdr_valid, hdr_pls, hdr_vlsnr, hdr_conf,
-                      s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready, s_axi_rdata,
-                      s_axi_rresp, s_axi_rvalid, irq}))
-        err("X on an output");
-      axi_monitor();
-      core_outputs();
+      if (!rst_core_n && core_low < 2) core_low++;
+      if (!rst_axi_n && axi_low < 2) axi_low++;
+      if (core_low >= 2 && $isunknown({sym_i, sym_q, sym_valid, sym_sof, sym_eof, hdr_valid, hdr_pls, hdr_vlsnr, hdr_conf}))
+        err("X on a core output");
+      if (axi_low >= 2 && $isunknown({s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready, s_axi_rdata,
+                                      s_axi_rresp, s_axi_rvalid, irq}))
+        err("X on an AXI output");
+      if (axi_low >= 2) axi_monitor();
+      if (axi_low >= 2 && irq && !irq_last) irq_rises++;
+      irq_last = irq;
+      if (core_low >= 2) core_outputs();
     endfunction
 
     // ==========================================================================
@@ -1755,6 +1796,8 @@ module hdc_tb;
       int e6;
       int f6;
       int pick;
+      int s7;
+      int e7;
 
       ready_mode = 1;
       drv_s_axi_bready = 1'b0;
@@ -1948,6 +1991,26 @@ module hdc_tb;
       rd_check(A_STEP_MAX, 0, 32'hFFFF_FFFF, 0, "STEP_MAX after a clean frame");
       check_header_reg(f6, "after the last frame");
       expect_regs_exact(32'h0000_0208, 32'h0000_3300, 32'hFFFF_FF00, 2, "at the end");
+
+      // STATUS bit 4 reads 0
+      wr(A_STATUS, 32'h0000_001F);
+      rd_check(A_STATUS, 32'h0000_0200, 32'hFFFF_FFFF, 0, "STATUS bit 4 after a write of 1");
+
+      // Frames with the codeword, then one with its complement: the loop turns
+      // the block phases by half a turn and back, so the decision changes at
+      // the last iteration, which sets STATUS bit 4 in revision A1. The last
+      // frame's header phase is then half a turn, so its payload values are
+      // not checked.
+      set_header_kind(1, 7'h5A, 6'h2B ^ 6'h20, 64, 0, 0);
+      wr(A_COMMAND, 32'h3);
+      s7 = cycle + 20;
+      e7 = put_frame(s7, 2084, 1440, 1, 100, 0, -1, 0, 1'b1);
+      e7 = put_frame(e7, 2084, 1440, 1, 100, 0, -1, 0, 1'b1);
+      e7 = put_frame(e7, 2084, 1440, 1, 100, 0, -1, 0, 1'b0, 1);
+      wait_axi_cycle(e7 + 20);
+      rd_check(A_STATUS, 32'h0000_0208, 32'hFFFF_FFFF, 0, "STATUS bit 4 after a decision change at the last iteration");
+      check_header_reg(n_frames - 1, "after the complemented codeword");
+      wait_axi_cycle(e7 + LATENCY + 40);
       axi_release();
     endtask
 
@@ -2043,6 +2106,8 @@ module hdc_tb;
       axi_release();
       wait_axi_cycle(e2 + HDR_LEN + 300);
       axi_reset_with_commit(0, "tail");
+      drain();
+      run_sweeps(1);
       drain();
     endtask
 
@@ -2158,7 +2223,25 @@ module hdc_tb;
       // statistics restart after the cut loops
       wait_axi_cycle(e + HDR_LEN + 100);
       wr(A_COMMAND, 32'h2);
+      drain();
+
+      // A start of frame in the first cycle after a core reset falls in the
+      // synchronizer's two cycles and is ignored; one two cycles later starts
+      // a frame.
+      for (int n = 0; n < 2; n++) begin
+        x = next_even(cycle + 24) + n;
+        put_core_reset(x, RESET_LEN);
+        void'(put_stub(x + RESET_LEN + 2 * n, 24));
+        wait_axi_cycle(x + RESET_LEN);
+        if (n == 0) rd_check(A_FRAMES, 0, 32'hFFFF_FFFF, 0, "FRAMES in the first cycle after a core reset");
+        wait_axi_cycle(x + 60);
+        rd_check(A_FRAMES, n, 32'hFFFF_FFFF, 0,
+                 $sformatf("FRAMES after a start of frame %0d cycles after a core reset", 2 * n));
+      end
       axi_release();
+      drain();
+      run_sweeps(0);
+      run_sweeps(2);
       drain();
     endtask
 
@@ -2233,8 +2316,587 @@ module hdc_tb;
     endtask
 
     // ==========================================================================
+    // Reset sweeps
+    // ==========================================================================
+
+    static function automatic string kind_name(int kind);
+      case (kind)
+        0: return "core reset";
+        1: return "AXI reset";
+        default: return "both resets";
+      endcase
+    endfunction
+
+    // ---- Layouts -----------------------------------------------------------
+
+    static function automatic int shadow_layout();
+      for (int l = 0; l < 5; l++)
+        if (sh_pay == lay_pay[l] && sh_seg == lay_seg[l] && sh_pil == lay_pil[l] && sh_w == 16) return l;
+      return -1;
+    endfunction
+
+    static function automatic void set_shadows(int l);
+      sh_pay = lay_pay[l];
+      sh_seg = lay_seg[l];
+      sh_pil = lay_pil[l];
+      sh_w = 16;
+    endfunction
+
+    // The next start of frame runs on layout l0, or on one of l0 and l1.
+    static function automatic void expect_layouts(int l0, int l1, int t);
+      set_shadows(l0);
+      pend_valid = l1 >= 0;
+      if (l1 >= 0) begin
+        pend_cycle = t;
+        pd_pay = lay_pay[l1];
+        pd_seg = lay_seg[l1];
+        pd_pil = lay_pil[l1];
+        pd_w = 16;
+      end
+    endfunction
+
+    static function automatic int layout_of(int f, int c);
+      for (int l = 0; l < 5; l++)
+        if (fr_pay[c][f] == lay_pay[l] && fr_seg[c][f] == lay_seg[l] && fr_pil[c][f] == lay_pil[l]) return l;
+      return -1;
+    endfunction
+
+    // Commits layout l unless the shadows hold it; the next start of frame,
+    // at least 20 cycles later, takes the commit.
+    static task automatic ensure_layout(int l, output bit committed);
+      committed = shadow_layout() != l;
+      if (!committed) return;
+      write_layout(lay_pay[l], lay_seg[l], lay_pil[l], 16);
+      wr(A_COMMIT, 1);
+    endtask
+
+    // ---- Stimulus ----------------------------------------------------------
+
+    // the first n samples of a header, which a start of frame or a reset cuts
+    static function automatic int put_stub(int start, int n);
+      if (start <= cycle + 1) fail_now("bench stimulus scheduled in the past");
+      for (int p = 0; p < n; p++) stim[start + p] = sample_rec(p == 0, hd_x[0][p + 6], 0);
+      if (start + n > stim_end) stim_end = start + n;
+      return start + n;
+    endfunction
+
+    static function automatic int frame_at(int t);
+      for (int f = n_frames - 1; f >= 0; f--) if (fr_sof[f] == t) return f;
+      return -1;
+    endfunction
+
+    // the layout that the symbols of frame f follow, once they have all left
+    static function automatic int live_choice(int f);
+      if (f < 0 || !of_active || of_frame != f) return -1;
+      for (int c = 0; c < fr_ncand[f]; c++)
+        if (of_cons[c] && of_k == fr_m[c][f]) return layout_of(f, c);
+      return -1;
+    endfunction
+
+    // ---- Resets and the AXI master -----------------------------------------
+
+    static task automatic axi_reset_at(int x);
+      wait_cycle(x);
+      drv_rst_axi_n = 1'b0;
+      idle_lines();
+      drv_s_axi_bready = 1'b1;
+      drv_s_axi_rready = 1'b1;
+      repeat (RESET_LEN) @(ev_drive);
+      drv_rst_axi_n = 1'b1;
+      drv_s_axi_bready = ready_mode == 0;
+      drv_s_axi_rready = ready_mode == 0;
+    endtask
+
+    // The chosen reset, or both, low for RESET_LEN core cycles from cycle x.
+    // The core reset is part of the stimulus; the AXI reset runs beside the
+    // master, which drops its request when the reset cuts it.
+    static task automatic sweep_reset(int kind, int x);
+      if (x <= cycle + 1) fail_now("sweep reset scheduled in the past");
+      if (kind != 1) put_core_reset(x, RESET_LEN);
+      if (kind != 0) begin
+        fork
+          axi_reset_at(x);
+        join_none
+      end
+    endtask
+
+    // the first clk_axi drive point after the reset of cycle x
+    static task automatic after_reset(int kind, int x);
+      wait_axi_cycle(x + RESET_LEN);
+      if (kind != 0) axi_reset_model();
+    endtask
+
+    // A write that an AXI reset may cut, started at a clk_axi drive point
+    // with bready high. hs is the cycle of its handshake edge and resp its
+    // response, each -1 where the reset took it.
+    static task automatic sweep_write(logic [11:0] addr, logic [31:0] data, output int hs, output int resp);
+      int n;
+      hs = -1;
+      resp = -1;
+      drv_s_axi_awaddr = addr;
+      drv_s_axi_wdata = data;
+      drv_s_axi_wstrb = 4'hF;
+      drv_s_axi_awprot = 3'($urandom);
+      drv_s_axi_awvalid = 1'b1;
+      drv_s_axi_wvalid = 1'b1;
+      drv_s_axi_bready = 1'b1;
+      n = 0;
+      while (hs < 0) begin
+        @(ev_axi_sample);
+        if (!rst_axi_n) break;
+        if (s_axi_awready && s_axi_wready) begin
+          @(ev_axi_drive);
+          hs = cycle;
+          last_hs = cycle;
+          idle_lines();
+        end else if (++n > AXI_TIMEOUT) begin
+          fail_now($sformatf("write to %03h not accepted", addr));
+        end
+      end
+      while (hs >= 0) begin
+        @(ev_axi_sample);
+        if (!rst_axi_n) break;
+        if (s_axi_bvalid) begin
+          resp = s_axi_bresp;
+          break;
+        end
+        if (++n > AXI_TIMEOUT) fail_now($sformatf("no response to the write of %03h", addr));
+      end
+      @(ev_drive);
+      if (drv_rst_axi_n) drv_s_axi_bready = ready_mode == 0;
+      if (trace_axi) $display("AXI cycle %0d: sweep write %03h data %08h handshake %0d response %0d", cycle, addr, data, hs, resp);
+    endtask
+
+    static task automatic measure_lag();
+      int w;
+      wait_axi_cycle(cycle + 2);
+      w = cycle;
+      wr(A_IRQ_EN, 0);
+      write_lag = last_hs - w;
+    endtask
+
+    // ---- Commit handshake --------------------------------------------------
+
+    // The frame that takes the commit starts 3 or 4 cycles after the
+    // handshake of the COMMIT write, so that its acknowledge meets either
+    // phase of clk_axi, and the reset falls from 2 cycles before that
+    // handshake to 9 after it, past the fall of COMMIT_PENDING. Frame A shows
+    // the outcome of an AXI reset, a later frame B that of a core reset.
+    static task automatic sweep_commit(int kind, int p);
+      int old_lay;
+      int new_lay;
+      int w;
+      int h;
+      int t;
+      int x;
+      int hs;
+      int resp;
+      int a;
+      int b;
+      int frame_a;
+      int frame_b;
+      int got;
+      bit pend;
+      bit either;
+      bit done_seen;
+      bit applied_seen;
+      string marks;
+      logic [31:0] data;
+
+      measure_lag();
+      marks = "";
+      done_seen = 1'b0;
+      applied_seen = 1'b0;
+      for (int d = -2; d <= 9; d++) begin
+        old_lay = shadow_layout();
+        if (old_lay < 0) fail_now("commit sweep: shadows on no known layout");
+        new_lay = (old_lay == LAY_A) ? LAY_B : LAY_A;
+        write_layout(lay_pay[new_lay], lay_seg[new_lay], lay_pil[new_lay], 16);
+
+        // schedule
+        w = next_even(cycle + 12);
+        h = w + write_lag;
+        t = h + 3 + p;
+        x = h + d;
+        if (kind == 1) a = put_frame(t, SWEEP_REGION, 1440, 1'b0, 100, 0, -1, 0, 1'b1);
+        else a = put_stub(t, 16);
+        sweep_reset(kind, x);
+        wait_axi_cycle(w);
+        sweep_write(A_COMMIT, 32'h1, hs, resp);
+        if (hs >= 0 && hs != h) fail_now($sformatf("commit sweep: handshake in cycle %0d, planned %0d", hs, h));
+        if (hs < 0 && (kind == 0 || x >= h))
+          err($sformatf("commit sweep, %s %0d cycles after the handshake: COMMIT write lost", kind_name(kind), d));
+        if (resp > 0) err($sformatf("commit sweep, %s %0d: COMMIT write response %0d", kind_name(kind), d, resp));
+
+        // frame A after an AXI reset: cancelled up to 3 cycles before its
+        // start of frame, applied from the cycle after it
+        if (kind == 1) begin
+          if (hs < 0 || x <= t - 3) expect_layouts(old_lay, -1, t);
+          else if (x > t) expect_layouts(new_lay, -1, t);
+          else expect_layouts(old_lay, new_lay, t);
+        end
+
+        // access in the first cycle after the reset
+        after_reset(kind, x);
+        rd_value(A_COMMIT, data);
+        pend = data[0];
+        if (kind != 0) begin
+          if (pend) err($sformatf("commit sweep, %s %0d: COMMIT_PENDING high after the AXI reset", kind_name(kind), d));
+          rd_model(A_LAYOUT, $sformatf("commit sweep, %s %0d: LAYOUT after the AXI reset", kind_name(kind), d));
+        end else if (x <= t && !pend) begin
+          err($sformatf("commit sweep, core reset %0d: a commit whose start of frame fell in the reset was lost", d));
+        end
+        r_pending = 1'b0;
+        r_pend_apply = -1;
+        pend_valid = 1'b0;
+
+        if (kind == 1) begin
+          // frame A shows whether the commit was applied once or cancelled
+          frame_a = frame_at(t);
+          wait_cycle(a + LATENCY + 8);
+          got = live_choice(frame_a);
+          if (got != old_lay && got != new_lay)
+            err($sformatf("commit sweep, AXI reset %0d: frame A on no complete layout", d));
+          else if (applied_seen && got != new_lay)
+            err($sformatf("commit sweep, AXI reset %0d: cancelled after a nearer reset applied it", d));
+          if (got == new_lay) applied_seen = 1'b1;
+          marks = {marks, (got == new_lay) ? "A" : "-"};
+          set_shadows((got == new_lay) ? new_lay : old_lay);
+        end else begin
+          // frame B after a core reset: the reset layout, or the commit where
+          // COMMIT_PENDING was still high after the reset
+          either = kind == 0 && x > t;
+          b = next_even(cycle + 30);
+          if (kind == 2) expect_layouts(LAY_RESET, -1, b);
+          else if (!either) expect_layouts(new_lay, -1, b);
+          else expect_layouts(LAY_RESET, new_lay, b);
+          a = put_frame(b, SWEEP_REGION, 1440, 1'b0, 100, 0, -1, 0, 1'b1);
+          wait_cycle(b + 1);
+          frame_b = frame_at(b);
+          if (frame_b < 0) fail_now("commit sweep: frame B not seen");
+          if (either) fr_poll[frame_b] = pend;
+          if (pend) begin
+            r_pending = 1'b1;
+            wait_axi_cycle(b + 40);
+            poll_commit_clear(20, $sformatf("commit sweep, core reset %0d: commit at frame B", d));
+          end
+          wait_cycle(a + LATENCY + 8);
+          got = live_choice(frame_b);
+          if (got != LAY_RESET && got != new_lay)
+            err($sformatf("commit sweep, %s %0d: frame B on no complete layout", kind_name(kind), d));
+          else if (got == new_lay && !pend)
+            err($sformatf("commit sweep, core reset %0d: frame B took a commit that COMMIT_PENDING no longer showed", d));
+          else if (got == LAY_RESET && pend)
+            err($sformatf("commit sweep, core reset %0d: COMMIT_PENDING high after the reset, frame B on the reset layout", d));
+          if (kind == 0) begin
+            if (pend && done_seen) err($sformatf("commit sweep, core reset %0d: pending again after a nearer reset ended it", d));
+            if (!pend) done_seen = 1'b1;
+            marks = {marks, pend ? "P" : "-"};
+          end else begin
+            marks = {marks, (got == LAY_RESET) ? "R" : "?"};
+          end
+          set_shadows((got == new_lay) ? new_lay : LAY_RESET);
+        end
+        pend_valid = 1'b0;
+      end
+
+      if (kind == 0 && !done_seen) err("commit sweep, core reset: COMMIT_PENDING still high at the last offset");
+      if (kind == 1 && !applied_seen) err("commit sweep, AXI reset: the commit never got through");
+      $display("NOTE sweep of the commit handshake, %s from -2 to 9 cycles after the COMMIT handshake (start of frame at %0d): %s",
+               kind_name(kind), 3 + p, marks);
+    endtask
+
+    // ---- Command pulse -----------------------------------------------------
+
+    static function automatic int conf_of(int n);
+      for (int a = 0; a < 1024; a++) sums_work[a] = addr_used(a) ? sat(n * hd_x[0][a], 2047) : 0;
+      decode_work();
+      return dec_conf;
+    endfunction
+
+    // A frame of 16 payload samples whose loop runs out. It returns once the
+    // symbols have left, with the confidence of the header pulse.
+    static task automatic command_frame(int s, string what, output int conf);
+      int e;
+      e = put_frame(s, 16, 1440, 1'b0, 100, 0, -1, 0, 1'b1);
+      wait_cycle(e + LATENCY + 8);
+      if (hdr_last_cycle < s + HDR_LEN) fail_now({what, ": no header pulse"});
+      conf = hdr_last_conf;
+      if (hdr_delay < 0) hdr_delay = hdr_last_cycle - s;
+    endtask
+
+    // COMMAND writes both CLEAR_SUMS and CLEAR_STATS; the reset falls from 2
+    // cycles before their handshake to 4 after it, past the core's edge.
+    static task automatic sweep_command(int kind);
+      int n;
+      int w;
+      int h;
+      int x;
+      int hs;
+      int resp;
+      int pred;
+      int conf;
+      bit sure;
+      bit stats_cleared;
+      bit sums_cleared;
+      bit seen_any;
+      string marks;
+      string what;
+      logic [31:0] data;
+
+      measure_lag();
+      wr(A_COMMAND, 32'h3);
+      command_frame(next_even(cycle + 20), "command sweep", conf);
+      n = 1;
+      if (conf != conf_of(1)) err($sformatf("command sweep: first frame after CLEAR_SUMS has confidence %02h, expected %02h", conf, conf_of(1)));
+      marks = "";
+      seen_any = 1'b0;
+      for (int d = -2; d <= 4; d++) begin
+        what = $sformatf("command sweep, %s %0d cycles after the handshake", kind_name(kind), d);
+        rd_check(A_LOOP_STAT, 32'h0000_3300, 32'h0000_FF00, 0, {what, ": statistics of the last loop"});
+        rd_value(A_LOOP_STAT, data);
+        if (data[7:0] == 0) err({what, ": FILL_MAX 0 after a loop"});
+
+        w = next_even(cycle + 12);
+        h = w + write_lag;
+        x = h + d;
+        sweep_reset(kind, x);
+        wait_axi_cycle(w);
+        sweep_write(A_COMMAND, 32'h3, hs, resp);
+        if (hs >= 0 && hs != h) fail_now($sformatf("command sweep: handshake in cycle %0d, planned %0d", hs, h));
+        if (resp >= 0) begin
+          pred = predict_write(A_COMMAND, 32'h3, 4'hF, hs);
+          if (pred != ANY && resp != pred) err($sformatf("%s: response %0d, expected %0d", what, resp, pred));
+        end
+
+        // access in the first cycle after the reset
+        after_reset(kind, x);
+        rd_value(A_LOOP_STAT, data);
+        if (kind != 1) begin
+          if (data != 32'h0000_F000) err($sformatf("%s: LOOP_STAT %08h after the core reset", what, data));
+          stats_cleared = 1'b1;
+        end else begin
+          stats_cleared = data[15:12] == 4'hF;
+          if (data != (stats_cleared ? 32'h0000_F300 : 32'h0000_3300 | (data & 32'hFF)) || (!stats_cleared && data[7:0] == 0))
+            err($sformatf("%s: LOOP_STAT %08h, neither cleared nor kept", what, data));
+        end
+
+        // the sums model: fresh after a core reset or a CLEAR_SUMS that the
+        // core must have seen, left to the check below otherwise
+        sure = kind != 1 || hs < 0 || x >= h + 2;
+        if (kind == 1) begin
+          fresh = 1'b0;
+          clear_req = sure && hs >= 0;
+          clear_cycle = h;
+          if (!sure) sums_unknown = 1'b1;
+          if (sure && hs >= 0) abort_since_clear = 1'b0;
+        end
+        command_frame(next_even(cycle + 20), what, conf);
+        if (conf == conf_of(1)) sums_cleared = 1'b1;
+        else if (conf == conf_of(n + 1)) sums_cleared = 1'b0;
+        else begin
+          err($sformatf("%s: confidence %02h, expected %02h (sums cleared) or %02h", what, conf, conf_of(1), conf_of(n + 1)));
+          sums_cleared = 1'b1;
+        end
+        n = sums_cleared ? 1 : n + 1;
+
+        if (kind != 1) begin
+          if (!sums_cleared) err({what, ": sums kept through a core reset"});
+          marks = {marks, "R"};
+        end else begin
+          if (sums_cleared != stats_cleared) err({what, ": CLEAR_SUMS and CLEAR_STATS of one write seen apart"});
+          if (hs < 0 && sums_cleared) err({what, ": a command made without its write"});
+          if (sure && hs >= 0 && !sums_cleared) err({what, ": command lost"});
+          if (seen_any && !sums_cleared) err({what, ": command lost after a nearer reset let it through"});
+          if (sums_cleared) seen_any = 1'b1;
+          if (!sure) abort_since_clear = abort_since_clear && !stats_cleared;
+          marks = {marks, sums_cleared ? "C" : "-"};
+        end
+      end
+      rd_check(A_LOOP_STAT, 32'h0000_3300, 32'h0000_FF00, 0, "command sweep: statistics of the last loop");
+      $display("NOTE sweep of the command pulse, %s from -2 to 4 cycles after the COMMAND handshake: %s", kind_name(kind), marks);
+    endtask
+
+    // ---- Core events -------------------------------------------------------
+
+    // Each case clears STATUS, starts the event in either phase of clk_axi,
+    // and puts the reset in one cycle of a window of 5 that holds the event's
+    // pulse and its two-cycle level. The window is placed from an anchor at
+    // the ports: the start of frame that cuts a frame or aborts a loop, the
+    // hdr_valid pulse, or the first symbol of the frame whose pilot is late.
+    // STATUS is read in the first cycle after the reset and 20 clk_axi cycles
+    // later.
+    static task automatic sweep_event(int kind, int ev, int p);
+      string names [4] = '{"FRAME_CUT", "LOOP_ABORT", "HDR_DONE", "PHASE_LATE"};
+      int bits [4] = '{2, 0, 3, 1};
+      string anchors [4] = '{"the start of frame", "the start of frame", "hdr_valid", "the first symbol"};
+      int first [4] = '{1, 1, 0, -8};
+      int s;
+      int e;
+      int y;
+      int start;
+      int x;
+      int f;
+      int bit_of;
+      bit committed;
+      bit got;
+      bit last;
+      bit zero_seen;
+      bit one_seen;
+      logic [3:0] expect_other;
+      string marks;
+      string what;
+      logic [31:0] data;
+      logic [31:0] later;
+
+      bit_of = bits[ev];
+      if (ev == EV_HDR && hdr_delay < 0) fail_now("event sweep: no header delay measured");
+      wr(A_COMMAND, 32'h1);
+      marks = "";
+      zero_seen = 1'b0;
+      one_seen = 1'b0;
+      last = 1'b0;
+      for (int i = 0; i < 5; i++) begin
+        what = $sformatf("%s sweep, %s at %0d from %s (phase %0d)", names[ev], kind_name(kind), first[ev] + i, anchors[ev], p);
+        committed = 1'b0;
+        if (ev == EV_ABORT || ev == EV_HDR) ensure_layout(LAY_SHORT, committed);
+        if (ev == EV_LATE) ensure_layout(LAY_PILOT, committed);
+
+        // stimulus, window and the other bits
+        s = next_even(cycle + 24) + p;
+        expect_other = 4'h0;
+        case (ev)
+          EV_CUT: begin
+            void'(put_stub(s, 20));
+            y = s + 120;
+            e = put_stub(y, 20);
+          end
+          EV_ABORT: begin
+            y = put_frame(s, 8, 1440, 1'b0, 100, 0, -1, 0, 1'b1) + 100;
+            e = put_stub(y, 20);
+          end
+          EV_HDR: begin
+            e = put_frame(s, 8, 1440, 1'b0, 100, 0, -1, 0, 1'b1);
+            y = s + hdr_delay;
+          end
+          default: begin
+            e = put_frame(s, 165, 128, 1'b1, 100, 0, 128, 1800, 1'b1);
+            y = s + HDR_LEN + LATENCY;
+            if (kind == 0) expect_other[3] = 1'b1;
+          end
+        endcase
+        start = y + first[ev];
+        x = start + i;
+        sweep_reset(kind, x);
+        wait_cycle(s + 1);
+        f = frame_at(s);
+        if (ev == EV_HDR) hdr_optional = f;
+
+        // clear what came before this frame
+        wait_axi_cycle(s + 12);
+        wr(A_STATUS, 32'hF);
+        rd_check(A_STATUS, 0, 32'h0000_001F, 0, {what, ": STATUS before the event"});
+        if (kind == 0) wr(A_IRQ_EN, 32'(1 << bit_of));
+        if (committed) begin
+          wait_axi_cycle(s + 40);
+          poll_commit_clear(20, {what, ": layout commit"});
+        end
+        if (cycle >= x - 4) fail_now({what, ": bench accesses run into the reset"});
+        irq_rises = 0;
+
+        // The outcome of a core reset shows on irq, and the bit is cleared
+        // within the reset, so that an edge after the release would set it
+        // again. bready is held high for the write to end in time.
+        if (kind == 0) begin
+          wait_axi_cycle(x + 2);
+          ready_mode = 0;
+          wr(A_STATUS, 32'(1 << bit_of));
+          ready_mode = 1;
+          drv_s_axi_bready = 1'b0;
+          drv_s_axi_rready = 1'b0;
+        end
+
+        // access in the first cycle after the reset, and a second read later
+        after_reset(kind, x);
+        rd_value(A_STATUS, data);
+        axi_idle_cycles(20);
+        rd_value(A_STATUS, later);
+        got = (kind == 0) ? irq_rises > 0 : data[bit_of];
+        if (irq_rises > 1) err($sformatf("%s: irq rose %0d times", what, irq_rises));
+        if (data[bit_of] || later[bit_of]) err($sformatf("%s: %s seen after the reset", what, names[ev]));
+        if (later[4:0] != data[4:0]) err($sformatf("%s: STATUS %08h after the reset, then %08h", what, data, later));
+        if (data[4]) err({what, ": STATUS bit 4 set"});
+        for (int b = 0; b < 4; b++)
+          if (b != bit_of && data[b] != expect_other[b]) err($sformatf("%s: STATUS bit %0d is %0b", what, b, data[b]));
+        if (kind == 0) begin
+          if (last && !got) err($sformatf("%s: %s lost after a nearer reset let it through", what, names[ev]));
+          if (ev == EV_HDR && got && !(hdr_last_cycle > s && hdr_last_cycle < x))
+            err({what, ": HDR_DONE without a header pulse before the reset"});
+          if (ev == EV_HDR && hdr_last_cycle > s && hdr_last_cycle <= x - 3 && !got)
+            err({what, ": HDR_DONE lost although its pulse left 3 cycles before the reset"});
+          last = got;
+        end
+        if (got) one_seen = 1'b1;
+        else zero_seen = 1'b1;
+        marks = {marks, got ? "1" : "0"};
+        wr(A_STATUS, 32'hF);
+        if (kind == 0) wr(A_IRQ_EN, 0);
+        hdr_optional = -1;
+        wait_cycle((ev == EV_HDR) ? e + LATENCY : e);
+      end
+
+      // the core reset must catch the level on both sides
+      if (kind == 0 && !(zero_seen && one_seen))
+        err($sformatf("%s sweep, core reset, phase %0d: the window does not hold the level (%s)", names[ev], p, marks));
+      $display("NOTE sweep of %s, %s at %0d to %0d cycles from %s (phase %0d): %s", names[ev],
+               kind_name(kind), first[ev], first[ev] + 4, anchors[ev], p, marks);
+    endtask
+
+    static task automatic run_sweeps(int kind);
+      int conf;
+      wd_limit = int'(abs_cycle) + 400000;
+      ready_mode = 1;
+      drv_s_axi_bready = 1'b0;
+      drv_s_axi_rready = 1'b0;
+      set_header(7'h2D, 6'h1C, 64);
+      axi_acquire();
+      wr(A_COMMAND, 32'h3);
+      if (shadow_layout() != LAY_A && shadow_layout() != LAY_B && shadow_layout() != LAY_RESET) begin
+        write_layout(lay_pay[LAY_A], lay_seg[LAY_A], lay_pil[LAY_A], 16);
+        wr(A_COMMIT, 1);
+        void'(put_stub(next_even(cycle + 24), 16));
+        wait_axi_cycle(cycle + 60);
+        poll_commit_clear(20, "sweep layout");
+      end
+      for (int p = 0; p < 2; p++) sweep_commit(kind, p);
+      sweep_command(kind);
+      for (int ev = 0; ev < 4; ev++)
+        for (int p = 0; p < 2; p++) sweep_event(kind, ev, p);
+
+      // one loop that runs out, for the figures
+      wr(A_COMMAND, 32'h2);
+      command_frame(next_even(cycle + 20), "last sweep frame", conf);
+      axi_release();
+    endtask
+
+    // ==========================================================================
     // Run control
     // ==========================================================================
+
+    // Both resets together for the minimum length, or one after the other
+    // with the other domain left in its random start state meanwhile.
+    static task automatic power_up();
+      while (abs_cycle < RESET_LEN) @(ev_drive);
+      drv_rst_core_n = 1'b1;
+      drv_rst_axi_n = 1'b1;
+      if (power_order == 0) return;
+      while (abs_cycle < 12) @(ev_drive);
+      if (power_order == 1) drv_rst_axi_n = 1'b0;
+      else drv_rst_core_n = 1'b0;
+      while (abs_cycle < 12 + RESET_LEN) @(ev_drive);
+      drv_rst_core_n = 1'b1;
+      drv_rst_axi_n = 1'b1;
+    endtask
 
     static task automatic read_figures(output int iter_min, output int fill_max);
       logic [31:0] data;
@@ -2316,8 +2978,9 @@ module hdc_tb;
       void'($urandom(seed));
 
       clk_core = 1'b0;
-      drv_rst_core_n = 1'b0;
-      drv_rst_axi_n = 1'b0;
+      power_order = (test_name == "core_reset") ? 1 : (test_name == "axi_reset") ? 2 : 0;
+      drv_rst_core_n = power_order == 2;
+      drv_rst_axi_n = power_order == 1;
       drv_smp_i = 0;
       drv_smp_q = 0;
       drv_smp_valid = 1'b0;
@@ -2425,6 +3088,15 @@ module hdc_tb;
       axi_since_release = 3;
       axi_busy = 1'b0;
       last_hs = 0;
+      core_low = 0;
+      axi_low = 0;
+      hdr_last_cycle = -1;
+      hdr_last_conf = 0;
+      hdr_optional = -1;
+      hdr_delay = -1;
+      write_lag = 4;
+      irq_rises = 0;
+      irq_last = 1'b0;
       foreach (stim[i]) stim[i] = 0;
       foreach (sums[i]) sums[i] = 0;
       n_blocks = 32;
@@ -2452,11 +3124,16 @@ module hdc_tb;
     {s_axi_araddr, s_axi_arprot, s_axi_arvalid, s_axi_rready} = '0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.142;
 
-    // The resets fall just after time 0, so that a two-state simulator,
-    // whose flops start at random, sees an edge on every asynchronous reset.
-    #(period_ns * 0.1);
-    rst_core_n = 1'b0;
-    rst_axi_n = 1'b0;
+    // The first resets fall just after time 0, so that a two-state
+    // simulator, whose flops start at random, sees an edge on every
+    // asynchronous reset.
+    #(period_ns * 0.05);
+    $display("NOTE outputs before any reset: sym %0b%0b%0b %02h %02h hdr %0b %02h %02h %02h axi %0b%0b%0b%0b%0b %08h irq %0b",
+             sym_valid, sym_sof, sym_eof, sym_i, sym_q, hdr_valid, hdr_pls, hdr_vlsnr, hdr_conf,
+             s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, s_axi_rdata, irq);
+    #(period_ns * 0.05);
+    rst_core_n = drv_rst_core_n;
+    rst_axi_n = drv_rst_axi_n;
     #(period_ns * 0.4);
     forever begin
       abs_cycle++;
@@ -2507,7 +3184,7 @@ module hdc_tb;
 
     vector_case = 0;
     case (test_name)
-      "workload", "gaps", "sof", "layout", "steps", "late", "saturation", "reset": vector_case = 1;
+      "workload", "gaps", "framing", "pilots", "sums", "reset": vector_case = 1;
       "axi_reset": vector_case = 2;
       "registers", "core_reset", "commit_sof": vector_case = 0;
       default: fail_now({"unknown test ", test_name});
@@ -2523,13 +3200,13 @@ module hdc_tb;
       skip_axi_reads = 1'b1;
     end
 
-    // initial resets, 16 core cycles, then 20 quiet cycles
-    while (abs_cycle < 16) @(ev_drive);
-    drv_rst_core_n = 1'b1;
-    drv_rst_axi_n = 1'b1;
+    // first resets, then quiet cycles
+    bench::power_up();
     while (abs_cycle < 36) @(ev_drive);
 
+    // events that the core made from its random start before its reset
     bench::axi_acquire();
+    if (power_order == 2) bench::wr(A_STATUS, 32'hF);
     if (vector_case == 2) begin
       ready_mode = 0;
       drv_s_axi_bready = 1'b1;
