@@ -28,10 +28,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # ---- Design ---------------------------------------------------------------
 
-# Registers keep their names and stay apart, so that the checks against the
-# RTL pair them one to one.
+# Registers keep their names, so that the checks against the RTL pair them
+# one to one. Registers that hold a constant or equal another go.
 set_register_policy keep
-set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top hdc {*}$rtl
