@@ -89,3 +89,9 @@ reason = "no register has a writable field above bit 16"
 what   = "constant_output"
 names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "a response is OKAY (00) or SLVERR (10), so its low bit is always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]",
+          "s_axi_rdata[28]", "s_axi_rdata[29]"]
+reason = "no register has a field on these bits and ID holds 0 there, so they always read 0"
