@@ -25,6 +25,11 @@ SIM_CHECK   = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 VIEWER     := openroad
 VIEWER_RUN  = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash
 
+# ---- Timing of the hand-off views -----------------------------------------
+
+TIMER      := sta
+TIMER_RUN   = $(TIMER) -no_init -no_splash -exit -threads $(THREADS)
+
 # ---- Layout stream --------------------------------------------------------
 
 STREAM     := klayout
