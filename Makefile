@@ -155,6 +155,107 @@ signoff-run: $(FINAL).gds
 power-sources: $(FINAL).odb
 	$(PYTHON) scripts/power_sources.py $(FINAL).def signoff/hdc_power.toml
 
+# ---- Hand-off views -------------------------------------------------------
+
+HANDOFF      := build/handoff
+REVISIONS    := a0 $(if $(wildcard build/a1/flow/6_final.odb),a1)
+VIEW_CORNERS := slow typ fast
+
+.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-check-a0 handoff-check-a1 clock-report \
+        base-layers test-base-layers
+
+handoff-a0 handoff-check-a0: REVISION_FLOW = $(BUILD)
+handoff-a1 handoff-check-a1: REVISION_FLOW = build/a1/flow
+handoff handoff-check handoff-a0 handoff-a1 handoff-check-a0 handoff-check-a1 clock-report \
+base-layers test-base-layers: THREADS = 4
+
+handoff: $(addprefix handoff-,$(REVISIONS))
+handoff-check: $(addprefix handoff-check-,$(REVISIONS))
+
+# The views come from a copy of the revision's final database, so that a
+# flow run meanwhile cannot mix two layouts in them.
+handoff-a0 handoff-a1: handoff-%:
+	@for file in 6_final.odb 6_final.v 6_final.gds; do \
+	    test -f $(REVISION_FLOW)/$$file || { echo "handoff-$*: $(REVISION_FLOW)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$*/work/logs
+	cp $(REVISION_FLOW)/6_final.odb $(HANDOFF)/$*/work/6_final.odb
+	cp $(REVISION_FLOW)/6_final.v $(HANDOFF)/$*/hdc.v
+	cp $(REVISION_FLOW)/6_final.gds $(HANDOFF)/$*/hdc.gds
+	cmp -s $(REVISION_FLOW)/6_final.odb $(HANDOFF)/$*/work/6_final.odb \
+	    && cmp -s $(REVISION_FLOW)/6_final.v $(HANDOFF)/$*/hdc.v \
+	    && cmp -s $(REVISION_FLOW)/6_final.gds $(HANDOFF)/$*/hdc.gds \
+	    || { echo "handoff-$*: $(REVISION_FLOW) changed while it was copied"; exit 1; }
+	cd $(HANDOFF)/$* && sha256sum work/6_final.odb hdc.v hdc.gds > work/sources.sha256
+	HANDOFF_DIR=$(HANDOFF)/$* $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$*/work/logs/handoff.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$*/work/logs/handoff.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	    log=$(HANDOFF)/$*/work/logs/model_$$corner.log; \
+	    echo "timing model at $$corner"; \
+	    HANDOFF_DIR=$(HANDOFF)/$* HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff_model.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	    log=$(HANDOFF)/$*/work/logs/sdc_$$mode.log; \
+	    echo "constraints of mode $$mode"; \
+	    HANDOFF_DIR=$(HANDOFF)/$* HANDOFF_MODE=$$mode $(PNR_RUN) flow/handoff_sdc.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	done
+	$(PYTHON) flow/handoff_gds.py $(HANDOFF)/$* $(HANDOFF)/$*/work/gds.txt
+	$(if $(filter a1,$*),mkdir -p $(HANDOFF)/$*/eco && cp eco/README.rst $(HANDOFF)/$*/eco/README.rst)
+	@ls -l $(HANDOFF)/$* | tail -n +2
+
+# Every view is read back, and every session runs even after a failure, so
+# that check.txt names each view with the tool that read it.
+HANDOFF_VIEWS = hdc.gds hdc.lef hdc.v hdc_func.sdc hdc_shift.sdc \
+                $(foreach corner,$(VIEW_CORNERS),hdc_$(corner).lib hdc_$(corner).spef)
+check_line    = printf '%-9s %-15s %-7s %-5s %s\n' $(1) >> $(HANDOFF)/$*/check.txt
+check_session = $(2) > $(HANDOFF)/$*/work/logs/$(1).log 2>&1 \
+                || { failed=1; $(call check_line,session $(1) - fail "see work/logs/$(1).log"); };
+
+handoff-check-a0 handoff-check-a1: handoff-check-%:
+	@for view in $(HANDOFF_VIEWS) $(if $(filter a1,$*),eco/README.rst); do \
+	    test -f $(HANDOFF)/$*/$$view \
+	        || { echo "handoff-check-$*: $(HANDOFF)/$*/$$view is missing (make handoff)"; exit 1; }; \
+	done
+	@failed=0; \
+	export HANDOFF_DIR=$(HANDOFF)/$*; \
+	printf '%-9s %-15s %-7s %-5s %s\n' view file tool state result > $(HANDOFF)/$*/check.txt; \
+	$(call check_session,check_lef,$(PNR_RUN) flow/handoff_check_lef.tcl) \
+	for corner in $(VIEW_CORNERS); do \
+	    export HANDOFF_CORNER=$$corner; \
+	    $(call check_session,check_netlist_$$corner,$(TIMER_RUN) flow/handoff_check_netlist.tcl) \
+	    $(call check_session,check_model_$$corner,$(TIMER_RUN) flow/handoff_check_model.tcl) \
+	    for mode in func shift; do \
+	        $(call check_session,check_sdc_$${mode}_$$corner,HANDOFF_MODE=$$mode $(TIMER_RUN) flow/handoff_check_sdc.tcl) \
+	    done; \
+	done; \
+	$(call check_session,check_gds,$(PYTHON) flow/handoff_gds.py $(HANDOFF)/$* $(HANDOFF)/$*/check.txt) \
+	$(if $(filter a1,$*),$(call check_line,eco eco/README.rst - - "not read by a tool");) \
+	cat $(HANDOFF)/$*/check.txt; \
+	exit $$failed
+
+# ---- Clock insertion report -----------------------------------------------
+
+clock-report: handoff-a0
+	rm -f $(HANDOFF)/a0/work/clock_insertion.txt
+	@for corner in $(VIEW_CORNERS); do \
+	    log=$(HANDOFF)/a0/work/logs/clock_$$corner.log; \
+	    HANDOFF_DIR=$(HANDOFF)/a0 CLOCK_CORNER=$$corner CLOCK_TABLE=$(HANDOFF)/a0/work/clock_insertion.txt \
+	        $(PNR_RUN) flow/clock_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	cp $(HANDOFF)/a0/work/clock_insertion.txt $(REPORTS)/clock_insertion.txt
+	@cat $(REPORTS)/clock_insertion.txt
+
+# ---- Base layers of A0 and A1 ---------------------------------------------
+
+base-layers:
+	$(PYTHON) scripts/compare_base_layers.py --threads $(THREADS) $(FINAL).gds build/a1/flow/6_final.gds
+
+test-base-layers:
+	$(PYTHON) tests/base_layers/run.py --gds $(FINAL).gds --work build/base_layers --threads $(THREADS)
+
 # ---- CI -------------------------------------------------------------------
 
 check-tools:
