@@ -91,6 +91,21 @@ foreach {diode pin} $guarded {
 }
 puts "SRAM diodes moved to their pins' new nets: $moved"
 
+# A repair buffer whose only loads were such diodes now drives nothing.
+set idle {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} { lappend idle $inst }
+}
+foreach inst $idle {
+    set net [[lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+}
+puts "buffers left with no load: [llength $idle], removed"
+
 detailed_placement
 global_route -end_incremental
 
