@@ -8,6 +8,7 @@ THREADS    ?= 8
 
 SYNTH      := gatesyn
 SYNTH_RUN   = TMPDIR=/tmp $(SYNTH) tools/synth.tcl
+UNITS_RUN   = TMPDIR=/tmp $(SYNTH) tools/synth_units.tcl
 
 # ---- Layout ---------------------------------------------------------------
 
