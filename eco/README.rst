@@ -62,120 +62,590 @@ AXI domain reads the flop directly, so its reset enters through D. A write to
 ``STATUS`` does not clear it, an AXI reset alone leaves it, and it does not
 reach ``irq``.
 
-2. Gate counts
-==============
+2. Spare mapping
+================
 
-2.1 Method
+Both changes are mapped by hand onto the spare cell types (Juterbog-HDC VL-SNR
+header combiner, revision A0, section 7), and are wired from the spare
+clusters of A0's final layout. The gate counts leave out the spare flop and
+the tie cells, which are listed apart. The A0 nets that a change reads are
+found in the database by the register names that synthesis keeps, and each is
+followed through buffers and inverters to its source. A net that already has 8
+loads, the cell library's fanout limit, is replaced by the copy of the same
+polarity in its buffer tree nearest to the new load. Where only copies of the
+other polarity have room, a spare ``inv_2`` on the nearest of them gives the
+signal, and counts as a gate of its change.
+
+2.1 Change (a)
+--------------
+
+The step test is taken in the equal form
+``(step[11] ^ step[10]) & (step[11] | (step[9:0] != 0))``, and its complement
+gates ``measure_done`` into the new load enable. In A0 each of the 12
+accepted-phase registers selects between its own output and the measured
+phase in an a22oi gate, with a copy of ``measure_done`` on one input and a
+copy of its complement on the other. These 24 select inputs move to the new
+enable of the same polarity, six on each driver.
+
+The following table gives the gates of change (a) by their output net, as
+wired on the A0 database of section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Output net
+     - Cell
+     - Function
+   * - ``a1_u_reest_step_11``
+     - ``inv_2``
+     - ``step[11]``, from its complement, since its own output has 8 loads
+   * - ``a1_step_low_zero``
+     - ``nor4_1``
+     - ``step[3:0] == 0``
+   * - ``a1_step_mid_zero``
+     - ``nor4_1``
+     - ``step[7:4] == 0``
+   * - ``a1_step_high_zero``
+     - ``nor2_1``
+     - ``step[9:8] == 0``
+   * - ``a1_step_nonzero``
+     - ``nand4_1``
+     - ``step[9:0] != 0``, with ``a1_step_high_zero`` on two inputs
+   * - ``a1_step_turn``
+     - ``xor2_1``
+     - ``step[11] ^ step[10]``
+   * - ``a1_step_small``
+     - ``o21ai_1``
+     - complement of the step test
+   * - ``a1_accept_load_n``
+     - ``nand2_1``
+     - complement of ``accept_load``, to six select inputs
+   * - ``a1_accept_load``
+     - ``inv_2``
+     - ``accept_load``, to six select inputs
+   * - ``a1_accept_load_1``
+     - ``buf_2``
+     - ``accept_load``, to six select inputs
+   * - ``a1_accept_load_n_1``
+     - ``buf_2``
+     - complement of ``accept_load``, to six select inputs
+
+2.2 Change (b)
+--------------
+
+While ``dec_load`` is high, the D inputs of the decision register carry the
+new PLS and VL-SNR fields, so each of the 13 field bits is compared between
+the register's D input and its output. When ``dec_load`` is low the two are
+equal. The PLS bits take XOR2 and the VL-SNR bits XNOR2, so that as few as
+seven clusters can give all 13 compares. The reduction is gated by
+``dec_load & dec_last``, which is the D input of ``u_header_out.take`` in A0.
+
+``DEC_CHANGED`` is a spare flop that already sits on a ``clk_core`` leaf and
+in a scan chain. Its D input takes ``rst_n & (change | ~clear_stats &
+dec_changed)``, with the synchronized core reset taken from the tree that
+drives the D input of ``u_regs.core_ready``. Its scan connections stay as they
+are, and its output net is renamed ``a1_dec_changed``.
+
+``STATUS`` is word 0x00C of ``s_axi_araddr[11:2]``, decoded again from the
+address input buffers. Bit 4 of ``STATUS`` reads 0 in A0, so the D input of
+``u_axi.s_axi_rdata[4]`` takes ``DEC_CHANGED`` in a cycle that reads ``STATUS``
+(``s_axi_arready`` high) and its A0 input in every other cycle.
+
+The following table gives the gates of change (b) by their output net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Output net
+     - Cell
+     - Function
+   * - ``a1_differs_0`` to ``a1_differs_6``
+     - ``xor2_1``
+     - ``dec_pls[6:0]``, D input against output
+   * - ``a1_equal_7`` to ``a1_equal_12``
+     - ``xnor2_1``
+     - ``dec_vlsnr[5:0]``, D input against output
+   * - ``a1_pls_low_equal``
+     - ``nor4_1``
+     - PLS bits 0 to 3 equal
+   * - ``a1_pls_high_equal``
+     - ``nor4_1``
+     - PLS bits 4 to 6 equal, fourth input on the cluster's tie-low
+   * - ``a1_vlsnr_low_differs``
+     - ``nand4_1``
+     - a VL-SNR bit 0 to 3 differs
+   * - ``a1_others_differ``
+     - ``nand4_1``
+     - a PLS bit or VL-SNR bit 4 or 5 differs
+   * - ``a1_change_n``
+     - ``o21ai_1``
+     - complement of ``dec_change_evt``
+   * - ``a1_clear_stats_n``
+     - ``inv_2``
+     - complement of ``clear_stats``
+   * - ``a1_core_reset``
+     - ``inv_2``
+     - complement of the synchronized core reset
+   * - ``a1_keep_n``
+     - ``nand2_1``
+     - complement of ``~clear_stats & dec_changed``
+   * - ``a1_dec_changed_next``
+     - ``a21oi_1``
+     - D input of the ``DEC_CHANGED`` flop
+   * - ``a1_araddr_low_zero``
+     - ``nor4_1``
+     - address bits 2, 3, 6 and 7 low
+   * - ``a1_araddr_high_zero``
+     - ``nor4_1``
+     - address bits 8 to 11 low
+   * - ``a1_status_word_n``
+     - ``nand4_1``
+     - address is not ``STATUS``
+   * - ``a1_status_read``
+     - ``mux2_1``
+     - ``s_axi_arready`` while ``STATUS`` is addressed, A1 input on the
+       cluster's tie-low
+   * - ``a1_read_data_4``
+     - ``mux2_1``
+     - D input of ``u_axi.s_axi_rdata[4]``
+
+2.3 Gate counts
+---------------
+
+Both changes stay under 30 gates. NAND4, NOR4, O21AI and XNOR2 in the
+clusters bring them below the 13 and 29 gates of the earlier mapping onto
+eight gate types. The copy of ``step[11]`` in change (a) depends on the loads
+that A0's repair left on that register, and is needed in the A0 database of
+section 3.
+
+The following table gives the cells of each change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Change
+     - Gates
+     - Gates by type
+     - Flops and ties
+   * - (a)
+     - 11
+     - 2 ``nor4_1``, 1 ``nor2_1``, 1 ``nand4_1``, 1 ``xor2_1``, 1 ``o21ai_1``,
+       1 ``nand2_1``, 2 ``inv_2``, 2 ``buf_2``
+     - none
+   * - (b)
+     - 27
+     - 7 ``xor2_1``, 6 ``xnor2_1``, 4 ``nor4_1``, 3 ``nand4_1``, 2 ``mux2_1``,
+       2 ``inv_2``, 1 ``o21ai_1``, 1 ``nand2_1``, 1 ``a21oi_1``
+     - 1 ``sdfrbpq_1`` spare flop, its ``RESET_B`` on the cluster's tie-high,
+       and two gate inputs on tie-low cells of their clusters
+
+3. Layout change
+================
+
+3.1 Method
 ----------
 
-The A0 RTL, each patch alone and both together were synthesized with the
-flow's synthesis script (slow corner library, technology LEF, same polarity,
-kept registers and the flow's dont-use list). The changed modules were also
-synthesized alone with the same settings and a clock of 7.142 ns (14.284 ns
-for ``hdc_axi``). In both, the totals move by far more than the change itself,
-in either direction, because synthesis restructures unrelated logic.
+``eco/a1_eco.tcl`` runs on A0's final database and writes A1's fill stage to
+``build/a1/flow``. A0's final step (``flow/final.tcl``) then writes A1's
+database, DEF, netlist and SPEF there under A0's file names, and the GDS step
+merges the cell layouts. No instance is added, moved or resized, and the
+filler cells stay as placed.
 
-The following table gives the cell totals, in which registers are included.
+A spare gate is free while its output is open. A spare flop is free while its
+D input is tied low, and serves only on a ``clk_core`` leaf and in a chain.
+Each gate takes the free spare of its type nearest to the mean place of the
+pins that it joins, so each change draws on the clusters around its logic.
+The spares keep their dont_touch mark after the edit.
 
-========================================  ========  ========  ========
-Synthesis                                 A0        A1        Change
-========================================  ========  ========  ========
-Whole design, patch (a)                   45,864    45,827    -37
-Whole design, patch (b)                   45,864    45,902    +38
-Whole design, both patches                45,864    45,822    -42
-``hdc_reest`` alone, patch (a)            2,368     2,371     +3
-``hdc_loop`` alone, patch (b)             25,242    25,227    -15
-``hdc_regs`` alone, patch (b)             303       309       +6
-``hdc_axi`` alone, patch (b)              491       496       +5
-========================================  ========  ========  ========
+The incremental global router follows the edits. Every net that gains or
+loses a pin loses its wires, and the detailed router then routes these nets
+alone on Metal2 to Metal5, with pin access on Metal1. Antenna violations are
+cured with metal bridges only, because a diode would be a new instance.
 
-Only one register is added in the whole design (``u_regs.dec_changed``), and
-every other register name is the same in A0 and A1. In the whole-design
-netlists, the logic cone of the 12 accepted-phase registers grows from 30 to
-38 cells with patch (a), and the cone of ``u_regs.dec_changed`` has 25 cells, 20
-of them used by nothing else.
+The detailed router can move an A0 wire to make way for a new one. The
+script compares every other net's wire with A0's after each route. Where one
+moved, the round is taken back, and the next rounds hold that net in place as
+fixed special wiring of its A0 shapes, with its own wire restored after the
+route. Where a held wire shuts in a spare's pin, that spare is set aside. On
+the A0 database of section 3.2 the fourth round routed clean. The first moved
+four A0 nets, the second found no way into ``spare_25_13_mux2_1`` and
+``spare_24_5_buf_2`` past them, and the third moved
+``u_payload_derot.act_seg_len[3]``.
 
-Each change's own logic was therefore synthesized alone, with the A0 nets
-that it reads as ports, once with the flow's library and once restricted to
-the spare cell types. A mapping by hand onto the spare types was proven equal
-to the patch's function by a SAT miter, which fails as it should on a mapping
-with one input moved.
+The script stops after ten rounds, and on any wiring fault, antenna violation
+or rule violation after the last one. It writes its record to
+``build/a1/flow/reports/6_1_eco.txt``.
 
-2.2 Cells of each change
-------------------------
+3.2 Spare instances
+-------------------
 
-The following table gives the change's own cells by type. The gate count
-leaves out the flop and tie cells, which are listed after the gates.
+The figures of section 3 come from A0's final database built from commit
+f08f323, and the sign-off figures from run h4.6 (``build/signoff/h4.6``).
 
-==================================  =====  ==========================================================
-Change and mapping                  Gates  Cells
-==================================  =====  ==========================================================
-(a) flow library                    7      2 nor4, 2 a21oi, 1 nand3, 1 nor2, 1 nor2b
-(a) spare types, synthesis          13     7 nor2, 3 nand2, 2 a21oi, 1 inv_2
-(a) spare types, by hand            13     6 nor2, 5 nand2, 1 mux2, 1 inv_2
-(b) flow library                    22     7 xor2, 6 xnor2, 2 nand4, 2 nor4, 1 nand3, 1 nand2b, 1 a21o,
-                                           1 a21oi, 1 inv_1, plus 1 dfrbpq_1 and 1 tiehi
-(b) spare types, synthesis          34     13 xor2, 10 nor2, 5 nand2, 4 inv_2, 2 a21oi, plus 1 dfrbpq_1
-                                           and 1 tiehi
-(b) spare types, by hand            29     13 xor2, 9 nor2, 4 nand2, 2 mux2, 1 a22oi, plus 1 scan flop
-==================================  =====  ==========================================================
+The following table gives the spare instances of change (a). They come from
+four clusters near the step and accepted-phase registers.
 
-The hand mappings reuse A0 nets and give both polarities of the accepted-phase
-enable, because the A0 enable of each of the 12 accepted-phase registers is an
-a22oi that takes ``measure_done`` and its complement. Synthesis of (b) alone
-builds its own ``dec_load & dec_last`` and the inverters of the clear and the
-reset, which the hand mapping takes from A0.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
 
-The following table gives the A0 nets that the hand mapping of (b) takes.
+   * - Instance
+     - Cell
+     - Output net
+   * - ``spare_25_8_inv_2``
+     - ``sg13g2_inv_2``
+     - ``a1_u_reest_step_11``
+   * - ``spare_25_6_nor4_1``
+     - ``sg13g2_nor4_1``
+     - ``a1_step_low_zero``
+   * - ``spare_24_6_nor4_1``
+     - ``sg13g2_nor4_1``
+     - ``a1_step_mid_zero``
+   * - ``spare_25_5_nor2_1``
+     - ``sg13g2_nor2_1``
+     - ``a1_step_high_zero``
+   * - ``spare_25_5_nand4_1``
+     - ``sg13g2_nand4_1``
+     - ``a1_step_nonzero``
+   * - ``spare_25_6_xor2_1``
+     - ``sg13g2_xor2_1``
+     - ``a1_step_turn``
+   * - ``spare_25_6_o21ai_1``
+     - ``sg13g2_o21ai_1``
+     - ``a1_step_small``
+   * - ``spare_25_6_nand2_1``
+     - ``sg13g2_nand2_1``
+     - ``a1_accept_load_n``
+   * - ``spare_25_6_inv_2``
+     - ``sg13g2_inv_2``
+     - ``a1_accept_load``
+   * - ``spare_25_5_buf_2``
+     - ``sg13g2_buf_2``
+     - ``a1_accept_load_1``
+   * - ``spare_24_6_buf_2``
+     - ``sg13g2_buf_2``
+     - ``a1_accept_load_n_1``
 
-================================  ==============================================
-A0 net                            Found in the A0 netlist as
-================================  ==============================================
-``dec_load & dec_last``           the D input of ``u_header_out.hdr_valid``
-``~clear_stats``                  an inverter on ``u_regs.clear_stats``
-``~rst_n`` (core)                 an inverter on the core reset synchronizer
-``STATUS`` word decode            the decode that gates ``CORE_READY`` into bit 9
-``s_axi_arready``, read-data D    the read handshake flop, the D net of bit 4
-================================  ==============================================
+The following table gives the spare instances of change (b). They come from
+15 clusters between the decision registers and the AXI read-data registers.
 
-The read-data term takes two MUX2. One forms the ``STATUS`` decode AND
-``s_axi_arready`` with its other input tied low, and the other passes
-``DEC_CHANGED`` to the D net of read-data bit 4 while ``STATUS`` is read, which
-is correct because bit 4 reads 0 in A0. The spare flop's ``RESET_B`` needs a high level, from a tie-high net nearby
-or from an ``inv_2`` on the cluster's tie-low, so (b) takes 29 or 30 gates.
-These nets must be found again in the frozen A0 netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
 
-3. Spare cover
-==============
+   * - Instance
+     - Cell
+     - Output net
+   * - ``spare_28_12_xor2_1``
+     - ``sg13g2_xor2_1``
+     - ``a1_differs_0``
+   * - ``spare_28_11_xor2_1``
+     - ``sg13g2_xor2_1``
+     - ``a1_differs_1``
+   * - ``spare_27_11_xor2_1``
+     - ``sg13g2_xor2_1``
+     - ``a1_differs_2``
+   * - ``spare_27_12_xor2_1``
+     - ``sg13g2_xor2_1``
+     - ``a1_differs_3``
+   * - ``spare_29_11_xor2_1``
+     - ``sg13g2_xor2_1``
+     - ``a1_differs_4``
+   * - ``spare_28_13_xor2_1``
+     - ``sg13g2_xor2_1``
+     - ``a1_differs_5``
+   * - ``spare_28_10_xor2_1``
+     - ``sg13g2_xor2_1``
+     - ``a1_differs_6``
+   * - ``spare_28_12_xnor2_1``
+     - ``sg13g2_xnor2_1``
+     - ``a1_equal_7``
+   * - ``spare_28_11_xnor2_1``
+     - ``sg13g2_xnor2_1``
+     - ``a1_equal_8``
+   * - ``spare_27_12_xnor2_1``
+     - ``sg13g2_xnor2_1``
+     - ``a1_equal_9``
+   * - ``spare_27_11_xnor2_1``
+     - ``sg13g2_xnor2_1``
+     - ``a1_equal_10``
+   * - ``spare_28_13_xnor2_1``
+     - ``sg13g2_xnor2_1``
+     - ``a1_equal_11``
+   * - ``spare_27_13_xnor2_1``
+     - ``sg13g2_xnor2_1``
+     - ``a1_equal_12``
+   * - ``spare_27_11_nor4_1``
+     - ``sg13g2_nor4_1``
+     - ``a1_pls_low_equal``
+   * - ``spare_28_11_nor4_1``
+     - ``sg13g2_nor4_1``
+     - ``a1_pls_high_equal``
+   * - ``spare_27_11_nand4_1``
+     - ``sg13g2_nand4_1``
+     - ``a1_vlsnr_low_differs``
+   * - ``spare_27_12_nand4_1``
+     - ``sg13g2_nand4_1``
+     - ``a1_others_differ``
+   * - ``spare_26_11_o21ai_1``
+     - ``sg13g2_o21ai_1``
+     - ``a1_change_n``
+   * - ``spare_26_12_flop``
+     - ``sg13g2_sdfrbpq_1``
+     - ``a1_dec_changed``
+   * - ``spare_25_13_inv_2``
+     - ``sg13g2_inv_2``
+     - ``a1_clear_stats_n``
+   * - ``spare_24_13_inv_2``
+     - ``sg13g2_inv_2``
+     - ``a1_core_reset``
+   * - ``spare_26_13_nand2_1``
+     - ``sg13g2_nand2_1``
+     - ``a1_keep_n``
+   * - ``spare_26_12_a21oi_1``
+     - ``sg13g2_a21oi_1``
+     - ``a1_dec_changed_next``
+   * - ``spare_24_14_nor4_1``
+     - ``sg13g2_nor4_1``
+     - ``a1_araddr_low_zero``
+   * - ``spare_25_14_nor4_1``
+     - ``sg13g2_nor4_1``
+     - ``a1_araddr_high_zero``
+   * - ``spare_24_14_nand4_1``
+     - ``sg13g2_nand4_1``
+     - ``a1_status_word_n``
+   * - ``spare_24_14_mux2_1``
+     - ``sg13g2_mux2_1``
+     - ``a1_status_read``
+   * - ``spare_26_13_mux2_1``
+     - ``sg13g2_mux2_1``
+     - ``a1_read_data_4``
 
-The following table gives the content of each spare cluster, as placed on an
-80 um grid.
+3.3 Nets and wire
+-----------------
 
-=============================  =======  ============================================
-Cell                           Count    Use in these changes
-=============================  =======  ============================================
-``sg13g2_nand2_1``             1        NAND2
-``sg13g2_nor2_1``              1        NOR2
-``sg13g2_xor2_1``              1        XOR2
-``sg13g2_mux2_1``              1        MUX2, or XOR2 with ``inv_2`` on one input
-``sg13g2_a21oi_1``             1        a21oi, or NAND2 or NOR2 with inputs tied
-``sg13g2_a22oi_1``             1        a22oi, or NAND2 or NOR2 with inputs tied
-``sg13g2_inv_2``               1        INV
-``sg13g2_buf_2``               1        BUF, for the 12-load enables of (a)
-``sg13g2_sdfrbpq_1``           0 or 1   the ``DEC_CHANGED`` flop, every second cluster
-=============================  =======  ============================================
+The change adds 38 nets, one for each gate output, and renames the spare
+flop's output net from ``spare_26_12_flop_Q`` to ``a1_dec_changed``. No net is
+removed. 91 A0 nets change their pins and are routed again. Sign-off counts
+130 rerouted nets, which are exactly the nets whose connections changed (the
+renamed net under its A0 name), so no other wire moved.
 
-Change (a) needs 11 NAND2 or NOR2 functions, one MUX2 and one INV, which three
-clusters hold, and a BUF for each enable polarity if the 12 loads need one.
-In the current A0 placement four clusters lie within 90 um of the step and
-accepted-phase registers.
+The following table gives the A0 nets whose pins change.
 
-Change (b) is bound by its 13 XOR2. A cluster gives one XOR2, and a second
-from its MUX2 and ``inv_2``, so the compare draws on at least seven clusters.
-Eight clusters lie within 120 um of the decision registers in the current A0
-placement, four of them with a flop. The read-data mux pair comes from the
-clusters at the north edge, where four lie within 90 um of the read-data
-register. The two changes lie about 470 um apart and share no cluster.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - A0 nets
+     - Count
+     - Change of pins
+   * - ``u_reest.step[10:0]``, and the complement of ``step[11]``
+     - 12
+     - one load added
+   * - ``u_reest.measure_done`` and the five nets of its buffers and inverters
+       that drove the select inputs
+     - 6
+     - one load added on ``measure_done``, 24 select inputs removed
+   * - ``dec_pls`` and ``dec_vlsnr`` outputs and D inputs
+     - 26
+     - one load added
+   * - D input of ``u_header_out.take``, output of ``u_regs.clear_stats``, one
+       copy of the core reset, output of ``s_axi_arready``
+     - 4
+     - one load added
+   * - outputs of the ``s_axi_araddr[11:2]`` input buffers
+     - 10
+     - one load added
+   * - A0 D input of ``u_axi.s_axi_rdata[4]``
+     - 1
+     - register removed, read-data MUX2 added
+   * - output of ``spare_26_12_flop`` (``a1_dec_changed``)
+     - 1
+     - two loads added
+   * - tie-low nets of the used clusters
+     - 31
+     - loads removed
+
+The following table gives the wire length of the changed nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Nets
+     - A0 (um)
+     - A1 (um)
+   * - 38 added nets
+     - 0.0
+     - 4,033.3
+   * - 91 A0 nets routed again
+     - 6,822.1
+     - 11,239.7
+
+The whole layout holds 2,968,439.66 um of signal wire in A1.
+
+The A0 buffer ``rebuffer2989`` (``sg13g2_buf_1``) drove only select inputs of
+the accepted-phase registers and is left without a load, and so are the tie
+cells ``spare_27_11_tie0`` and ``spare_27_12_tie0``.
+
+3.4 Timing
+----------
+
+The following table gives the worst slack of the paths through the new nets
+in the functional mode, timed on the parasitics of run h4.6 with the three
+corners loaded in one session (``make -f eco/Makefile.inc a1-timing``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Paths
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Worst setup start
+   * - (a) through the accepted-phase enables
+     - slow
+     - 2.427
+     - 1.359
+     - ``u_reest.step[4]``
+   * - (a) through the accepted-phase enables
+     - typical
+     - 4.313
+     - 0.802
+     - ``u_reest.step[4]``
+   * - (a) through the accepted-phase enables
+     - fast
+     - 5.317
+     - 0.489
+     - ``u_reest.step[4]``
+   * - (b) to the ``DEC_CHANGED`` flop
+     - slow
+     - 2.060
+     - 0.874
+     - ``u_loop.dec_load``
+   * - (b) to the ``DEC_CHANGED`` flop
+     - typical
+     - 4.019
+     - 0.516
+     - ``u_loop.dec_load``
+   * - (b) to the ``DEC_CHANGED`` flop
+     - fast
+     - 5.129
+     - 0.309
+     - ``u_loop.dec_load``
+   * - (b) to read-data bit 4
+     - slow
+     - 4.036
+     - 0.598
+     - ``s_axi_araddr[7]``
+   * - (b) to read-data bit 4
+     - typical
+     - 5.172
+     - 0.366
+     - ``s_axi_araddr[7]``
+   * - (b) to read-data bit 4
+     - fast
+     - 5.823
+     - 0.210
+     - ``s_axi_araddr[7]``
+
+No timing or electrical repair was needed.
+
+The following table gives the worst slack of the whole layout in the
+functional mode, from sign-off run h4.a0b on A0 and run h4.6 on A1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slack (ns)
+     - Corner
+     - A0
+     - A1
+   * - setup
+     - slow
+     - 0.379
+     - 0.379
+   * - setup
+     - typical
+     - 2.817
+     - 2.813
+   * - setup
+     - fast
+     - 3.014
+     - 3.011
+   * - hold
+     - slow
+     - 0.233
+     - 0.233
+   * - hold
+     - typical
+     - 0.121
+     - 0.121
+   * - hold
+     - fast
+     - 0.045
+     - 0.045
+
+3.5 Equivalence and sign-off
+----------------------------
+
+The netlist of A1's final database is proved equal to the A1 RTL by
+``make -f eco/Makefile.inc a1-equivalence``, with the A1 synthesis stages as
+hints, ``scan_en`` held at 0 and the scan outputs taken off both designs, as
+for A0. The target took 28 s with the synthesis and ended with exit 0.
+
+The following table gives the sign-off checks of A1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Check
+     - Result
+     - Run
+   * - ``frozen``
+     - pass, placement, base layers, pins, pin order, outline and clock tree
+       unchanged, 0 cells added, removed, moved or resized, 130 nets rerouted
+     - h4.6
+   * - ``equiv``
+     - pass, 6 of 6 items, against the A1 synthesis with ``scan_en`` at 0
+     - h4.6
+   * - ``slack``
+     - pass, 39 of 39 items, both modes at the slow, typical and fast corners
+     - h4.6
+   * - ``electrical``
+     - pass, 19 of 19 items
+     - h4.6
+   * - ``antenna``
+     - pass
+     - h4.6
+   * - ``routing``
+     - pass, 6 of 6 items, 0 router violations
+     - h4.6
+   * - ``drc``
+     - DRCRESULT
+     - h4.7
+   * - ``lvs``
+     - LVSRESULT
+     - h4.7
+
+The script's own checks were each seen to stop it on a wrong input. With one
+round allowed, the first route moved four A0 wires and the script stopped.
+With all 12 select inputs of one polarity on one driver, it stopped at the
+load limit (13 loads on ``a1_accept_load_n``). With the wire of
+``a1_step_turn`` destroyed after routing, it stopped on one wiring fault.
+
+The equivalence target was run twice on wrong netlists, made from an earlier
+A0 database, and failed both times. One was an A1 netlist with one
+compare moved (``dec_vlsnr[5]``'s D input against ``dec_vlsnr[4]``'s output),
+the other that A0's final netlist. The checker found no proof in either
+(exit 2, after 2 and 4.5 minutes), so the target stops, though neither run
+gave a counterexample.
 
 4. Checks
 =========
@@ -232,7 +702,21 @@ Command                                                 Result
 ``make -f eco/Makefile.inc a1-rtl``                     ``build/a1/rtl`` with both patches
 ``make -f eco/Makefile.inc a1-rtl A1_PATCHES=PATCH``    ``build/a1/rtl`` with the patch ``PATCH`` alone
 ``make -f eco/Makefile.inc a1-synth``                   ``build/a1/1_synth.v`` and ``build/a1/reports/``
+``make -f eco/Makefile.inc a1-eco``                     ``build/a1/flow/6_final.odb``, ``.def``, ``.v`` and ``.spef``
+``make -f eco/Makefile.inc a1-gds``                     ``build/a1/flow/6_final.gds``
+``make -f eco/Makefile.inc a1-equivalence``             the proof of ``build/a1/flow/6_final.v`` in ``build/a1/equivalence``
+``make -f eco/Makefile.inc a1-timing``                  ``build/a1/flow/reports/a1_paths.txt``
 ======================================================  ==================================================
+
+The layout targets start from ``A0_FINAL`` (``build/flow/6_final`` by default),
+and ``a1-timing`` reads the parasitics of the sign-off run ``A1_SIGNOFF``
+(``build/signoff/hdc_a1`` by default). The layout change is signed off with:
+
+.. code-block:: sh
+
+   make -f eco/Makefile.inc a1-gds a1-equivalence a1-bench
+   signoff run signoff/hdc_a1.toml --out build/signoff/hdc_a1
+   make -f eco/Makefile.inc a1-timing
 
 The file can also be included by the top-level ``Makefile``, after
 ``tools/tools.mk``.
@@ -240,11 +724,501 @@ The file can also be included by the top-level ``Makefile``, after
 6. Open points
 ==============
 
-The spare mapping has not been timed, routed or checked for equivalence
-against the A1 RTL in a layout. The A0 nets of section 2.2 were found in the
-synthesized A0 netlist and must be found again in the frozen one. Change (b)
-was not simulated at gate level. The repository's bench compares with the A0
-reference model, which has no A1 behaviour, so it cannot check A1. On the A1
-RTL its pilot cases (``steps``, ``late``, ``saturation``, ``sof``, ``layout``,
-``reset``, ``commit_sof``) give other payload symbols than on the A0 RTL, as the
-hold expects, and the other cases give the same results.
+The figures of section 3 were taken on A0's final database built from commit
+f08f323. A later A0 database needs ``make -f eco/Makefile.inc a1-gds`` and a
+new A1 sign-off run. The script finds its nets and spares again there, and
+the instances, rounds, wire lengths and slacks can then differ from those
+given here. The copy of ``step[11]`` in change (a) is one such difference.
+
+The A1 netlist has not been simulated at gate level. The goals check of A1
+has not been run, so the four cell figures rest on the frozen check, which
+gives 0 for each.
+
+The equivalence target's runs on wrong netlists ended without a proof rather
+than with a counterexample.
+
+The slack of section 3.4 comes from one session with all three corners on
+sign-off's parasitics, not from sign-off's own timer, and covers the
+functional mode only. Sign-off's slack check covers both modes at every
+corner.
+
+The script's test that no other wire moved compares the length, the size and
+a sum of the words of each wire, which a moved wire could pass by chance.
+Sign-off's count of rerouted nets agrees with it on this layout. A round that
+is taken back restores the wires that the router changed, but a held net's
+wire that was destroyed after its release was not restored, so nothing may
+edit wires between the release and the comparison.
+
+``a1_accept_load_n`` and the copy of the core reset that the sticky flop reads
+carry 8 loads, the fanout limit.
+
+The A1 testbench is described in section 7.
+
+7. A1 testbench
+===============
+
+The A1 testbench is the A0 testbench ``hdc_tb`` with the test patch
+``a1_bench.patch``, and its expected results come from the A0 reference model
+with ``a1_model.patch``. Both copies, the vectors and the A1 ``design.json``
+are built under ``build/a1`` and never committed. The bench checks at the
+ports only, as in A0.
+
+The following table gives what ``make -f eco/Makefile.inc a1-bench`` builds,
+after ``a1-rtl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Path
+     - Content
+   * - ``build/a1/tb/hdc_tb.sv``
+     - the A0 testbench with ``a1_bench.patch``, which adds the runs ``hold``
+       and ``dec_changed`` and the A1 value of one ``STATUS`` read
+   * - ``build/a1/model/``
+     - the reference model with ``a1_model.patch``, and the case generator
+   * - ``build/a1/cases/``
+     - the A1 vectors, written by ``a1_cases.py`` and then compared with a
+       fresh run of the A1 model (``--check``)
+   * - ``build/a1/design.json``
+     - written by ``a1_design.py``: the A0 file with the RTL, bench and model
+       at ``build/a1``, the data at ``build/a1/cases``, ``+cases=build/a1/cases``
+       added to every run, and the runs ``hold`` and ``dec_changed`` added
+
+The A1 bench is signed off with these commands:
+
+.. code-block:: sh
+
+   make -f eco/Makefile.inc a1-bench
+   signoff run signoff/hdc_a1.toml --only design,bench,coverage,mutants
+
+The patches are made against ``tb/hdc_tb.sv`` and ``model/hdc_model.py`` as
+they stand, and a hunk that no longer applies stops the build.
+
+7.1 Reference model
+-------------------
+
+The A1 model writes the accepted pilot phase into the pilot phase table. A
+block whose step has a magnitude above 1,024 leaves the accepted phase as it
+was, and every other block sets it to its measured phase. The accepted phase
+is 0 after a core reset and is not reloaded at a start of frame, so a held
+first block writes the last phase accepted in the previous frame.
+``STEP_MAX`` still takes every measured step.
+
+A loop that completes its three iterations raises ``DEC_CHANGED`` in its end
+window when the PLS or VL-SNR decision of the third iteration differs from
+that of the second. The bit is read as ``STATUS`` bit 4 with the same
+six-cycle margin as the other status events. ``CLEAR_STATS``, over the
+command's window, and a core reset clear it. A read that meets a set or a
+clear is refused as ambiguous, so the generator must move it.
+
+7.2 Cases
+---------
+
+``a1_cases.py`` takes every case of ``tests/cases`` with its stimulus, writes
+and reads unchanged, adds bit 4 to the mask of every ``STATUS`` read, and
+writes the A1 model's results. No A0 case sets ``DEC_CHANGED``. Only
+``pilots`` changes its payload, because its blocks with steps of +1,025 and
+-1,025 are held, and 1,749 of its 19,200 symbols differ from the A0 case. Two
+cases are added.
+
+The following table gives the two A1 cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 68
+
+   * - Case
+     - Cycles
+     - Frames
+     - Content
+   * - ``hold``
+     - 32,853
+     - 8
+     - ``PAY_LEN`` 1,800 and ``SEG_LEN`` 360, four pilot blocks a frame, each
+       of 36 equal samples whose sum gives an exact arctangent, and a
+       ``STEP_MAX`` read after each complete frame
+   * - ``dec_changed``
+     - 56,753
+     - 14
+     - noiseless frames at phase 0, ``PAY_LEN`` 1,900 and ``SEG_LEN`` 475, and a
+       ``STATUS`` read (bits 0 to 4 and 9) after every loop and after every
+       write or reset that must leave or clear bit 4
+
+In both cases a core reset cuts a frame late in its payload, after its loop
+and its pilot blocks. A hole of 14 cycles in the input leaves no symbol due at
+the reset edge.
+
+7.3 Runs
+--------
+
+The A0 runs replay the A1 vectors and check what they check in A0
+(Juterbog-HDC testbench, revision A0, sections 2 and 3), with one exception.
+After the frame with the complemented codeword at the end of ``registers``,
+``STATUS`` must read 0x218 in A1, where A0 reads 0x208. ``hold`` is a vector
+run. ``dec_changed`` is a vector run followed by an AXI reset, after which
+``STATUS`` must read exactly 0x210 (bits 0 to 3 cleared by the reset, bit 4
+kept), and ``IRQ_EN`` written with all ones must read 0xF while ``irq`` stays
+low.
+
+The following table gives the frames of ``hold``. The phases are offsets from
+the carrier at the first pilot block, except in the second frame, whose phases
+are absolute (100 degrees is 1,138).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 24 12 32
+
+   * - Frame
+     - Check
+     - Pilot phases
+     - Held in A1
+     - Table entries in A1
+   * - 1
+     - single outlier
+     - 0, 1,500, 0, 0 (payload at 0)
+     - 2, 3
+     - 0, 0, 0, 0
+   * - 2
+     - 0, 100, 100 and 100 degrees
+     - 0, 1,138, 1,138, 1,138
+     - 2
+     - 0, 0, 1,138, 1,138
+   * - 3
+     - steps of exactly +1,024 and -1,024
+     - 0, 1,024, 1,024, 0
+     - none
+     - as measured
+   * - 4
+     - steps of exactly +1,025 and -1,025
+     - 0, 1,025, 1,025, 0
+     - 2, 4
+     - 0, 0, 1,025, 1,025
+   * - 5
+     - held first block of a frame
+     - 1,500 in all four
+     - 1
+     - last accepted phase of frame 4, then 1,500
+   * - 6
+     - consecutive held blocks
+     - 0, 1,100, 2,200, 3,300
+     - 2, 3, 4
+     - 0, 0, 0, 0
+   * - 7
+     - frame cut by a core reset
+     - 0, 0, 0, 0
+     - none
+     - as measured
+   * - 8
+     - held first block after a core reset
+     - 1,500 in all four
+     - 1
+     - 0, then 1,500
+
+The derotator interpolates each segment between table entries, so a held
+block changes the payload symbols of the two segments around it.
+
+The frames of ``dec_changed`` carry a PLS field P and a VL-SNR field A, their
+complements (not P, not A), and a VL-SNR field B whose codeword index differs
+from that of A. On sums that hold a codeword, a frame with its complement
+correlates negatively in the blocks of that field, so the second iteration
+turns them by half a turn and decides the complement, and the third turns
+them back. A frame with B correlates to 0 in every VL-SNR block, where the
+arctangent then gives 1,136 (about 100 degrees) in the second and the third
+iteration, so its decision changes at the second iteration only. In the frame
+part not A, the first ten VL-SNR blocks carry not A, so the decision stays A
+and only the confidence changes between the last two iterations (from 60 to
+120).
+
+The following table gives the steps of ``dec_changed`` and the value of bit 4
+that the read after each step expects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 54
+
+   * - Step
+     - Frame or event
+     - Bit 4
+     - Check
+   * - 1 to 3
+     - A, A, A
+     - 0
+     - no change in any iteration; the first load of the first frame differs
+       from the register's reset value
+   * - 4
+     - not A
+     - 1
+     - VL-SNR decision changes between the last two iterations
+   * - 5
+     - A
+     - 1
+     - sticky across a frame without a change
+   * - 6
+     - ``STATUS`` written with 0x10
+     - 1
+     - a write of 1 to bit 4 leaves it
+   * - 7
+     - ``CLEAR_STATS``
+     - 0
+     - cleared by ``CLEAR_STATS``
+   * - 8
+     - B
+     - 0
+     - decision changes at the second iteration only
+   * - 9
+     - A
+     - 0
+     - the first load differs from the previous frame's decision only
+   * - 10
+     - part not A
+     - 0
+     - the confidence alone changes at the last iteration
+   * - 11
+     - not P
+     - 1
+     - PLS decision changes between the last two iterations
+   * - 12
+     - ``CLEAR_STATS``
+     - 0
+     - cleared again
+   * - 13
+     - not A
+     - 1
+     - set again
+   * - 14
+     - A, cut by a core reset
+     - 0
+     - cleared by a core reset
+   * - 15 to 17
+     - A, A, not A
+     - 0, 0, 1
+     - set again after the reset
+   * - 18
+     - ``STATUS`` written with 0x10
+     - 1
+     - a write of 1 to bit 4 leaves it
+   * - end
+     - AXI reset
+     - 1
+     - kept through an AXI reset, and not on ``irq``
+
+7.4 Results
+-----------
+
+The A1 bench was signed off (design, bench, coverage and mutants) on the A1
+RTL built from both patches, with the ten A0 runs and the two A1 runs. All
+four checks passed.
+
+The following table gives each run in that sign-off (Verilator 5.046, one
+thread). The sign-off counted 10.8 s of RTL simulation for the twelve runs
+(``rtl_simulation_s``). The runs workload, reset, registers, axi_reset,
+core_reset and commit_sof start from Verilator's random state with the seeds
+that the A0 ``design.json`` gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 14 18 14 10
+
+   * - Run
+     - Result
+     - Time
+     - Samples per cycle
+     - Latency min to max
+     - Iterations min
+     - Fill max
+   * - workload
+     - pass
+     - 0.2 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+   * - gaps
+     - pass
+     - 0.3 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+   * - framing
+     - pass
+     - 0.4 s
+     - 0.9952
+     - 1900 to 1900
+     - 3
+     - 36
+   * - pilots
+     - pass
+     - 0.4 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+   * - sums
+     - pass
+     - 0.9 s
+     - 1.0000
+     - 1900 to 1900
+     - (left out)
+     - 36
+   * - reset
+     - pass
+     - 0.2 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+   * - registers
+     - pass
+     - 0.6 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+   * - axi_reset
+     - pass
+     - 2.3 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+   * - core_reset
+     - pass
+     - 4.4 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+   * - commit_sof
+     - pass
+     - 0.5 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+   * - hold
+     - pass
+     - 0.3 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+   * - dec_changed
+     - pass
+     - 0.5 s
+     - 1.0000
+     - 1900 to 1900
+     - 3
+     - 36
+
+The times are the wall times that Verilator printed for each run, and they
+vary with the load of the machine. A1 thus shows a payload latency of exactly 1,900 cycles and
+three completed iterations per frame, as A0 does.
+
+The following table gives the coverage and mutant figures of the same
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Result
+     - Bar
+   * - lines of the A1 RTL
+     - 98.90 % (1,348 of 1,363)
+     - 90 %
+   * - branches of the A1 RTL
+     - 98.06 % (606 of 618)
+     - 90 %
+   * - mutants over all modules
+     - 27 of 30 caught
+     - 26 of 30
+   * - mutants in control logic
+     - 19 of 20 caught
+     - 14 of 20
+   * - mutants surviving
+     - ``u_loop.u_decide.pair_valid`` stuck at 1, ``u_loop.read_slot``
+       never reset, an inverted term of ``u_accum.sum1_en``, and the inverted
+       condition ``best_done & best_vlsnr`` of ``u_loop.u_decide.vlsnr_result``
+     -
+
+The one mutant drawn in the logic that A1 adds (``step[10]`` inverted in the
+step test) was caught. No mutant fell in the logic of ``DEC_CHANGED``.
+
+7.5 Failure on a wrong design
+-----------------------------
+
+Each check of the two A1 runs was run once on a design that must fail it, in
+Verilator outside the sign-off, with the A1 bench and vectors above. The wrong
+designs are the A0 RTL and copies of the A1 RTL with one line changed.
+Checks that expect what A0 also does (the ±1,024 frame, the frame cut by the
+reset, the reads that expect bit 4 at 0, and ``irq``) can only fail on such a
+copy.
+
+The following table gives the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Design
+     - Run
+     - Result
+   * - A0 RTL
+     - ``hold``
+     - fail: 5,688 symbols in frames 1, 2, 4, 5, 6 and 8, and 1 of 7 frames
+       left correct; frames 3 and 7 passed
+   * - A0 RTL
+     - ``pilots``
+     - fail: 1,749 symbols after the held blocks
+   * - A0 RTL
+     - ``registers``
+     - fail: ``STATUS`` 0x208 after the complemented codeword
+   * - A0 RTL
+     - ``dec_changed``
+     - fail: the reads of steps 4, 5, 6, 11, 13, 17, 18 and the end, the
+       read before the AXI reset, and ``STATUS`` after it (0x200), 10 in all
+   * - A1, step test at ``|step|`` of 1,024 or more
+     - ``hold``
+     - fail: 1,428 symbols, all in frame 3
+   * - A1, compare at every decision load
+     - ``dec_changed``
+     - fail: the reads of steps 1, 2, 3, 8, 9, 10, 15 and 16
+   * - A1, PLS left out of the compare
+     - ``dec_changed``
+     - fail: the read of step 11
+   * - A1, confidence added to the compare
+     - ``dec_changed``
+     - fail: the read of step 10
+   * - A1, ``CLEAR_STATS`` does not clear the bit
+     - ``dec_changed``
+     - fail: the reads of steps 7, 8, 9, 10 and 12
+   * - A1, a core reset does not clear the bit (the flop starts at 0)
+     - ``dec_changed``
+     - fail: the reads of steps 14, 15 and 16
+   * - A1, the bit ORed into ``irq``
+     - ``dec_changed``
+     - fail: ``irq`` at 1 after the AXI reset
+
+The A0 runs of this revision passed on the A0 RTL in a sign-off of design and
+bench. With the A1 bench and vectors, every A0 run but ``pilots`` and
+``registers`` also passed on the A0 RTL.
+
+7.6 Limits
+----------
+
+The following are not checked by the A1 bench:
+
+- ``irq`` with ``DEC_CHANGED`` set is checked once, after the AXI reset,
+  and not while the bit sets in traffic,
+- the cycle in which ``DEC_CHANGED`` sets, because every read comes at least
+  40 cycles after the end window of the loop,
+- a decision change at the last iteration of a loop that a start of frame
+  aborts, or of one that a core reset cuts,
+- the hold at gate level (the sign-off's gate-level simulation of A1 needs the
+  A1 netlist, and was not run here).
+
+Elsewhere, the reads of the A0 runs that include ``STATUS`` bit 4 expect it at
+0, and it reads 0 on the A1 RTL too.
