@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/config.mk
+include eco/Makefile.inc
 
 PYTHON   ?= python3
 RTL      := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv)))
@@ -142,13 +143,57 @@ early: $(PLACED).odb
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/hdc.bench
 
-# The whole sign-off and the project's own checks; SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
-signoff: $(FINAL).gds
-	@$(PYTHON) scripts/run_steps.py signoff-run check-floorplan scan-check xcheck
+# ---- Sign-off of both revisions -------------------------------------------
+
+# make signoff builds A0 and A1 from the RTL, runs the sign-off on both
+# configurations side by side, the own checks on both netlists and the
+# base-layer compare, and, where both pass, the release runs.
+# SIGNOFF_ARGS=--record renews A0's rows of runs/signoff.csv. A1 runs
+# without it, since two runs side by side must not write one file.
+A1_CONFIG := signoff/$(DESIGN)_a1.toml
+
+.PHONY: signoff-runs signoff-run-a1 scan-check-a1 xcheck-a1 release a1-all
+
+a1-all: a1-bench a1-synth a1-gds
+
+signoff: $(FINAL).gds a1-all
+	@$(PYTHON) scripts/run_steps.py signoff-runs check-floorplan scan-check scan-check-a1 \
+	    xcheck xcheck-a1 base-layers test-base-layers release
+
+signoff-runs:
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory -j 2 signoff-run signoff-run-a1
 
 signoff-run: $(FINAL).gds
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS)
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 \
+	    || { cat build/signoff/$(DESIGN).log; exit 1; }
+	@cat build/signoff/$(DESIGN).log
+
+signoff-run-a1: $(A1_FLOW)/6_final.gds
+	signoff run $(A1_CONFIG) --out build/signoff/$(DESIGN)_a1 > build/signoff/$(DESIGN)_a1.log 2>&1 \
+	    || { cat build/signoff/$(DESIGN)_a1.log; exit 1; }
+	@cat build/signoff/$(DESIGN)_a1.log
+
+scan-check-a1:
+	$(PYTHON) scripts/scan_check.py --netlist $(A1_FLOW)/6_final.v --work build/scancheck_a1 --sim "$(SIM_CHECK)"
+
+xcheck-a1:
+	$(PYTHON) tests/xcheck/run.py --work build/xcheck_a1 --sim "$(SIM_CHECK)" --netlist $(A1_FLOW)/6_final.v \
+	    $$(ls $(A1_BUILD)/rtl/*.sv | sort)
+
+# The release bars run only where both revisions ended SIGNOFF PASS.
+release:
+	@for name in $(DESIGN) $(DESIGN)_a1; do \
+	    tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS' \
+	        || { echo "release: $$name is not signed off"; exit 1; }; \
+	done
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory -j 2 release-$(DESIGN) release-$(DESIGN)_a1
+
+release-$(DESIGN) release-$(DESIGN)_a1: release-%:
+	signoff run signoff/$*.toml --release --out build/signoff/$*.release > build/signoff/$*.release.log 2>&1 \
+	    || { cat build/signoff/$*.release.log; exit 1; }
+	@cat build/signoff/$*.release.log
 
 # ---- Supply feed points ---------------------------------------------------
 
@@ -255,6 +300,35 @@ base-layers:
 
 test-base-layers:
 	$(PYTHON) tests/base_layers/run.py --gds $(FINAL).gds --work build/base_layers --threads $(THREADS)
+
+# ---- Size tables ----------------------------------------------------------
+
+# The flow's netlists are copied and read as they stand, never rebuilt here.
+# SIZE_BEFORE=FILE adds the registers that FILE, the flow's synthesis
+# netlist of an earlier commit, holds and the current one lacks.
+SIZE_DIR    := build/size
+SIZE_BEFORE ?=
+
+.PHONY: size-table
+
+size-table: THREADS = 4
+size-table:
+	@test -n "$(RTL)" || { echo "size-table: no RTL"; exit 1; }
+	@for file in $(RTL) $(BUILD)/1_synth.v $(FINAL).v $(SIZE_BEFORE); do \
+	    test -f $$file || { echo "size-table: $$file is missing"; exit 1; }; \
+	done
+	rm -rf $(SIZE_DIR)
+	mkdir -p $(SIZE_DIR)/stages $(SIZE_DIR)/reports
+	cp $(BUILD)/1_synth.v $(SIZE_DIR)/flow_synth.v
+	cp $(FINAL).v $(SIZE_DIR)/flow_final.v
+	$(UNITS_RUN) $(SIZE_DIR)/units.v $(SIZE_DIR)/stages $(SIZE_DIR)/reports $(THREADS) \
+	    constraints/hdc_func.sdc $(RTL) > $(SIZE_DIR)/synth.log 2>&1 || { tail -30 $(SIZE_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/size_table.py --units $(SIZE_DIR)/units.v --synth $(SIZE_DIR)/flow_synth.v \
+	    --final $(SIZE_DIR)/flow_final.v $(if $(SIZE_BEFORE),--before $(SIZE_BEFORE)) --out $(SIZE_DIR)/tables.rst
+	@{ echo "commit $$(git rev-parse --short HEAD)"; \
+	   sha256sum $(SIZE_DIR)/units.v $(SIZE_DIR)/flow_synth.v $(SIZE_DIR)/flow_final.v $(SIZE_BEFORE); } \
+	    > $(SIZE_DIR)/inputs.txt
+	@cat $(SIZE_DIR)/reports/synth_summary.txt $(SIZE_DIR)/inputs.txt
 
 # ---- CI -------------------------------------------------------------------
 

@@ -26,6 +26,358 @@ words. The sizing parameter ``LANES`` is the number of header symbols that the
 loop handles per cycle. It is 2 in revision A0, which gives three iterations
 per frame. A value of 4 gives five iterations.
 
+1.1 Size
+--------
+
+The flow's synthesis at commit 168b036 gives 45,478 cells, 7,979 of them
+flops, in 756,160 um2 of cell footprints beside the 520,218 um2 of the SRAMs.
+The outline was sized from the first synthesis of the full design, about
+46,000 cells in 766,000 um2 (section 7), which replaced the first estimate
+of 32,000 cells.
+
+Synthesis flattens the design, so the figures by unit come from a second
+synthesis of the same RTL with the flow's settings and one more, which keeps
+every module and optimises across module borders before it sorts the cells
+back into their modules. That run gave 45,766 cells, 0.6% more than the flat
+one, and the same 7,979 flops. Cells built from the logic of several units
+are counted in a row of their own, and areas are cell footprints. The
+following table gives the figures by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 10 14
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Decode loop
+     - ``u_loop``
+     - 25,114
+     - 4,149
+     - 410,893
+   * - Front end
+     - ``u_frontend``
+     - 8,535
+     - 1,560
+     - 144,889
+   * - Payload derotator
+     - ``u_payload_derot``
+     - 4,746
+     - 509
+     - 65,228
+   * - Pilot re-estimator
+     - ``u_reest``
+     - 2,202
+     - 679
+     - 47,619
+   * - Header accumulator
+     - ``u_accum``
+     - 1,734
+     - 334
+     - 29,241
+   * - Payload delay line
+     - ``u_delay``
+     - 577
+     - 183
+     - 12,534
+   * - AXI4-Lite slave
+     - ``u_axi``
+     - 469
+     - 78
+     - 7,528
+   * - Core shadows, events and statistics
+     - ``u_regs``
+     - 233
+     - 79
+     - 5,182
+   * - Header port
+     - ``u_header_out``
+     - 71
+     - 45
+     - 2,482
+   * - SRAM wrappers
+     - ``u_dly0``, ``u_dly1``, ``u_sum0``, ``u_sum1``, ``u_raw0``, ``u_raw1``, ``u_pilot``
+     - 1,442
+     - 359
+     - 26,623
+   * - Reset synchronizers
+     - ``u_rst_core``, ``u_rst_axi``
+     - 4
+     - 4
+     - 196
+   * - Across unit borders
+     -
+     - 639
+     - 0
+     - 5,839
+   * - Total
+     -
+     - 45,766
+     - 7,979
+     - 758,252
+   * - SRAM macros
+     -
+     - 7
+     -
+     - 520,218
+
+The decode loop holds 55% of the cells. More than half of the flops hold
+data rather than pipeline state. The following table gives the stores that
+are built of flops, with their flops in the flow's synthesis netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 20 14
+
+   * - Store
+     - Instance
+     - Entries x bits
+     - Flops
+   * - Header symbol FIFO
+     - ``u_frontend.u_hfifo``
+     - 48 x 17
+     - 816
+   * - Raw block line
+     - ``u_loop``
+     - 44 x 16
+     - 704
+   * - Transforms of PLS blocks 1 and 2
+     - ``u_loop.u_decide``
+     - 2 x 32 x 14
+     - 896
+   * - VL-SNR transform sums
+     - ``u_loop.u_decide``
+     - 32 x 19
+     - 608
+   * - Block transform
+     - ``u_loop``
+     - 32 x 14
+     - 448
+   * - Pilot phase table with tags
+     - ``u_reest``
+     - 16 x 19
+     - 304
+   * - Block phase table
+     - ``u_loop``
+     - 31 x 8 and 1 x 12
+     - 260
+   * - Pilot block queue
+     - ``u_reest``
+     - 16 x 7
+     - 112
+   * - Frame layout queue
+     - ``u_delay``
+     - 2 x 52
+     - 104
+   * - Accumulator issue queue
+     - ``u_accum``
+     - 2 x 50
+     - 100
+   * - Total
+     -
+     -
+     - 4,352
+
+The block transform, the transform sums and the raw block line are read
+whole in one cycle, and the block transform adds to all 32 entries in every
+cycle, so none of them can be a memory. The other stores can be written and
+read in the same cycle, and they are read without a clock, in the cycle in
+which their address is known, while the kit's SRAMs give data only after a
+clock edge (section 3.1). The FIFO also passes a symbol straight through
+when it is empty. The smallest two-port macros of the kit take 38,148 um2
+(256 x 8 bits) and 39,384 um2 (64 x 22 bits), more than the flops of either
+phase table. The FIFO's 816 scan flops take 51,819 um2, so it would be
+smaller as the macro of 64 x 22 bits, but only with a change of the RTL.
+The other flops are pipeline registers (526 of them in the two
+arctangents), the 352 read-data registers of the SRAM wrappers, and
+configuration, status and control.
+
+Synthesis drops a register that holds a constant or equals another from
+reset on. The registers that stay keep their RTL names, so that the checks
+against the RTL still pair them one to one. Against the flow's synthesis at
+commit 95ae8d2, 157 flops went and none came. Of these, 101 had a tied data
+input, 11 had the same cell and inputs as a flop that stayed, and 45 hold a
+constant or equal another register only through the logic before them. The
+following table gives them by register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Register
+     - Flops gone
+     - Data input tied
+     - Twin of a kept flop
+     - Through logic
+   * - ``u_axi.s_axi_rdata``
+     - 9
+     -
+     -
+     - 9
+   * - ``u_frontend.u_cordic.stage``
+     - 33
+     - 18
+     - 1
+     - 14
+   * - ``u_loop.corr_i``
+     - 1
+     -
+     - 1
+     -
+   * - ``u_loop.corr_q``
+     - 1
+     -
+     - 1
+     -
+   * - ``u_loop.lane_transform``
+     - 1
+     -
+     - 1
+     -
+   * - ``u_loop.u_cordic.stage``
+     - 33
+     - 18
+     - 1
+     - 14
+   * - ``u_loop.u_decide.index_low``
+     - 5
+     - 1
+     - 4
+     -
+   * - ``u_loop.u_max.level1``
+     - 64
+     - 64
+     -
+     -
+   * - ``u_loop.u_max.level3``
+     - 8
+     -
+     -
+     - 8
+   * - ``u_payload_derot.part``
+     - 2
+     -
+     - 2
+     -
+   * - Total
+     - 157
+     - 101
+     - 11
+     - 45
+
+The 64 bits of ``level1`` are the upper four index bits of the 16
+candidates of the first maximum-search stage, and the tied bits of each
+``stage`` belong to the first stage of the arctangent. Two flops that hold a
+constant remain, bit 51 of the first stage of each arctangent (the sign of
+its x), whose data input is tied low in the synthesis netlist.
+
+The layout adds cells of its own. The following table gives the growth from
+the synthesis netlist to the final netlist of the flow run at commit
+168b036. Each kind is recognised by the instance names that the layout
+scripts and the repair commands give. A flop swapped for its scan twin
+changes no count, because the scan flop takes the place and the name of the
+flop. The kit has no tap cell, and fill cells are not counted in the
+totals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 18
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - Synthesis netlist
+     - 45,478
+     - 756,160
+   * - Flops swapped for their scan twins (7,979)
+     - 0
+     - +116,588
+   * - Cells resized by repair (1,030)
+     - 0
+     - +2,504
+   * - Cells removed by repair
+     - -2,412
+     - -20,434
+   * - Spare cells
+     - +7,320
+     - +84,669
+   * - Port buffers
+     - +156
+     - +1,491
+   * - ``scan_en`` tree
+     - +1,060
+     - +8,021
+   * - Clock tree buffers
+     - +2,974
+     - +34,693
+   * - Hold buffers
+     - +1,323
+     - +12,282
+   * - Repair buffers
+     - +8,882
+     - +66,989
+   * - Rebuilt logic
+     - +789
+     - +7,570
+   * - Tie cells at SRAM pins
+     - +506
+     - +3,672
+   * - Antenna diodes
+     - +1,429
+     - +7,778
+   * - Final netlist
+     - 67,505
+     - 1,081,985
+   * - Fill, not counted
+     - 90,503
+     - 930,831
+
+A cell serves the functional mode when an output port or an SRAM pin
+depends on it through pins other than the scan pins ``SCD`` and ``SCE``. It
+serves scan shift only when it reaches a chain output through them alone.
+The following table gives the cells of the same final netlist by what they
+serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Serves
+     - Cells
+   * - Functional mode
+     - 55,591
+   * - Among them, buffers and inverters that pass a tie level
+     - 1,683
+   * - Among them, flops that hold a constant
+     - 2
+   * - Scan shift only
+     - 3,164
+   * - Spare cells
+     - 7,320
+   * - Antenna diodes
+     - 1,429
+   * - Other cells that reach no output
+     - 1
+   * - Final netlist
+     - 67,505
+
+The shift-only cells are the ``scan_en`` tree, the buffers and inverters
+that repair and hold fixing put between chained flops, the 54 clock buffers
+that drive spare flops alone, and the buffers of the scan ports. The cell
+that reaches no output is a repair buffer (``fanout13838``) whose output
+drives nothing.
+
+Most of the buffers and inverters that pass a tie level take the tie-high
+level to the ``RESET_B`` pins of the 6,931 flops that have no reset, since
+every flop of the kit has a reset pin. Repair builds them as buffer trees
+behind the tie cells, where tie cells beside the flops would need fewer
+cells. ``make size-table`` writes the tables of units, of growth and of what
+the cells serve from the hierarchy-kept synthesis and the flow's two
+netlists. With ``SIZE_BEFORE`` set to the flow's synthesis netlist of commit
+95ae8d2, it adds the table of the registers that went.
+
 2. Frame format
 ===============
 
