@@ -1,0 +1,403 @@
+.. ==========================================================================
+.. integration.rst  Juterbog-HDC notes for the modem's top level
+.. ==========================================================================
+
+===================================================
+Juterbog-HDC integration notes, revisions A0 and A1
+===================================================
+
+1. Block
+========
+
+Juterbog-HDC (``hdc``) is a hard block in IHP SG13G2, one flat level with
+seven SRAMs. Its die is 2,390.40 x 1,202.04 um with the origin at its
+south-west corner, and the core lies 10.08 um inside the west and east edges
+and 11.34 um inside the south and north edges (the specification, section
+7). Revision A1 is a metal-only change of A0 with the same outline, pins
+and cells.
+
+Unless a figure names another source, it comes from the final DEF, netlist
+and logs of the flow run at commit 168b036.
+
+2. Outline and routing
+======================
+
+2.1 Pins
+--------
+
+Every signal pin is a 0.20 x 0.72 um shape that reaches the die edge. Pins
+on the north and south edges are on Metal2 and those on the west and east
+edges on Metal3. The north and south pins lie in the widest stretch of their
+edge that the SRAMs leave free, east of x = 1,987.52 um on the north edge and
+east of x = 2,112.64 um on the south edge.
+
+The following table gives the pins by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 46 8 26
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um)
+   * - North
+     - Metal2
+     - ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``, ``s_axi_*``, ``irq``
+     - 117
+     - x = 1,993.44 to 2,369.76
+   * - East
+     - Metal3
+     - ``sym_*``, ``hdr_*``
+     - 41
+     - y = 168.42 to 1,001.70
+   * - South
+     - Metal2
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - x = 2,118.24 to 2,369.76
+   * - West
+     - Metal3
+     - ``smp_*``
+     - 18
+     - y = 248.22 to 455.70
+
+``clk_core`` is at x = 2,278.56 um and ``clk_axi`` at x = 2,094.24 um. The
+port budgets of section 4.2 assume that the demodulator abuts the west edge
+and that the decoder lies across a channel on the east
+(``signoff/hdc.limits.toml``).
+
+2.2 Layers and keep-outs
+------------------------
+
+The block uses Metal1 to TopMetal1 across its outline, so the chip must
+keep its cells and its wires on those layers out of it. TopMetal2 is left
+free for the chip. Signals may use Metal1 to Metal5 (the specification,
+section 7), and the router used Metal2 to Metal5.
+
+The following table gives the layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Layer
+     - Use in the block
+     - Chip over the block
+   * - Metal1
+     - cell rails and pins
+     - no
+   * - Metal2 to Metal5
+     - signal routes, horizontal Metal5 supply straps
+     - no
+   * - TopMetal1
+     - vertical supply straps, the block's supply pins
+     - no
+   * - TopMetal2
+     - nothing
+     - yes
+
+3. Supply
+=========
+
+3.1 Straps
+----------
+
+The block's supply pins are its vertical TopMetal1 straps, which run over
+the full die height, 0 to 1,202.04 um. The VDD and VSS straps alternate
+25.2 um apart.
+
+The following table gives the straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 36 14 14
+
+   * - Net
+     - Straps
+     - Centres (um)
+     - Pitch (um)
+     - Width (um)
+   * - VDD
+     - 47
+     - x = 48.88 to 2,367.28
+     - 50.4
+     - 2.2
+   * - VSS
+     - 47
+     - x = 23.68 to 2,342.08
+     - 50.4
+     - 2.2
+
+3.2 Feed and static drop
+------------------------
+
+The chip feeds the block from horizontal TopMetal2 straps with vias down to
+every TopMetal1 strap of both nets. The static drop was measured with ideal
+supplies at the crossings of the TopMetal1 straps with TopMetal2 straps 300
+um apart, the first 150 um above the die's south edge (the specification,
+section 7). That gives four rows, at y = 150, 450, 750 and 1,050 um, and 188
+feed points on each net (``signoff/hdc_power.toml``, written from the final
+DEF by ``scripts/power_sources.py``). The chip's straps must cross the block
+at those rows, or more densely. With other rows the points are written anew
+by ``make power-sources`` and the drop is measured again.
+
+The specification allows 3% static drop on each rail. The drops of the
+chip's grid and of the block add, so the limit is shared between the
+levels. The block takes 0.1% of each rail, above the 0.06% measured on VDD
+and on VSS at the workload's activity in run 6, whose layout had the same
+grid and the earlier spare mix. The chip's grid between its supply and the
+feed rows may therefore drop up to 2.9% on each rail. Dynamic drop was not
+checked.
+
+4. Clocks
+=========
+
+4.1 Clock ports
+---------------
+
+``clk_core`` and ``clk_axi`` must come from one root, edge-aligned, with
+``clk_axi`` at half the frequency, so that each rising edge of ``clk_axi``
+coincides with a rising edge of ``clk_core`` (the specification, section
+6.1). The block times the paths between them as synchronous paths without a
+synchronizer. A chain of 11 buffers at the root of the ``clk_axi`` tree
+brings its mean arrival close to that of ``clk_core``, so that these paths
+need no hold buffers. In shift mode both ports carry the same 50 MHz shift
+clock.
+
+The following table gives the trees. The mean arrivals are those that the
+final stage of the flow run printed. The insertion delays and the skew that
+the chip may add between the two ports come from
+``build/flow/reports/clock_insertion.txt`` (``make clock-report``), and stay
+open until that report exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 30 28
+
+   * - Clock
+     - Corner
+     - Mean arrival (ns)
+     - Insertion delay, least to greatest (ns)
+     - Skew the chip may add between the ports (ns)
+   * - ``clk_core``
+     - slow
+     - 1.590
+     - **gap: to be filled from the clock report**
+     - **gap: to be filled from the clock report**
+   * - ``clk_axi``
+     - slow
+     - 1.765
+     - **gap: to be filled from the clock report**
+     -
+   * - ``clk_core``
+     - fast
+     - 0.707
+     - **gap: to be filled from the clock report**
+     - **gap: to be filled from the clock report**
+   * - ``clk_axi``
+     - fast
+     - 0.743
+     - **gap: to be filled from the clock report**
+     -
+
+4.2 Port budgets
+----------------
+
+Every budget counts from the clock edge at the block register nearest the
+tree's mean arrival, that is the edge at the clock port plus the mean
+arrival of section 4.1. An input budget is the time that the chip may take
+after that edge, and a minimum of 0.0 ns means the chip must hold the input
+until that edge. An output budget is the time that the chip may take from
+the port to its own register, before the next edge.
+
+The following table gives the functional budgets of
+``constraints/hdc_func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Ports
+     - Clock
+     - Max and min (ns)
+     - Driver or load
+   * - ``smp_*`` in
+     - ``clk_core``
+     - 2.9 and 0.0
+     - ``sg13g2_buf_2``
+   * - ``sym_*``, ``hdr_*`` out
+     - ``clk_core``
+     - 3.6 and 0.0
+     - 50 fF
+   * - ``s_axi_*`` in
+     - ``clk_axi``
+     - 7.1 and 0.0
+     - ``sg13g2_buf_4``
+   * - ``s_axi_*``, ``irq`` out
+     - ``clk_axi``
+     - 7.1 and 0.0
+     - 30 fF
+   * - ``scan_in`` in, ``scan_out`` out
+     - ``clk_core``
+     - 2.9 and 0.0
+     - ``sg13g2_buf_4``, 30 fF
+   * - ``rst_core_n``, ``rst_axi_n``
+     - none
+     - 7.0 from the port, no hold check
+     - ``sg13g2_buf_4``
+   * - ``clk_core``, ``clk_axi``
+     -
+     -
+     - ``sg13g2_buf_8``
+
+In shift mode (``constraints/hdc_shift.sdc``) every data input and output
+has 8.0 and 0.0 ns against the 20 ns shift clock, and the resets have 10.0
+ns from the port.
+
+5. Resets
+=========
+
+``rst_core_n`` and ``rst_axi_n`` are asserted low and asynchronously, and
+each is released inside the block through a two-flop synchronizer of its
+own clock (the specification, section 6.2). Each must be held low for at
+least 8 cycles of ``clk_core`` (4 cycles of ``clk_axi``) with both clocks
+running, and at power-up both are held low for at least that long. No order
+is required between them. Each can be asserted alone, with the effects
+given in the specification, section 6.2.
+
+6. Scan
+=======
+
+The block has full scan. In functional mode the chip holds ``scan_mode``
+and ``scan_en`` low. For shift both are high, and ``clk_core`` and
+``clk_axi`` carry one shift clock of up to 50 MHz. With ``scan_mode`` high
+the resets bypass their synchronizers.
+
+The following table gives the chains as the flow run stitched them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 26 20 20
+
+   * - Chains
+     - Clock
+     - Flops
+     - In
+     - Out
+   * - 0 to 6
+     - ``clk_core``
+     - 1,154 (chains 0, 1, 2, 4 and 5) or 1,155
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
+   * - 7
+     - ``clk_axi``
+     - 82
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The chains hold the 7,979 flops of the design and the 183 spare flops.
+``make scan-check`` traces the chains in the final netlist and shifts
+patterns through them (Juterbog-HDC own checks, section 1). Only the
+functional and shift modes are constrained, so capture with ``scan_mode``
+high was not timed, and no test patterns were generated.
+
+7. Fill
+=======
+
+Metal fill and the density checks are left to the chip. The block's rows
+are filled with filler cells (90,503 in the flow run), but the layout
+carries no metal fill, and density was not checked in run 6.
+
+8. Spares
+=========
+
+The spare cells stand in 366 fixed clusters on a grid of 80 um over the
+core, outside the SRAMs and their pin channels (``flow/spares.tcl``), and
+take 84,669 um2. The specification, section 7, gives the mix and its use.
+Every spare gate input and each spare flop's D input are tied low, the
+flop's reset is tied high, and each spare flop is clocked and stitched into
+the chain of its clock.
+
+The following table gives the spare cells of A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Cell
+     - In each cluster
+     - In the block
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``,
+       ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``sg13g2_inv_2``, ``sg13g2_buf_2``,
+       ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - 1 of each
+     - 366 of each, 5,124
+   * - ``sg13g2_sdfrbpq_1``
+     - 1 in every second cluster
+     - 183, of which 2 on ``clk_axi``
+   * - ``sg13g2_tiehi``, for the flop's reset
+     - 1 with each flop
+     - 183
+   * - ``sg13g2_tielo``
+     - 5
+     - 1,830
+
+Revision A1 is built from these cells (Juterbog-HDC revision A1, metal-only
+changes, section 1). The spares left after A1 are **a gap, to be filled from
+the A1 ECO record**.
+
+9. Revision A1
+==============
+
+Revision A1 changes no port and no pin, and only metal layers differ from
+A0 (Juterbog-HDC ports and registers, section 5, and Juterbog-HDC revision
+A1, metal-only changes, section 1).
+
+The following table gives the differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Item
+     - A0
+     - A1
+   * - ``STATUS`` [4]
+     - reserved, reads 0
+     - ``DEC_CHANGED`` (RO), set when the last iteration's decision differs from the one
+       before. Only ``CLEAR_STATS`` and a core reset clear it, and it has no interrupt enable.
+   * - Accepted pilot phase
+     - loaded with every measured phase
+     - held when the step exceeds a quarter turn (``|step|`` > 1024)
+
+10. Views
+=========
+
+``make handoff`` builds the views of each revision into
+``build/handoff/a0`` and ``build/handoff/a1``. They are not committed.
+
+The following table gives the views of each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Content
+   * - GDS
+     - the block merged with the SRAMs' layouts
+   * - LEF abstract
+     - outline, pins and blockages
+   * - Liberty
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+   * - Verilog netlist
+     - the final netlist
+   * - SPEF
+     - one for each RC corner
+   * - SDC
+     - functional and shift modes
+   * - ECO record
+     - A1 only, the spare cells that the change uses
