@@ -40,7 +40,7 @@ The following table gives the findings of the first review.
      - The output side used the next frame's layout for the tail of the current frame
      - high
      - Each frame's layout travels with it in the delay line's queue and is taken when its start marker leaves.
-     - ``layout`` (pilots on, off, other lengths, back to back)
+     - ``framing``, layout part (pilots on, off, other lengths, back to back)
    * - R4
      - A layout written as two registers is split by a start of frame between the writes
      - medium
@@ -55,7 +55,7 @@ The following table gives the findings of the first review.
      - A short first frame after reset left unwritten sums that the next frame adds to
      - medium
      - The sums are written without reading them until one complete header has been written.
-     - ``sof`` (a header cut at about 500 symbols after a reset, then full frames)
+     - ``framing``, start-of-frame part (a header cut at about 500 symbols after a reset, then full frames)
    * - R7
      - The fill budget left out the raw read and the way back to the derotator
      - medium
@@ -65,7 +65,7 @@ The following table gives the findings of the first review.
      - Change (a) of A1 held the step too, tested the boundary wrongly and needed 36 gates
      - medium
      - A0 computes the wrapped step before writing a pilot phase and reports each frame's largest. The derotator's slope comes from the stored endpoints, and A1 gates only the load enable.
-     - ``steps`` (``STEP_MAX`` at steps of 1,023, 1,024 and 1,025 in both directions); the A1 patch holds at 1,025 and not at 1,024, in 7 gates (A1 record)
+     - ``pilots``, steps part (``STEP_MAX`` at steps of 1,023, 1,024 and 1,025 in both directions); A1 holds at 1,025 and not at 1,024 (A1 run ``hold``)
 
 The following table gives the findings of the second review.
 
@@ -82,12 +82,12 @@ The following table gives the findings of the second review.
      - With the step measured from the accepted phase, a real phase jump held once is held for every later block of the frame
      - high
      - The step is measured from a previous measured phase that every measurement loads, and the accepted phase is a separate register with the load enable.
-     - ``steps`` (a step followed by blocks at the new phase); with the A1 patch only the first block of 0, 100, 100, 100 degrees is held (A1 record)
+     - ``pilots``, steps part (a step followed by blocks at the new phase); in A1 only the first block of 0, 100, 100, 100 degrees is held (A1 run ``hold``)
    * - S2
      - Repeated headers at 0 and 180 degrees cancel in the sums, and a single header at 180 degrees decodes as its complement
      - high
      - Each frame's reference phase is measured on its 26 known SOF symbols, and every header symbol is derotated by it before it is summed and stored.
-     - ``workload`` (one frame turned by 180 degrees), ``saturation`` (phase wrapping through 0)
+     - ``workload`` (one frame turned by 180 degrees), ``sums``, saturation part (phase wrapping through 0)
    * - S3
      - Two 32-symbol PLS halves decided apart cannot separate codewords that agree in one half and are complements in the other
      - medium
@@ -97,7 +97,7 @@ The following table gives the findings of the second review.
      - Input gaps delay the closing pilot block past the time its segment must leave
      - medium
      - The specification gives the closing-phase deadline and, when it is missed, holds the opening phase for the segment and sets ``PHASE_LATE``.
-     - ``late`` (pilot 0 late by a wide margin), ``gaps`` (gaps within the deadline)
+     - ``pilots``, late part (pilot 0 late by a wide margin), ``gaps`` (gaps within the deadline)
    * - S5
      - A weight written after a commit and before the start of frame runs with the committed layout, and an AXI reset during a pending commit loads reset values
      - medium

@@ -166,41 +166,99 @@ brings its mean arrival close to that of ``clk_core``, so that these paths
 need no hold buffers. In shift mode both ports carry the same 50 MHz shift
 clock.
 
-The following table gives the trees. The mean arrivals are those that the
-final stage of the flow run printed. The insertion delays and the skew that
-the chip may add between the two ports come from
-``build/flow/reports/clock_insertion.txt`` (``make clock-report``), and stay
-open until that report exists.
+The following table gives the insertion delay of each tree, least, mean and
+greatest, from ``make clock-report`` on the final layout of commit 7233662.
+Each corner is timed in a session of its own on the extracted parasitics. A
+port register is a register on an input or output port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 18 30 28
+   :widths: 12 14 26 16 16 16
 
-   * - Clock
-     - Corner
-     - Mean arrival (ns)
-     - Insertion delay, least to greatest (ns)
-     - Skew the chip may add between the ports (ns)
-   * - ``clk_core``
-     - slow
-     - 1.590
-     - **gap: to be filled from the clock report**
-     - **gap: to be filled from the clock report**
-   * - ``clk_axi``
-     - slow
-     - 1.765
-     - **gap: to be filled from the clock report**
-     -
-   * - ``clk_core``
-     - fast
-     - 0.707
-     - **gap: to be filled from the clock report**
-     - **gap: to be filled from the clock report**
-   * - ``clk_axi``
-     - fast
-     - 0.743
-     - **gap: to be filled from the clock report**
-     -
+   * - Corner
+     - Clock
+     - Sinks
+     - Least (ns)
+     - Mean (ns)
+     - Greatest (ns)
+   * - slow
+     - ``clk_core``
+     - 73 port registers
+     - 1.652
+     - 1.684
+     - 1.736
+   * - slow
+     - ``clk_core``
+     - 7 SRAMs
+     - 1.456
+     - 1.545
+     - 1.757
+   * - slow
+     - ``clk_axi``
+     - 74 port registers
+     - 1.769
+     - 1.787
+     - 1.807
+   * - typical
+     - ``clk_core``
+     - 73 port registers
+     - 1.053
+     - 1.076
+     - 1.111
+   * - typical
+     - ``clk_core``
+     - 7 SRAMs
+     - 0.938
+     - 0.993
+     - 1.129
+   * - typical
+     - ``clk_axi``
+     - 74 port registers
+     - 1.094
+     - 1.105
+     - 1.118
+   * - fast
+     - ``clk_core``
+     - 73 port registers
+     - 0.706
+     - 0.726
+     - 0.758
+   * - fast
+     - ``clk_core``
+     - 7 SRAMs
+     - 0.644
+     - 0.680
+     - 0.769
+   * - fast
+     - ``clk_axi``
+     - 74 port registers
+     - 0.737
+     - 0.744
+     - 0.751
+
+The ``clk_axi`` tree reaches its port registers 0.103 ns (slow), 0.029 ns
+(typical) and 0.018 ns (fast) after the ``clk_core`` tree reaches its own. The
+paths between the two clocks leave the following margin for skew that the
+chip adds between the two ports, with the sign-off's derates and
+uncertainty included. The fast corner binds: the ``clk_axi`` port may lag the
+``clk_core`` port by at most 0.152 ns and lead it by at most 0.264 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``clk_axi`` port late by at most (ns)
+     - ``clk_axi`` port early by at most (ns)
+   * - slow
+     - 0.419
+     - 0.789
+   * - typical
+     - 0.264
+     - 0.431
+   * - fast
+     - 0.152
+     - 0.264
 
 4.2 Port budgets
 ----------------
@@ -346,8 +404,11 @@ The following table gives the spare cells of A0.
      - 1,830
 
 Revision A1 is built from these cells (Juterbog-HDC revision A1, metal-only
-changes, section 1). The spares left after A1 are **a gap, to be filled from
-the A1 ECO record**.
+changes, section 1). A1 takes 38 spare gates and one spare flop
+(Juterbog-HDC revision A1, metal-only changes, section 3.2): 8 XOR2, 6
+XNOR2, 6 NOR4, 4 NAND4, 4 INV, 2 each of NAND2, O21AI, MUX2 and BUF2, and one
+each of NOR2 and A21OI. After A1, 5,086 spare gates and 182 spare flops (180
+on ``clk_core``, 2 on ``clk_axi``) are left, in all 366 clusters.
 
 9. Revision A1
 ==============
