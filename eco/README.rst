@@ -628,10 +628,10 @@ The following table gives the sign-off checks of A1.
      - pass, 6 of 6 items, 0 router violations
      - h4.6
    * - ``drc``
-     - DRCRESULT
+     - pass, 3 of 3 items, density not checked, SRAM insides not checked
      - h4.7
    * - ``lvs``
-     - LVSRESULT
+     - pass, 12 of 12 items, SRAMs as black boxes
      - h4.7
 
 The script's own checks were each seen to stop it on a wrong input. With one
