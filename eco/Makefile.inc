@@ -88,6 +88,11 @@ a1-equivalence: a1-synth $(A1_FLOW)/6_final.odb
 
 # Slack of the changed paths on the parasitics of an A1 sign-off run
 a1-timing: $(A1_FLOW)/6_final.odb
-	FLOW_BUILD=$(A1_FLOW) ECO_PARASITICS=$(A1_SIGNOFF)/parasitics $(PNR_RUN) eco/a1_timing.tcl \
-	    > $(A1_FLOW)/logs/a1_timing.log 2>&1 || { tail -20 $(A1_FLOW)/logs/a1_timing.log; exit 1; }
+	@printf '%-30s %-5s %9s %9s  %s\n' group corner setup_ns hold_ns "worst setup path" > $(A1_FLOW)/reports/a1_paths.txt
+	@for corner in slow typ fast; do \
+	    log=$(A1_FLOW)/logs/a1_timing_$$corner.log; \
+	    FLOW_BUILD=$(A1_FLOW) ECO_PARASITICS=$(A1_SIGNOFF)/parasitics ECO_CORNER=$$corner $(PNR_RUN) eco/a1_timing.tcl \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    cat $(A1_FLOW)/reports/a1_paths_$$corner.txt >> $(A1_FLOW)/reports/a1_paths.txt; \
+	done
 	@cat $(A1_FLOW)/reports/a1_paths.txt

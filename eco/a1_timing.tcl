@@ -6,32 +6,33 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 
 # Parasitics come from a sign-off run, one SPEF for each of its corners.
+# Each corner is timed in a session of its own, with only its libraries and
+# parasitics loaded, so that no delay of another corner enters its figures.
 set parasitics $env(ECO_PARASITICS)
-set corners {
+set corner     $env(ECO_CORNER)
+set corner_views {
     slow  slow_1p08V_125C  slow_1p08V_125C
     typ   typ_1p20V_25C    typ_1p20V_25C
     fast  fast_1p32V_m40C  fast_1p32V_m55C
 }
-
-set names [lmap {corner cells srams} $corners { set corner }]
+set found 0
+foreach {name cell_view sram_view} $corner_views {
+    if {$name eq $corner} { set cells $cell_view; set srams $sram_view; set found 1 }
+}
+if {!$found} { error "unknown corner $corner" }
 
 # ---- Views ----------------------------------------------------------------
 
-define_corners {*}$names
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs { read_lef $lef }
-foreach {corner cells srams} $corners {
-    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
-    foreach size $sram_sizes {
-        read_liberty -corner $corner $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$srams.lib
-    }
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+foreach size $sram_sizes {
+    read_liberty $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$srams.lib
 }
 read_db $build/6_final.odb
 read_sdc $sdc_func
-foreach {corner cells srams} $corners {
-    read_spef -corner $corner $parasitics/$cells.spef
-}
+read_spef $parasitics/$cells.spef
 
 # ---- Changed paths --------------------------------------------------------
 
@@ -42,21 +43,17 @@ set groups {
     "(b) read-data bit 4"         a1_read_data_4
 }
 
-set report [open $build/reports/a1_paths.txt w]
-puts $report [format "%-30s %-5s %9s %9s  %s" group corner setup_ns hold_ns "worst setup path"]
+set report [open $build/reports/a1_paths_$corner.txt w]
 foreach {group nets} $groups {
-    foreach corner $names {
-        set slacks {}
-        foreach delay {max min} {
-            set path [find_timing_paths -through [get_nets $nets] -path_delay $delay -corner $corner]
-            if {![llength $path]} { error "$group: no $delay path at $corner" }
-            lappend slacks [get_property $path slack]
-            if {$delay eq "max"} {
-                set ends "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
-            }
+    set slacks {}
+    foreach delay {max min} {
+        set path [find_timing_paths -through [get_nets $nets] -path_delay $delay]
+        if {![llength $path]} { error "$group: no $delay path at $corner" }
+        lappend slacks [get_property $path slack]
+        if {$delay eq "max"} {
+            set ends "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
         }
-        puts $report [format "%-30s %-5s %9.3f %9.3f  %s" $group $corner {*}$slacks $ends]
     }
+    puts $report [format "%-30s %-5s %9.3f %9.3f  %s" $group $corner {*}$slacks $ends]
 }
 close $report
-puts [exec cat $build/reports/a1_paths.txt]
