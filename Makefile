@@ -148,9 +148,12 @@ bench:
 # make signoff builds A0 and A1 from the RTL, runs the sign-off on both
 # configurations side by side, the own checks on both netlists and the
 # base-layer compare, and, where both pass, the release runs.
-# SIGNOFF_ARGS=--record renews A0's rows of runs/signoff.csv. A1 runs
-# without it, since two runs side by side must not write one file.
-A1_CONFIG := signoff/$(DESIGN)_a1.toml
+# SIGNOFF_ARGS=--record renews A0's rows of runs/signoff.csv, and
+# SIGNOFF_A1_ARGS=--record A1's. The two runs go side by side, unless both
+# record: two runs must not write one file at once.
+A1_CONFIG       := signoff/$(DESIGN)_a1.toml
+SIGNOFF_A1_ARGS ?=
+SIGNOFF_JOBS    := $(if $(and $(findstring --record,$(SIGNOFF_ARGS)),$(findstring --record,$(SIGNOFF_A1_ARGS))),1,2)
 
 .PHONY: signoff-runs signoff-run-a1 scan-check-a1 xcheck-a1 release a1-all
 
@@ -162,7 +165,7 @@ signoff: $(FINAL).gds a1-all
 
 signoff-runs:
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j 2 signoff-run signoff-run-a1
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-run signoff-run-a1
 
 signoff-run: $(FINAL).gds
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 \
@@ -170,7 +173,7 @@ signoff-run: $(FINAL).gds
 	@cat build/signoff/$(DESIGN).log
 
 signoff-run-a1: $(A1_FLOW)/6_final.gds
-	signoff run $(A1_CONFIG) --out build/signoff/$(DESIGN)_a1 > build/signoff/$(DESIGN)_a1.log 2>&1 \
+	signoff run $(A1_CONFIG) --out build/signoff/$(DESIGN)_a1 $(SIGNOFF_A1_ARGS) > build/signoff/$(DESIGN)_a1.log 2>&1 \
 	    || { cat build/signoff/$(DESIGN)_a1.log; exit 1; }
 	@cat build/signoff/$(DESIGN)_a1.log
 
