@@ -16,19 +16,22 @@ failure, and a check that cannot run (a missing netlist or RTL file, a
 simulator error, a time-out) counts as failed. Neither target rebuilds a
 netlist: both read a copy of what the flow last wrote.
 
-The following table gives the checks.
+The following table gives the checks on the final netlists of run 8 (a clean
+checkout of commit a2b9d8d). ``scan-check`` and ``xcheck`` ran in that run's
+``make signoff``, and the two tests of the checks ran afterwards on the same
+build. The times are wall times; the two tests took 5.0 s together.
 
 ====================  =========  ==========================================================  ========
 Target                Result     Figures                                                     Time (s)
 ====================  =========  ==========================================================  ========
-``scan-check``        34 passed  chains of 1,149, 1,150, 1,149, 1,150, 1,149, 1,150, 1,150     5.2
-                                 and 89 flops (8,136) in both netlists, as the stitch
-                                 reported; 2,332 shift cycles, 0 wrong bits
-``test-scan-check``   1 passed   4 faults caught: chain 2 traced to 399 flops, 750 flops     5.5
-                                 on no chain, 776 wrong bits on chain 2, 608 on chain 5
-``xcheck``            28 passed  3,992 cycles checked in each design, 0 unknown; 169         2.5
+``scan-check``        34 passed  chains of 1,154, 1,154, 1,154, 1,155, 1,154, 1,154, 1,155     3.7
+                                 and 82 flops (8,162) in both netlists, as the stitch
+                                 reported; 2,342 shift cycles, 0 wrong bits
+``test-scan-check``   1 passed   4 faults caught: chain 2 traced to 399 flops, 739 flops     \-
+                                 on no chain, 778 wrong bits on chain 2, chain 5 unknown
+``xcheck``            28 passed  3,992 cycles checked in each design, 0 unknown; 169         1.3
                                  ``sym_valid`` cycles, 1 ``hdr_valid``, 4 AXI responses
-``test-xcheck``       1 passed   ``s_axi_bvalid`` unknown in 86 cycles from the release,     0.7
+``test-xcheck``       1 passed   ``s_axi_bvalid`` unknown in 86 cycles from the release,     \-
                                  ``s_axi_awready`` and ``s_axi_wready`` in 64, 3 of 4
                                  responses
 ====================  =========  ==========================================================  ========
@@ -85,7 +88,7 @@ the check reads the placement: the spare clusters (3.0 points), the
 buffers and the antenna diodes come after the check and are not held to it.
 
 The following table gives the utilization at each stage, from the flow's
-stage logs and summaries of the current layout.
+stage logs and summaries of run 8.
 
 .. list-table::
    :header-rows: 1
@@ -95,12 +98,12 @@ stage logs and summaries of the current layout.
      - Utilization
      - Source
    * - Floorplan, with spares
-     - 53.26%
+     - 52.83%
      - ``2_4_spares.log``
    * - Placed and stitched
-     - 54.87%
+     - 54.34%
      - ``place_summary.txt``, ``check-floorplan``
    * - Final, without fillers
-     - 57.56%
+     - 57.32%
      - ``6_final_summary.txt``
 

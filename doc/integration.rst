@@ -145,10 +145,10 @@ by ``make power-sources`` and the drop is measured again.
 
 The specification allows 3% static drop on each rail. The drops of the
 chip's grid and of the block add, so the limit is shared between the
-levels. The block takes 0.1% of each rail, above the 0.06% measured on VDD
-and on VSS at the workload's activity in run 6, whose layout had the same
-grid and the earlier spare mix. The chip's grid between its supply and the
-feed rows may therefore drop up to 2.9% on each rail. Dynamic drop was not
+levels. The block takes 0.1% of each rail, above the drops measured at the
+workload's activity in run 8 (0.052% on VDD and 0.059% on VSS, in A0 and in
+A1). The chip's grid between its supply and the feed rows may therefore drop
+up to 2.9% on each rail. Dynamic drop was not
 checked.
 
 4. Clocks
@@ -365,8 +365,8 @@ high was not timed, and no test patterns were generated.
 =======
 
 Metal fill and the density checks are left to the chip. The block's rows
-are filled with filler cells (90,503 in the flow run), but the layout
-carries no metal fill, and density was not checked in run 6.
+are filled with filler cells (90,505 in run 8), but the layout carries no
+metal fill, and density was not checked in run 8.
 
 8. Spares
 =========

@@ -934,7 +934,9 @@ tree or the chains.
 On the 80 um grid, about seven clusters lie within 120 um of any register.
 They hold 14 XOR functions, 7 wide NAND and 7 wide NOR gates and three or
 four flops, which cover a 13-bit compare with its reduction and register at
-one place. The 366 clusters take 84,669 um2, 8.4% of the placed cell area.
+one place. The 366 clusters take 84,669 um2: in run 8 that was 8.9% of the
+cell area at the floorplan, 8.5% after placement and 7.8% in the final
+layout.
 
 The outline was sized from the first synthesis of the full design (766,000
 um2 of standard cells and 520,218 um2 of SRAMs) at 52% utilization and 2:1,

@@ -282,8 +282,9 @@ or rule violation after the last one. It writes its record to
 3.2 Spare instances
 -------------------
 
-The figures of section 3 come from A0's final database built from commit
-f08f323, and the sign-off figures from run h4.6 (``build/signoff/h4.6``).
+The figures of section 3 come from run 8 (``runs/run_008.rst``): A0's final
+database built in a clean checkout of commit a2b9d8d, A1 made from it by the
+script in the same run, and both revisions' sign-off runs.
 
 The following table gives the spare instances of change (a). They come from
 four clusters near the step and accepted-phase registers.
@@ -495,8 +496,9 @@ cells ``spare_27_11_tie0`` and ``spare_27_12_tie0``.
 ----------
 
 The following table gives the worst slack of the paths through the new nets
-in the functional mode, timed on the parasitics of run h4.6 with the three
-corners loaded in one session (``make -f eco/Makefile.inc a1-timing``).
+in the functional mode, timed on the parasitics of run 8's A1 sign-off by
+``make -f eco/Makefile.inc a1-timing``, one corner to a session with only that
+corner's libraries and parasitics loaded.
 
 .. list-table::
    :header-rows: 1
@@ -549,14 +551,14 @@ corners loaded in one session (``make -f eco/Makefile.inc a1-timing``).
      - ``s_axi_araddr[7]``
    * - (b) to read-data bit 4
      - fast
-     - 5.823
+     - 5.831
      - 0.210
      - ``s_axi_araddr[7]``
 
 No timing or electrical repair was needed.
 
 The following table gives the worst slack of the whole layout in the
-functional mode, from sign-off run h4.a0b on A0 and run h4.6 on A1.
+functional mode, from run 8's sign-off runs of A0 and A1.
 
 .. list-table::
    :header-rows: 1
@@ -611,28 +613,28 @@ The following table gives the sign-off checks of A1.
    * - ``frozen``
      - pass, placement, base layers, pins, pin order, outline and clock tree
        unchanged, 0 cells added, removed, moved or resized, 130 nets rerouted
-     - h4.6
+     - run 8
    * - ``equiv``
      - pass, 6 of 6 items, against the A1 synthesis with ``scan_en`` at 0
-     - h4.6
+     - run 8
    * - ``slack``
      - pass, 39 of 39 items, both modes at the slow, typical and fast corners
-     - h4.6
+     - run 8
    * - ``electrical``
      - pass, 19 of 19 items
-     - h4.6
+     - run 8
    * - ``antenna``
      - pass
-     - h4.6
+     - run 8
    * - ``routing``
      - pass, 6 of 6 items, 0 router violations
-     - h4.6
+     - run 8
    * - ``drc``
      - pass, 3 of 3 items, density not checked, SRAM insides not checked
-     - h4.7
+     - run 8
    * - ``lvs``
      - pass, 12 of 12 items, SRAMs as black boxes
-     - h4.7
+     - run 8
 
 The script's own checks were each seen to stop it on a wrong input. With one
 round allowed, the first route moved four A0 wires and the script stopped.
@@ -724,22 +726,22 @@ The file can also be included by the top-level ``Makefile``, after
 6. Open points
 ==============
 
-The figures of section 3 were taken on A0's final database built from commit
-f08f323. A later A0 database needs ``make -f eco/Makefile.inc a1-gds`` and a
+The figures of section 3 were taken on A0's final database of run 8, built
+from commit a2b9d8d. A later A0 database needs ``make -f eco/Makefile.inc a1-gds`` and a
 new A1 sign-off run. The script finds its nets and spares again there, and
 the instances, rounds, wire lengths and slacks can then differ from those
 given here. The copy of ``step[11]`` in change (a) is one such difference.
 
-The A1 netlist has not been simulated at gate level. The goals check of A1
-has not been run, so the four cell figures rest on the frozen check, which
-gives 0 for each.
+In run 8 the sign-off simulated the A1 netlist (``gatesim``, 24 of 24
+items), and its goals check held cells added, removed, moved and resized at
+0.
 
 The equivalence target's runs on wrong netlists ended without a proof rather
 than with a counterexample.
 
-The slack of section 3.4 comes from one session with all three corners on
-sign-off's parasitics, not from sign-off's own timer, and covers the
-functional mode only. Sign-off's slack check covers both modes at every
+The slack of the changed paths in section 3.4 comes from the project's own
+timing sessions on sign-off's parasitics, not from sign-off's own timer, and
+covers the functional mode only. Sign-off's slack check covers both modes at every
 corner.
 
 The script's test that no other wire moved compares the length, the size and
@@ -834,7 +836,7 @@ The following table gives the two A1 cases.
      - Content
    * - ``hold``
      - 32,853
-     - 8
+     - run 8
      - ``PAY_LEN`` 1,800 and ``SEG_LEN`` 360, four pilot blocks a frame, each
        of 36 equal samples whose sum gives an exact arctangent, and a
        ``STEP_MAX`` read after each complete frame
@@ -1007,11 +1009,11 @@ that the read after each step expects.
 -----------
 
 The A1 bench was signed off (design, bench, coverage and mutants) on the A1
-RTL built from both patches, with the ten A0 runs and the two A1 runs. All
-four checks passed.
+RTL built from both patches, with the ten A0 runs and the two A1 runs, in the
+A1 sign-off of run 8. All four checks passed.
 
 The following table gives each run in that sign-off (Verilator 5.046, one
-thread). The sign-off counted 10.8 s of RTL simulation for the twelve runs
+thread). The sign-off counted 10.3 s of RTL simulation for the twelve runs
 (``rtl_simulation_s``). The runs workload, reset, registers, axi_reset,
 core_reset and commit_sof start from Verilator's random state with the seeds
 that the A0 ``design.json`` gives them.
@@ -1029,21 +1031,21 @@ that the A0 ``design.json`` gives them.
      - Fill max
    * - workload
      - pass
-     - 0.2 s
+     - 0.4 s
      - 1.0000
      - 1900 to 1900
      - 3
      - 36
    * - gaps
      - pass
-     - 0.3 s
+     - 0.4 s
      - 1.0000
      - 1900 to 1900
      - 3
      - 36
    * - framing
      - pass
-     - 0.4 s
+     - 0.6 s
      - 0.9952
      - 1900 to 1900
      - 3
@@ -1057,56 +1059,56 @@ that the A0 ``design.json`` gives them.
      - 36
    * - sums
      - pass
-     - 0.9 s
+     - 1.4 s
      - 1.0000
      - 1900 to 1900
      - (left out)
      - 36
    * - reset
      - pass
-     - 0.2 s
+     - 0.5 s
      - 1.0000
      - 1900 to 1900
      - 3
      - 36
    * - registers
      - pass
-     - 0.6 s
+     - 1.1 s
      - 1.0000
      - 1900 to 1900
      - 3
      - 36
    * - axi_reset
      - pass
-     - 2.3 s
+     - 3.3 s
      - 1.0000
      - 1900 to 1900
      - 3
      - 36
    * - core_reset
      - pass
-     - 4.4 s
+     - 5.7 s
      - 1.0000
      - 1900 to 1900
      - 3
      - 36
    * - commit_sof
      - pass
-     - 0.5 s
+     - 0.8 s
      - 1.0000
      - 1900 to 1900
      - 3
      - 36
    * - hold
      - pass
-     - 0.3 s
+     - 0.6 s
      - 1.0000
      - 1900 to 1900
      - 3
      - 36
    * - dec_changed
      - pass
-     - 0.5 s
+     - 1.1 s
      - 1.0000
      - 1900 to 1900
      - 3
