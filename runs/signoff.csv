@@ -17,3 +17,21 @@ hdc,setup_slack_ns,0.378884
 hdc,synth_cells,45478
 hdc,timed_endpoints,35590
 hdc,wire_length_um,2.96e+06
+hdc_a1,bench_fill_max,36
+hdc_a1,bench_iterations_min,3
+hdc_a1,bench_latency_max,1900
+hdc_a1,bench_latency_min,1900
+hdc_a1,bench_samples_per_cycle,1
+hdc_a1,cell_area_um2,1.08198e+06
+hdc_a1,core_area_um2,2.79537e+06
+hdc_a1,die_area_um2,2.87336e+06
+hdc_a1,excepted_endpoints,2306
+hdc_a1,exceptions,8
+hdc_a1,hold_slack_ns,0.045049
+hdc_a1,max_delays_ns,17
+hdc_a1,period_ns,7.142
+hdc_a1,power_mw,49.197
+hdc_a1,setup_slack_ns,0.378847
+hdc_a1,synth_cells,45439
+hdc_a1,timed_endpoints,35592
+hdc_a1,wire_length_um,2.96843e+06
