@@ -304,6 +304,24 @@ base-layers:
 test-base-layers:
 	$(PYTHON) tests/base_layers/run.py --gds $(FINAL).gds --work build/base_layers --threads $(THREADS)
 
+# ---- Strict antenna check -------------------------------------------------
+
+# The kit's antenna deck with diodes counted only by size, on both revisions'
+# merged GDS side by side (scripts/antenna_strict.py gives the reason).
+.PHONY: antenna-strict antenna-strict-a0 antenna-strict-a1 test-antenna-strict
+
+antenna-strict:
+	@$(MAKE) --no-print-directory -j 2 antenna-strict-a0 antenna-strict-a1
+
+antenna-strict-a0:
+	$(PYTHON) scripts/antenna_strict.py $(FINAL).gds --work build/antenna_strict/a0 --threads 4
+
+antenna-strict-a1:
+	$(PYTHON) scripts/antenna_strict.py $(A1_FLOW)/6_final.gds --work build/antenna_strict/a1 --threads 4
+
+test-antenna-strict:
+	$(PYTHON) tests/antenna_strict/run.py --gds $(FINAL).gds --work build/antenna_strict/test --threads 4
+
 # ---- Size tables ----------------------------------------------------------
 
 # The flow's netlists are copied and read as they stand, never rebuilt here.

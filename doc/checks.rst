@@ -107,3 +107,54 @@ stage logs and summaries of run 8.
      - 57.32%
      - ``6_final_summary.txt``
 
+3. Strict antenna check
+=======================
+
+The sign-off's antenna check and the kit's antenna deck both pass a gate
+whose net has a diode of any size, or a driver that only a higher metal
+joins, and the SRAMs' pins carry no antenna figures. A net into an SRAM can
+then break the antenna rule in the GDS while both pass. ``antenna-strict``
+derives a stricter copy of the kit's deck in ``build/antenna_strict``, in
+which only a diode of more than 0.16 um2 on the net clears its gates, runs it
+on the merged GDS of A0 and of A1 side by side (KLayout, 4 threads each) and
+fails on any marker. It exits 2 when it cannot run: a missing GDS, a kit deck
+without the lines that it changes, a crash, a time-out (90 minutes) or a
+report without a ratio rule for each routing layer. It is a target of its
+own and not a step of ``make signoff``, which release 1.0 was built and
+signed off with.
+
+``test-antenna-strict`` runs the check on a copy of A0's GDS with its 1,429
+antenna diodes taken out, which must fail, and on a missing GDS, which must
+fail as unable to run.
+
+The following table gives the results. The GDS files are those of run 8;
+run 10 rebuilt the same DEF and netlists for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 38 14
+
+   * - GDS
+     - Result
+     - Markers
+     - Time
+   * - A0, run 8
+     - pass
+     - 0
+     - 11 min
+   * - A1, run 8
+     - pass
+     - 0
+     - 11 min
+   * - A0 without its antenna diodes
+     - fail
+     - 36: 4 on Metal3 and 8 each on Metal4, Metal5, TopMetal1 and
+       TopMetal2, in the cumulative ratio rule Ant.b
+     - 11 min
+   * - missing GDS
+     - cannot run
+     - \-
+     - 0 min
+
+Each run took 4 threads, beside the sign-off runs of run 10.
+
