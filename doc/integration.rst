@@ -167,7 +167,8 @@ need no hold buffers. In shift mode both ports carry the same 50 MHz shift
 clock.
 
 The following table gives the insertion delay of each tree, least, mean and
-greatest, from ``make clock-report`` on the final layout of commit 7233662.
+greatest, from ``make clock-report`` on the final layout of run 10 (a clean checkout
+of commit 3bafb8d, whose layout equals that of commit 7233662).
 Each corner is timed in a session of its own on the extracted parasitics. A
 port register is a register on an input or output port.
 
@@ -462,3 +463,63 @@ The following table gives the views of each revision.
      - functional and shift modes
    * - ECO record
      - A1 only, the spare cells that the change uses
+
+``make handoff-check`` reads every view back in a session of its own and
+writes ``check.txt`` beside the views. The following table gives the tool
+that read each view and what it held the view to, with the results of run
+10 for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 44 24
+
+   * - View
+     - Read by
+     - Check
+     - Run 10
+   * - LEF abstract
+     - OpenROAD
+     - outline, the 194 signal pins against the Liberty model, VDD and VSS
+       on TopMetal1, obstructions by layer
+     - pass, both revisions
+   * - Verilog netlist
+     - OpenSTA
+     - links with the cell and SRAM views at each corner (158,016 instances,
+       194 ports)
+     - pass, both revisions
+   * - SPEF
+     - OpenSTA
+     - every loaded net of the netlist annotated, at each corner
+     - pass, both revisions
+   * - Liberty
+     - OpenSTA
+     - the model's pins equal the netlist's ports; each port's setup and
+       hold slack in a shell around the model lies within 50 ps under and
+       5 ps over the flat netlist's, on the same plain constraints
+     - pins pass; slacks pass at typical and fast, and fail at slow on one
+       port in both revisions (see below)
+   * - SDC
+     - OpenSTA
+     - each mode's constraints read on the netlist and parasitics at each
+       corner with no warning, and met
+     - pass, both revisions
+   * - GDS
+     - KLayout
+     - top cell, outline equal to the LEF's, the seven SRAMs placed as in
+       the netlist and drawn down to the base layers
+     - pass, both revisions
+   * - ECO record
+     - not read by a tool
+     - \-
+     - \-
+
+At the slow corner the model gives ``s_axi_wstrb[2]`` a hold slack 60 ps
+under the flat netlist's (-1.083 against -1.023 ns on the plain
+constraints of the comparison, about -0.060 ns in both revisions), outside
+the check's 50 ps window, so ``make handoff-check`` fails on both revisions.
+The model is pessimistic there, so a top that times the block by it sees
+less hold slack on that input than the block has, and may add a hold buffer
+that the flat netlist would not need. The cause inside the model was not
+found. The typical and fast models lie within 37 and 26 ps on every port.
+The chip's own flat timing with the netlist and SPEF is not affected.
+
