@@ -8,3 +8,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 7,2026-12-23,f08f323,routed and filled,0.379,0.000,0.045,1,0,1081985
 8,2026-12-23,a2b9d8d,routed and filled (A0; A1 equal within 1 ps),0.379,0.000,0.045,1,0,1081985
 9,2026-12-23,a2b9d8d,A1 sign-off recorded on run 8's layout,0.379,0.000,0.045,1,0,1081976
+10,2026-12-23,3bafb8d,routed and filled (A0 and A1 equal to run 8; release runs pass),0.379,0.000,0.045,1,0,1081976
