@@ -599,7 +599,8 @@ functional mode, from run 8's sign-off runs of A0 and A1.
 The netlist of A1's final database is proved equal to the A1 RTL by
 ``make -f eco/Makefile.inc a1-equivalence``, with the A1 synthesis stages as
 hints, ``scan_en`` held at 0 and the scan outputs taken off both designs, as
-for A0. The target took 28 s with the synthesis and ended with exit 0.
+for A0. On the build of run 10, after its ``make signoff``, the target took
+29 s with the synthesis and ended with exit 0 (equivalent).
 
 The following table gives the sign-off checks of A1.
 
