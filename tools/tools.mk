@@ -28,6 +28,9 @@ VIEWER_RUN  = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash
 
 # ---- Timing of the hand-off views -----------------------------------------
 
+# laypnr's timer setting for the timing models (tools/model_timing.tcl).
+MODEL_SETTINGS := tools/model_timing.tcl
+
 TIMER      := sta
 TIMER_RUN   = $(TIMER) -no_init -no_splash -exit -threads $(THREADS)
 
