@@ -146,8 +146,10 @@ bench:
 # ---- Sign-off of both revisions -------------------------------------------
 
 # make signoff builds A0 and A1 from the RTL, runs the sign-off on both
-# configurations side by side, the own checks on both netlists and the
-# base-layer compare, and, where both pass, the release runs.
+# configurations side by side, the own checks on both netlists, the
+# base-layer compare and the strict antenna check, builds both revisions'
+# hand-off views, the clock report and their read-back, and, where both
+# sign-off runs pass, the release runs.
 # SIGNOFF_ARGS=--record renews A0's rows of runs/signoff.csv, and
 # SIGNOFF_A1_ARGS=--record A1's. The two runs go side by side, unless both
 # record: two runs must not write one file at once.
@@ -161,7 +163,8 @@ a1-all: a1-bench a1-synth a1-gds
 
 signoff: $(FINAL).gds a1-all
 	@$(PYTHON) scripts/run_steps.py signoff-runs check-floorplan scan-check scan-check-a1 \
-	    xcheck xcheck-a1 base-layers test-base-layers release
+	    xcheck xcheck-a1 base-layers test-base-layers antenna-strict \
+	    handoff clock-report handoff-check release
 
 signoff-runs:
 	@mkdir -p build/signoff
@@ -241,7 +244,8 @@ handoff-a0 handoff-a1: handoff-%:
 	@for corner in $(VIEW_CORNERS); do \
 	    log=$(HANDOFF)/$*/work/logs/model_$$corner.log; \
 	    echo "timing model at $$corner"; \
-	    HANDOFF_DIR=$(HANDOFF)/$* HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff_model.tcl > $$log 2>&1 \
+	    HANDOFF_DIR=$(HANDOFF)/$* HANDOFF_CORNER=$$corner HANDOFF_SETTINGS=$(MODEL_SETTINGS) \
+	        $(PNR_RUN) flow/handoff_model.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	done
 	@for mode in func shift; do \
@@ -286,7 +290,10 @@ handoff-check-a0 handoff-check-a1: handoff-check-%:
 
 # ---- Clock insertion report -----------------------------------------------
 
-clock-report: handoff-a0
+# The report reads A0's hand-off folder as make handoff left it.
+clock-report:
+	@test -f $(HANDOFF)/a0/work/6_final.odb -a -f $(HANDOFF)/a0/hdc_slow.spef \
+	    || { echo "clock-report: $(HANDOFF)/a0 is not built (make handoff-a0)"; exit 1; }
 	rm -f $(HANDOFF)/a0/work/clock_insertion.txt
 	@for corner in $(VIEW_CORNERS); do \
 	    log=$(HANDOFF)/a0/work/logs/clock_$$corner.log; \

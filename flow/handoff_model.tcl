@@ -14,4 +14,8 @@ read_revision $folder $corner
 read_sdc $folder/work/hdc_func_model.sdc
 set_propagated_clock [all_clocks]
 
+# The timer's settings for the models, with the tool's files: the models
+# are timed as the sign-off times the block.
+source $env(HANDOFF_SETTINGS)
+
 write_timing_model -library_name hdc_$corner $folder/hdc_$corner.lib
