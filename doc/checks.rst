@@ -119,16 +119,17 @@ which only a diode of more than 0.16 um2 on the net clears its gates, runs it
 on the merged GDS of A0 and of A1 side by side (KLayout, 4 threads each) and
 fails on any marker. It exits 2 when it cannot run: a missing GDS, a kit deck
 without the lines that it changes, a crash, a time-out (90 minutes) or a
-report without a ratio rule for each routing layer. It is a target of its
-own and not a step of ``make signoff``, which release 1.0 was built and
-signed off with.
+report without a ratio rule for each routing layer. It is a step of ``make
+signoff`` from release 1.1 on; release 1.0 was built and signed off without
+it, and the check then ran as a target of its own on run 8's GDS.
 
 ``test-antenna-strict`` runs the check on a copy of A0's GDS with its 1,429
 antenna diodes taken out, which must fail, and on a missing GDS, which must
 fail as unable to run.
 
-The following table gives the results. The GDS files are those of run 8;
-run 10 rebuilt the same DEF and netlists for both revisions.
+The following table gives the results. The GDS files of run 8 were checked
+on their own; run 11 ran the check inside ``make signoff``, on layouts whose
+DEF and netlists equal run 8's.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +147,14 @@ run 10 rebuilt the same DEF and netlists for both revisions.
      - pass
      - 0
      - 11 min
+   * - A0, run 11
+     - pass
+     - 0
+     - 15 min
+   * - A1, run 11
+     - pass
+     - 0
+     - 15 min
    * - A0 without its antenna diodes
      - fail
      - 36: 4 on Metal3 and 8 each on Metal4, Metal5, TopMetal1 and
@@ -156,5 +165,7 @@ run 10 rebuilt the same DEF and netlists for both revisions.
      - \-
      - 0 min
 
-Each run took 4 threads, beside the sign-off runs of run 10.
+Each run took 4 threads. The run 8 files were checked beside the sign-off
+runs of run 10, and run 11 ran A0 and A1 side by side after its sign-off
+runs.
 

@@ -465,9 +465,10 @@ The following table gives the views of each revision.
      - A1 only, the spare cells that the change uses
 
 ``make handoff-check`` reads every view back in a session of its own and
-writes ``check.txt`` beside the views. The following table gives the tool
-that read each view and what it held the view to, with the results of run
-10 for both revisions.
+writes ``check.txt`` beside the views; ``make signoff`` runs it after
+``make handoff``. The following table gives the tool that read each view
+and what it held the view to, with the results of run 11 for both
+revisions.
 
 .. list-table::
    :header-rows: 1
@@ -476,9 +477,9 @@ that read each view and what it held the view to, with the results of run
    * - View
      - Read by
      - Check
-     - Run 10
+     - Run 11
    * - LEF abstract
-     - OpenROAD
+     - the router
      - outline, the 194 signal pins against the Liberty model, VDD and VSS
        on TopMetal1, obstructions by layer
      - pass, both revisions
@@ -496,8 +497,8 @@ that read each view and what it held the view to, with the results of run
      - the model's pins equal the netlist's ports; each port's setup and
        hold slack in a shell around the model lies within 50 ps under and
        5 ps over the flat netlist's, on the same plain constraints
-     - pins pass; slacks pass at typical and fast, and fail at slow on one
-       port in both revisions (see below)
+     - pass, both revisions: 308 port slacks a corner, from 11 ps under to
+       1 ps over
    * - SDC
      - OpenSTA
      - each mode's constraints read on the netlist and parasitics at each
@@ -513,13 +514,16 @@ that read each view and what it held the view to, with the results of run
      - \-
      - \-
 
-At the slow corner the model gives ``s_axi_wstrb[2]`` a hold slack 60 ps
-under the flat netlist's (-1.083 against -1.023 ns on the plain
-constraints of the comparison, about -0.060 ns in both revisions), outside
-the check's 50 ps window, so ``make handoff-check`` fails on both revisions.
-The model is pessimistic there, so a top that times the block by it sees
-less hold slack on that input than the block has, and may add a hold buffer
-that the flat netlist would not need. The cause inside the model was not
-found. The typical and fast models lie within 37 and 26 ps on every port.
-The chip's own flat timing with the netlist and SPEF is not affected.
-
+The timing models are written as the block was signed off. The layout
+tool's timer, by default, times the inputs of one gate that carry one
+signal as switching together, which shortens that gate's least delay; the
+sign-off's timer and the read-back time them one by one. Written with that
+default, as in release 1.0, the models gave ``s_axi_wstrb[2]`` a hold slack
+60 ps (slow), 37 ps (typical) and 26 ps (fast) under the flat netlist's,
+where that input reaches two inputs of one AND-OR-invert gate on its way to
+a register, and the slow model failed the check. From release 1.1 the
+model sessions turn it off, and every port lies within the window at every
+corner. A top that wants margin for inputs that switch together adds it on
+its own side; on this block it is at most 60 ps of hold, at
+``s_axi_wstrb[2]``. The chip's own flat timing with the netlist and SPEF is
+not affected.

@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 8,2026-12-23,a2b9d8d,routed and filled (A0; A1 equal within 1 ps),0.379,0.000,0.045,1,0,1081985
 9,2026-12-23,a2b9d8d,A1 sign-off recorded on run 8's layout,0.379,0.000,0.045,1,0,1081976
 10,2026-12-23,3bafb8d,routed and filled (A0 and A1 equal to run 8; release runs pass),0.379,0.000,0.045,1,0,1081976
+11,2026-12-23,465e0a8,routed and filled (A0 and A1 equal to runs 8 and 10; release runs and hand-off read-back pass),0.379,0.000,0.045,1,0,1081976
