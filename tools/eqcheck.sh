@@ -41,6 +41,9 @@ cp -r "$stages" "$work/in/stages"
 # ---- Job ------------------------------------------------------------------
 
 lib_list=$(printf "'%s', " "${libs[@]}")
+
+# Hints of inferred clock gates name the keys that the job needs.
+needs=$(sed -n 's/^# the job needs \(.*\)$/\1/p' "$work/in/stages/hints.lec" 2>/dev/null || true)
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -55,6 +58,7 @@ clock: ['clk_core', 'clk_axi']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
+${needs}
 threads: $threads
 budget_wall_s: 1800
 report_json: 'report.json'

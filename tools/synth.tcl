@@ -40,9 +40,20 @@ read_sdc -read_dir /opt/signoff $sdc
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Where a revision names a gate cell, register enables become clock gates
+# too. Their test enables come tied low; the layout joins them to scan_en.
+set gate_cell [expr {[info exists env(SYNTH_CLOCK_GATE)] ? $env(SYNTH_CLOCK_GATE) : ""}]
+if {$gate_cell ne ""} {
+    unset_dont_use $gate_cell
+    set_clock_gating -cells $gate_cell
+}
+
 # ---- Build ----------------------------------------------------------------
 
 synthesize -stages $stages
+
+# The equivalence job finds the gated registers in the hints.
+if {$gate_cell ne ""} { write_hints $stages }
 
 report_results                      > $reports/synth_results.rpt
 report_cell_usage -flat             > $reports/synth_cells.rpt

@@ -7,7 +7,7 @@ THREADS    ?= 8
 # ---- Synthesis ------------------------------------------------------------
 
 SYNTH      := gatesyn
-SYNTH_RUN   = TMPDIR=/tmp $(SYNTH) tools/synth.tcl
+SYNTH_RUN   = TMPDIR=/tmp SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) $(SYNTH) tools/synth.tcl
 UNITS_RUN   = TMPDIR=/tmp $(SYNTH) tools/synth_units.tcl
 
 # ---- Layout ---------------------------------------------------------------
