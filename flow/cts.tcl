@@ -92,7 +92,7 @@ puts "ports: $held_port_nets port nets held"
 estimate_parasitics -placement
 timing_summary $reports/4_cts_summary.txt placed
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options \
     -sink_clustering_max_diameter $cts_cluster_span -max_skew $cts_max_skew -apply_ndr none
 
 set ::clock_tree_built 1

@@ -50,19 +50,25 @@ foreach {row names orient} $macro_rows {
 
 # ---- Outline --------------------------------------------------------------
 
-# The outline is frozen with the RTL. It was sized from the first synthesis
+# The outline is frozen (core_size). It was sized from the first synthesis
 # of the full design (cells, their scan twins and the spare clusters) at 52%
 # utilization and 2:1 (the specification, section 7).
-set core_width  2370.24
-set core_height 1179.36
+lassign $core_size core_width core_height
 set row_height  3.78
 set site_width  0.48
 
+# Mean cluster over a 4 x 4 patch of the grid, three tie cells each
 set cluster_area 0.0
-foreach name [concat $spare_gates [lrepeat 3 $spare_tie]] {
-    set cluster_area [expr {$cluster_area + [master_area [$db findMaster $name]]}]
+for {set i 0} {$i < 4} {incr i} {
+    for {set j 0} {$j < 4} {incr j} {
+        foreach name [concat [set [spare_kind $i $j]] [lrepeat 3 $spare_tie]] {
+            set cluster_area [expr {$cluster_area + [master_area [$db findMaster $name]] / 16}]
+        }
+        if {[spare_has_flop $i $j]} {
+            set cluster_area [expr {$cluster_area + [master_area [$db findMaster $spare_flop]] / 16}]
+        }
+    }
 }
-set cluster_area [expr {$cluster_area + [master_area [$db findMaster $spare_flop]] / 2}]
 set clusters   [expr {($core_width * $core_height - $macro_area) / ($spare_pitch * $spare_pitch)}]
 set spare_area [expr {$clusters * $cluster_area}]
 

@@ -35,7 +35,7 @@ proc add_diode {pin x y} {
     [$diode findITerm A] connect [$pin getNet]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
-    lappend guarded $diode $pin
+    lappend guarded $diode [[$pin getInst] getName] [[$pin getMTerm] getName]
     incr diodes
 }
 
@@ -80,16 +80,25 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # A buffer that repair puts in front of an SRAM pin takes the pin onto a new
-# net, and the diode must follow the pin.
+# net, and the diode must follow the pin. Where repair took away the cell
+# of a guarded pin, its diode goes too.
 set moved 0
-foreach {diode pin} $guarded {
+set dropped 0
+foreach {diode owner pin_name} $guarded {
     set anode [$diode findITerm A]
+    set inst [$block findInst $owner]
+    if {$inst eq "NULL"} {
+        odb::dbInst_destroy $diode
+        incr dropped
+        continue
+    }
+    set pin [$inst findITerm $pin_name]
     if {[$anode getNet] ne [$pin getNet]} {
         $anode connect [$pin getNet]
         incr moved
     }
 }
-puts "SRAM diodes moved to their pins' new nets: $moved"
+puts "SRAM diodes moved to their pins' new nets: $moved, dropped with their pins' cells: $dropped"
 
 # A repair buffer whose only loads were such diodes now drives nothing.
 set idle {}

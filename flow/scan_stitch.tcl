@@ -321,6 +321,173 @@ foreach sink $sinks { [lindex $sink 0] connect $scan_en }
 puts "scan_en: [llength $enables] enables under $buffers buffers in $level levels"
 foreach spare $spare_flops { $spare setDoNotTouch 1 }
 
+# ---- Trees over placed loads ----------------------------------------------
+
+# Builds buffers of the given master over the sinks (pin, x, y), at most
+# fanout to a net, with the top level on the root net.
+proc build_tree {root sinks master fanout prefix} {
+    global block db
+    set level 0
+    set count 0
+    while {[llength $sinks] > $fanout} {
+        set next {}
+        foreach group [split_groups $sinks $fanout] {
+            set name "${level}_[llength $next]"
+            set buffer [odb::dbInst_create $block [$db findMaster $master] ${prefix}_buffer_$name]
+            set net [odb::dbNet_create $block ${prefix}_$name]
+            [$buffer findITerm X] connect $net
+            foreach sink $group { [lindex $sink 0] connect $net }
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+            lassign [clear_spot $x $y] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr count
+        }
+        set sinks $next
+        incr level
+    }
+    foreach sink $sinks { [lindex $sink 0] connect $root }
+    return $count
+}
+
+proc sink_at {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        return [list $iterm $x $y]
+    }
+    concat [list $iterm] [center $inst]
+}
+
+# ---- Tie cells beside their loads -----------------------------------------
+
+# Synthesis leaves one tie cell of each level for the whole block, and
+# placement and repair build trees of buffers and inverters behind it. The
+# trees are taken out, and each group of nearby loads gets a tie cell of
+# its own, so that no tie net needs a buffer.
+proc tie_loads {net level} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set next NULL
+        if {[regexp {^sg13g2_(buf|inv)_} $master] && ![$inst isDoNotTouch]} {
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal]} { set next [$pin getNet] }
+            }
+        }
+        if {$next eq "NULL" || [llength [$next getBTerms]] > 0} {
+            lappend sinks [list $iterm $level]
+            continue
+        }
+        lappend sinks {*}[tie_loads $next [expr {[string match sg13g2_inv_* $master] ? !$level : $level}]]
+        foreach load [$next getITerms] { $load disconnect }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $next
+    }
+    return $sinks
+}
+
+if {$tie_group > 0} {
+    set tie_cells {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        if {[[$inst getMaster] getName] in [list $spare_tie $spare_high]} { lappend tie_cells $inst }
+    }
+    set loads [dict create 0 {} 1 {}]
+    set removed 0
+    foreach tie $tie_cells {
+        set output [lindex [lmap iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        set net [$output getNet]
+        set level [expr {[[$tie getMaster] getName] eq $spare_high}]
+        foreach pair [tie_loads $net $level] {
+            lassign $pair iterm value
+            $iterm disconnect
+            dict lappend loads $value [sink_at $iterm]
+        }
+        if {[llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    set made 0
+    foreach value {0 1} master [list $spare_tie $spare_high] pin {L_LO L_HI} level {low high} {
+        foreach group [split_groups [dict get $loads $value] $tie_group] {
+            set cell [odb::dbInst_create $block [$db findMaster $master] tie_${level}_$made]
+            set net [odb::dbNet_create $block tied_${level}_$made]
+            [$cell findITerm $pin] connect $net
+            foreach sink $group { [lindex $sink 0] connect $net }
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+            lassign [clear_spot $x $y] x y
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            incr made
+        }
+    }
+    puts [format "ties: %d low and %d high loads under %d tie cells, %d tie cells and their trees removed" \
+              [llength [dict get $loads 0]] [llength [dict get $loads 1]] $made $removed]
+}
+
+# ---- Reset trees ----------------------------------------------------------
+
+# Each synchronized reset leaves its synchronizer's bypass mux. The buffers
+# that synthesis put behind it are taken out, and a tree is built over the
+# loads by location, so that repair does not string chains along the die.
+proc reset_loads {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set next [[$inst findITerm X] getNet]
+            lappend sinks {*}[reset_loads $next]
+            foreach load [$next getITerms] { $load disconnect }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $next
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc rebuild_reset {net prefix} {
+    global reset_buffer reset_fanout
+    set loads [reset_loads $net]
+    set count 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+            incr count [rebuild_reset [[$inst findITerm Y] getNet] ${prefix}_n]
+        }
+    }
+    foreach iterm $loads { $iterm disconnect }
+    incr count [build_tree $net [lmap iterm $loads { sink_at $iterm }] $reset_buffer $reset_fanout $prefix]
+    puts [format "reset tree %s: %d loads" $prefix [llength $loads]]
+    return $count
+}
+
+if {$reset_fanout > 0} {
+    foreach sync $synchronizers {
+        set last [lmap inst [$block getInsts] {
+            if {[string match "$sync.stage*1*_DFF_*" [$inst getName]]} { set inst } else continue
+        }]
+        if {[llength $last] != 1} { error "$sync: [llength $last] last stages" }
+        set bypass {}
+        foreach iterm [[[$last findITerm Q] getNet] getITerms] {
+            if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} { set bypass [$iterm getInst] }
+        }
+        if {$bypass eq ""} { error "$sync: no bypass mux" }
+        set buffers [rebuild_reset [[$bypass findITerm X] getNet] [string range $sync 2 end]_tree]
+        puts "$sync: reset tree of $buffers buffers"
+    }
+}
+
 # ---- Legal places ---------------------------------------------------------
 
 # Global placement leaves some repair buffers in the SRAM channels, and the

@@ -32,4 +32,19 @@ foreach inst [$block getInsts] {
 
 puts "scan swap: $swapped flops"
 
+# Clock gates that synthesis made from register enables come with their
+# test enable tied low. In shift mode they must pass the clock like those
+# of the RTL, so each takes scan_en.
+set scan_en [[$block findBTerm scan_en] getNet]
+set joined 0
+foreach inst [$block getInsts] {
+    set test_enable [$inst findITerm SCE]
+    if {$test_enable eq "NULL" || [[$inst getMaster] getName] ni $clock_gate_cells} continue
+    if {[$test_enable getNet] eq $scan_en} continue
+    $test_enable disconnect
+    $test_enable connect $scan_en
+    incr joined
+}
+puts "clock gates joined to scan_en: $joined"
+
 write_stage 2_2_scan_swap

@@ -28,6 +28,7 @@ set macro_pattern RM_IHPSG13_*
 
 set utilization  0.52                ;# cells and SRAMs over the core
 set aspect       2.0                 ;# core width over height
+set core_size    {2370.24 1179.36}   ;# frozen with the RTL (specification, section 7)
 set core_margin  {10.08 11.34}       ;# die edge to core across and up, on the site grid
 set channel      40.0                ;# keep-out in front of SRAM pins
 set macro_halo   1.92                ;# rows cut beside an SRAM
@@ -73,6 +74,7 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set core_chains     7                ;# chains 0 to 6; chain 7 takes clk_axi
+set clock_gate_cells {sg13g2_slgcp_1}
 set synchronizers   {u_rst_core u_rst_axi}
 set scan_en_buffer  sg13g2_buf_4
 set scan_en_fanout  8
@@ -90,6 +92,17 @@ set spare_tie     sg13g2_tielo
 set spare_high    sg13g2_tiehi
 set tie_fanout    8
 set spare_share   0.03               ;# least spare area over cell area
+set spare_kinds   {spare_gates}      ;# gate lists, one for each kind of cluster
+
+# Kind of the cluster at grid column i and line j, and whether it has a flop
+proc spare_kind {i j} { return spare_gates }
+proc spare_has_flop {i j} { expr {($i + $j) % 2 == 0} }
+
+# ---- Ties and resets ------------------------------------------------------
+
+set tie_group     0                  ;# loads of one tie cell by location; 0 leaves them to repair
+set reset_fanout  0                  ;# loads of one reset tree buffer; 0 leaves the nets to repair
+set reset_buffer  sg13g2_buf_4
 
 # ---- Placement ------------------------------------------------------------
 
@@ -156,6 +169,7 @@ set well_keepout      3.0            ;# sites kept clear of an SRAM's n-well edg
 set setup_margin      0.30           ;# long nets extract up to 1.6 times their route estimate
 set data_slew         0.60           ;# repair's own limit, under the library's
 set hold_margin       0.15           ;# SRAM data inputs and port paths at the fast corner
+set cts_options       {}             ;# more options of the tree builder
 
 # Latches stay barred, but the delay cells serve hold repair.
 set dont_use_cells    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -208,3 +222,8 @@ proc timing_summary {file stage} {
     }
     close $out
 }
+
+# ---- Revision -------------------------------------------------------------
+
+# A later revision names a file of its own settings, read over these.
+if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} { source $env(FLOW_SETTINGS) }

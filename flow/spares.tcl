@@ -52,19 +52,25 @@ proc is_free {x0 y0 x1 y1} {
 set row_height [[$db findMaster sg13g2_inv_1] getHeight]
 set site       [um 0.48]
 
-set gate_width  0
-set gate_inputs 0
-foreach name $spare_gates {
-    set master [$db findMaster $name]
-    incr gate_width [$master getWidth]
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { incr gate_inputs }
-    }
-}
 set tie_width  [[$db findMaster $spare_tie] getWidth]
 set high_width [[$db findMaster $spare_high] getWidth]
 set flop_width [[$db findMaster $spare_flop] getWidth]
-set tie_count  [expr {($gate_inputs + 1 + $tie_fanout - 1) / $tie_fanout}]
+
+set gate_width [dict create]
+set tie_count  [dict create]
+foreach kind $spare_kinds {
+    set width  0
+    set inputs 0
+    foreach name [set $kind] {
+        set master [$db findMaster $name]
+        incr width [$master getWidth]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { incr inputs }
+        }
+    }
+    dict set gate_width $kind $width
+    dict set tie_count $kind [expr {($inputs + 1 + $tie_fanout - 1) / $tie_fanout}]
+}
 
 proc tie_inputs {cluster cells} {
     global block db spare_tie tie_fanout
@@ -109,8 +115,10 @@ set spare_area 0.0
 
 for {set j 0} {$j < $lines} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {
-        set with_flop [expr {($i + $j) % 2 == 0}]
-        set width [expr {max($gate_width, $tie_count * $tie_width + ($with_flop ? $flop_width + $high_width : 0))}]
+        set kind      [spare_kind $i $j]
+        set with_flop [spare_has_flop $i $j]
+        set width [expr {max([dict get $gate_width $kind],
+                             [dict get $tie_count $kind] * $tie_width + ($with_flop ? $flop_width + $high_width : 0))}]
 
         # Nearest free spot to the grid point, searched outwards row by row
         set cx [expr {[$core xMin] + round(($i + 0.5) * $step_x)}]
@@ -136,7 +144,7 @@ for {set j 0} {$j < $lines} {incr j} {
 
         set cluster "spare_${i}_${j}"
         set gates {}
-        foreach name $spare_gates {
+        foreach name [set $kind] {
             lappend gates [odb::dbInst_create $block [$db findMaster $name] "${cluster}_[string map {sg13g2_ {}} $name]"]
         }
         set upper {}

@@ -2,7 +2,7 @@
 # ==========================================================================
 # check_floorplan.py  Placed layout against floorplan and scan targets
 # ==========================================================================
-"""Usage: check_floorplan.py --def PLACED.def --setup flow/setup.tcl --spec doc/spec.rst
+"""Usage: check_floorplan.py --def PLACED.def --setup flow/setup.tcl [SETTINGS.tcl] --spec doc/spec.rst
                           --interface doc/interface.rst [--lef FILE ...]"""
 
 import argparse
@@ -92,9 +92,9 @@ def parse_statement(design, section, text):
             design["blockages"].append(tuple(int(n) for n in match.groups()))
 
 
-def read_setup(path):
-    """The flow's settings: each 'set NAME VALUE' with a one-word or braced value."""
-    text = open(path).read()
+def read_setup(paths):
+    """The flow's settings: each 'set NAME VALUE' with a one-word or braced value, later files over earlier."""
+    text = "\n".join(open(path).read() for path in paths)
     settings = {}
     for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.S | re.M):
         value = match.group(2)
@@ -176,7 +176,7 @@ def box_of(design, masters, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--setup", required=True)
+    parser.add_argument("--setup", required=True, nargs="+", help="flow settings, later files over earlier")
     parser.add_argument("--spec", required=True)
     parser.add_argument("--interface", required=True)
     parser.add_argument("--lef", nargs="*")
@@ -447,14 +447,15 @@ def main():
         if match:
             clusters[match.group(1)].append(name)
     problems = []
-    gate_kinds = settings["spare_gates"].split()
+    mixes = [set(settings[kind].split()) for kind in settings["spare_kinds"].split()]
     spare_area = 0.0
     centres = []
     axi_flops = core_flops = 0
     for cluster, names in sorted(clusters.items()):
         kinds = {design["components"][name]["master"] for name in names}
-        if not set(gate_kinds) <= kinds:
-            problems.append(f"{cluster} lacks {' '.join(sorted(set(gate_kinds) - kinds))}")
+        if not any(mix <= kinds for mix in mixes):
+            lacking = min((mix - kinds for mix in mixes), key=len)
+            problems.append(f"{cluster} lacks {' '.join(sorted(lacking))}")
         xs, ys = [], []
         for name in names:
             part = design["components"][name]

@@ -1,0 +1,41 @@
+# ==========================================================================
+# setup_b0.tcl  Revision B0 settings over those of A0
+# ==========================================================================
+
+# ---- Floorplan ------------------------------------------------------------
+
+# B0's own area at 52% and 2:1 (specification, section 8)
+set core_size     {2343.36 1171.80}
+
+# ---- Spares ---------------------------------------------------------------
+
+# Two kinds of cluster alternate on the grid: compares with their
+# reduction, and enables, selects and set-clear terms. A flop stands in
+# every fourth cluster.
+set spare_compare {sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_inv_2}
+set spare_control {sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+                   sg13g2_mux2_1 sg13g2_buf_2}
+set spare_kinds   {spare_compare spare_control}
+
+proc spare_kind {i j} { expr {($i + $j) % 2 == 0 ? "spare_compare" : "spare_control"} }
+proc spare_has_flop {i j} { expr {$i % 2 == 0 && $j % 2 == 0} }
+
+# ---- Ties, resets and scan_en ---------------------------------------------
+
+set tie_group      8                 ;# the Liberty fanout limit
+set reset_fanout   8
+set reset_buffer   sg13g2_buf_4
+set scan_en_buffer sg13g2_buf_2      ;# scan_en settles between shifts
+
+# ---- Placement ------------------------------------------------------------
+
+set place_density  0.72
+
+# ---- Clock tree and repair ------------------------------------------------
+
+# Sink clusters fill up to the fanout limit, and leaf drivers are sized for
+# a 150 ps slew at the slow corner rather than the sharpest edge.
+set cts_cluster_span  120.0
+set cts_options       {-max_slew 0.15}
+set data_slew         1.5            ;# the SRAM pins keep their own 0.6 ns
+set setup_margin      0.05
