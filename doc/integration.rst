@@ -17,7 +17,9 @@ and 11.34 um inside the south and north edges (the specification, section
 and cells.
 
 Unless a figure names another source, it comes from the final DEF, netlist
-and logs of the flow run at commit 168b036.
+and reports of A0 in run 12. Run 12 rebuilt both revisions from the flow of
+release 1.1, and its layout is the released layout, with the same figures
+as run 11.
 
 2. Outline and routing
 ======================
@@ -147,9 +149,9 @@ The specification allows 3% static drop on each rail. The drops of the
 chip's grid and of the block add, so the limit is shared between the
 levels. The block takes 0.1% of each rail, above the drops measured at the
 workload's activity in run 8 (0.052% on VDD and 0.059% on VSS, in A0 and in
-A1). The chip's grid between its supply and the feed rows may therefore drop
-up to 2.9% on each rail. Dynamic drop was not
-checked.
+A1). The sign-off's static drop check gave the same drops on A0 of run 12.
+The chip's grid between its supply and the feed rows may therefore drop up
+to 2.9% on each rail. Dynamic drop was not checked.
 
 4. Clocks
 =========
@@ -167,10 +169,10 @@ need no hold buffers. In shift mode both ports carry the same 50 MHz shift
 clock.
 
 The following table gives the insertion delay of each tree, least, mean and
-greatest, from ``make clock-report`` on the final layout of run 10 (a clean checkout
-of commit 3bafb8d, whose layout equals that of commit 7233662).
-Each corner is timed in a session of its own on the extracted parasitics. A
-port register is a register on an input or output port.
+greatest, from ``make clock-report`` in run 10 on the released layout. Run
+11 wrote the same report. Each corner is timed in a session of its own on
+the extracted parasitics. A port register is a register on an input or
+output port.
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +240,13 @@ port register is a register on an input or output port.
      - 0.751
 
 The ``clk_axi`` tree reaches its port registers 0.103 ns (slow), 0.029 ns
-(typical) and 0.018 ns (fast) after the ``clk_core`` tree reaches its own. The
-paths between the two clocks leave the following margin for skew that the
-chip adds between the two ports, with the sign-off's derates and
-uncertainty included. The fast corner binds: the ``clk_axi`` port may lag the
-``clk_core`` port by at most 0.152 ns and lead it by at most 0.264 ns.
+(typical) and 0.018 ns (fast) after the ``clk_core`` tree reaches its own.
+The same report of run 10 gives the margin that the paths between the two
+clocks leave for skew that the chip adds between the two ports, with the
+sign-off's derates and uncertainty included. The fast corner binds: the
+``clk_axi`` port may lag the ``clk_core`` port by at most 0.152 ns and lead
+it by at most 0.264 ns. The following table gives the margin at each
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +338,7 @@ and ``scan_en`` low. For shift both are high, and ``clk_core`` and
 ``clk_axi`` carry one shift clock of up to 50 MHz. With ``scan_mode`` high
 the resets bypass their synchronizers.
 
-The following table gives the chains as the flow run stitched them.
+The following table gives the chains as the layout stitched them.
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +370,8 @@ high was not timed, and no test patterns were generated.
 =======
 
 Metal fill and the density checks are left to the chip. The block's rows
-are filled with filler cells (90,505 in run 8), but the layout carries no
-metal fill, and density was not checked in run 8.
+are filled with 90,505 filler cells, as in run 8, but the layout carries no
+metal fill, and density was not checked in runs 8, 10 and 11.
 
 8. Spares
 =========
@@ -408,8 +412,9 @@ Revision A1 is built from these cells (Juterbog-HDC revision A1, metal-only
 changes, section 1). A1 takes 38 spare gates and one spare flop
 (Juterbog-HDC revision A1, metal-only changes, section 3.2): 8 XOR2, 6
 XNOR2, 6 NOR4, 4 NAND4, 4 INV, 2 each of NAND2, O21AI, MUX2 and BUF2, and one
-each of NOR2 and A21OI. After A1, 5,086 spare gates and 182 spare flops (180
-on ``clk_core``, 2 on ``clk_axi``) are left, in all 366 clusters.
+each of NOR2 and A21OI. The A1 layout of run 12 leaves 5,086 spare gates
+and 182 spare flops (180 on ``clk_core``, 2 on ``clk_axi``), in all 366
+clusters.
 
 9. Revision A1
 ==============

@@ -29,19 +29,22 @@ per frame. A value of 4 gives five iterations.
 1.1 Size
 --------
 
-The flow's synthesis at commit 168b036 gives 45,478 cells, 7,979 of them
-flops, in 756,160 um2 of cell footprints beside the 520,218 um2 of the SRAMs.
-The outline was sized from the first synthesis of the full design, about
-46,000 cells in 766,000 um2 (section 7), which replaced the first estimate
-of 32,000 cells.
+The figures of this section come from revision A0 of run 12 unless they
+name another source. Run 12 rebuilt both revisions from the flow of release
+1.1, and its layout is the released layout, with the same figures as run 11.
+Its synthesis gives 45,478 cells, 7,979 of them flops, in 756,160 um2 of
+cell footprints beside the 520,218 um2 of the SRAMs. The outline was sized
+from the first synthesis of the full design, about 46,000 cells in 766,000
+um2 (section 7), which replaced the first estimate of 32,000 cells.
 
 Synthesis flattens the design, so the figures by unit come from a second
 synthesis of the same RTL with the flow's settings and one more, which keeps
 every module and optimises across module borders before it sorts the cells
-back into their modules. That run gave 45,766 cells, 0.6% more than the flat
-one, and the same 7,979 flops. Cells built from the logic of several units
-are counted in a row of their own, and areas are cell footprints. The
-following table gives the figures by unit.
+back into their modules. ``make size-table`` ran it beside the netlists of
+run 12, and it gave 45,766 cells, 0.6% more than the flat one, and the same
+7,979 flops. Cells built from the logic of several units are counted in a
+row of their own, and areas are cell footprints. The following table gives
+the figures by unit.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +128,7 @@ following table gives the figures by unit.
 
 The decode loop holds 55% of the cells. More than half of the flops hold
 data rather than pipeline state. The following table gives the stores that
-are built of flops, with their flops in the flow's synthesis netlist.
+are built of flops, with their flops in the synthesis netlist of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -196,11 +199,13 @@ configuration, status and control.
 
 Synthesis drops a register that holds a constant or equals another from
 reset on. The registers that stay keep their RTL names, so that the checks
-against the RTL still pair them one to one. Against the flow's synthesis at
-commit 95ae8d2, 157 flops went and none came. Of these, 101 had a tied data
-input, 11 had the same cell and inputs as a flop that stayed, and 45 hold a
-constant or equal another register only through the logic before them. The
-following table gives them by register.
+against the RTL still pair them one to one. Between the flow's synthesis at
+commit 95ae8d2 and that at commit 168b036, 157 flops went and none came.
+Of these, 101 had a tied data input, 11 had the same cell and inputs as a
+flop that stayed, and 45 hold a constant or equal another register only
+through the logic before them. The comparison was not repeated on run 12,
+because the netlist of commit 95ae8d2 is no longer at hand. The following
+table gives the 157 flops by register.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +279,8 @@ constant remain, bit 51 of the first stage of each arctangent (the sign of
 its x), whose data input is tied low in the synthesis netlist.
 
 The layout adds cells of its own. The following table gives the growth from
-the synthesis netlist to the final netlist of the flow run at commit
-168b036. Each kind is recognised by the instance names that the layout
+the synthesis netlist to the final netlist of run 12, which is the released
+layout. Each kind is recognised by the instance names that the layout
 scripts and the repair commands give. A flop swapped for its scan twin
 changes no count, because the scan flop takes the place and the name of the
 flop. The kit has no tap cell, and fill cells are not counted in the
@@ -316,8 +321,8 @@ totals.
      - +1,323
      - +12,282
    * - Repair buffers
-     - +8,882
-     - +66,989
+     - +8,881
+     - +66,980
    * - Rebuilt logic
      - +789
      - +7,570
@@ -328,11 +333,11 @@ totals.
      - +1,429
      - +7,778
    * - Final netlist
-     - 67,505
-     - 1,081,985
+     - 67,504
+     - 1,081,976
    * - Fill, not counted
-     - 90,503
-     - 930,831
+     - 90,505
+     - 930,840
 
 A cell serves the functional mode when an output port or an SRAM pin
 depends on it through pins other than the scan pins ``SCD`` and ``SCE``. It
@@ -359,15 +364,17 @@ serve.
    * - Antenna diodes
      - 1,429
    * - Other cells that reach no output
-     - 1
+     - 0
    * - Final netlist
-     - 67,505
+     - 67,504
 
 The shift-only cells are the ``scan_en`` tree, the buffers and inverters
 that repair and hold fixing put between chained flops, the 54 clock buffers
-that drive spare flops alone, and the buffers of the scan ports. The cell
-that reaches no output is a repair buffer (``fanout13838``) whose output
-drives nothing.
+that drive spare flops alone, and the buffers of the scan ports. Apart
+from the spare cells and the antenna diodes, every cell reaches an output.
+Global route removes any repair buffer that is left without a load once the
+SRAM diodes follow their pins. At commit 168b036 one such buffer
+(``fanout13838``) still drove nothing.
 
 Most of the buffers and inverters that pass a tie level take the tie-high
 level to the ``RESET_B`` pins of the 6,931 flops that have no reset, since
