@@ -323,18 +323,22 @@ foreach spare $spare_flops { $spare setDoNotTouch 1 }
 
 # ---- Trees over placed loads ----------------------------------------------
 
-# Builds buffers of the given master over the sinks (pin, x, y), at most
-# fanout to a net, with the top level on the root net.
-proc build_tree {root sinks master fanout prefix} {
+# Builds buffers over the sinks (pin, x, y), at most fanout to a net, with
+# the leaf master at the lowest level, the trunk master above it and the
+# top level on the root net. The new cells and nets are kept in tree_cells.
+set tree_cells {}
+proc build_tree {root sinks leaf trunk fanout prefix} {
     global block db
     set level 0
     set count 0
     while {[llength $sinks] > $fanout} {
         set next {}
+        set master [expr {$level == 0 ? $leaf : $trunk}]
         foreach group [split_groups $sinks $fanout] {
             set name "${level}_[llength $next]"
             set buffer [odb::dbInst_create $block [$db findMaster $master] ${prefix}_buffer_$name]
             set net [odb::dbNet_create $block ${prefix}_$name]
+            lappend ::tree_cells $buffer $net
             [$buffer findITerm X] connect $net
             foreach sink $group { [lindex $sink 0] connect $net }
             set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
@@ -366,7 +370,8 @@ proc sink_at {iterm} {
 # Synthesis leaves one tie cell of each level for the whole block, and
 # placement and repair build trees of buffers and inverters behind it. The
 # trees are taken out, and each group of nearby loads gets a tie cell of
-# its own, so that no tie net needs a buffer.
+# its own, so that no tie net needs a buffer. Repair would give each SRAM
+# pin in a group a tie cell of its own as well, so the groups stay as made.
 proc tie_loads {net level} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -426,6 +431,8 @@ if {$tie_group > 0} {
             lassign [clear_spot $x $y] x y
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED
+            $cell setDoNotTouch 1
+            $net setDoNotTouch 1
             incr made
         }
     }
@@ -457,7 +464,7 @@ proc reset_loads {net} {
 }
 
 proc rebuild_reset {net prefix} {
-    global reset_buffer reset_fanout
+    global reset_buffer reset_trunk reset_fanout
     set loads [reset_loads $net]
     set count 0
     foreach iterm $loads {
@@ -467,7 +474,7 @@ proc rebuild_reset {net prefix} {
         }
     }
     foreach iterm $loads { $iterm disconnect }
-    incr count [build_tree $net [lmap iterm $loads { sink_at $iterm }] $reset_buffer $reset_fanout $prefix]
+    incr count [build_tree $net [lmap iterm $loads { sink_at $iterm }] $reset_buffer $reset_trunk $reset_fanout $prefix]
     puts [format "reset tree %s: %d loads" $prefix [llength $loads]]
     return $count
 }
@@ -485,6 +492,14 @@ if {$reset_fanout > 0} {
         if {$bypass eq ""} { error "$sync: no bypass mux" }
         set buffers [rebuild_reset [[$bypass findITerm X] getNet] [string range $sync 2 end]_tree]
         puts "$sync: reset tree of $buffers buffers"
+    }
+
+    # Repair would rebuffer the tree's nets one by one and string its levels
+    # into chains, so the tree stays as built. The nets from the bypass
+    # multiplexers to the tops of the trees stay free for repeaters.
+    foreach {buffer net} $tree_cells {
+        $buffer setDoNotTouch 1
+        $net setDoNotTouch 1
     }
 }
 

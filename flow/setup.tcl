@@ -102,7 +102,8 @@ proc spare_has_flop {i j} { expr {($i + $j) % 2 == 0} }
 
 set tie_group     0                  ;# loads of one tie cell by location; 0 leaves them to repair
 set reset_fanout  0                  ;# loads of one reset tree buffer; 0 leaves the nets to repair
-set reset_buffer  sg13g2_buf_4
+set reset_buffer  sg13g2_buf_4       ;# leaves of a reset tree
+set reset_trunk   sg13g2_buf_8       ;# its levels above the leaves
 
 # ---- Placement ------------------------------------------------------------
 

@@ -10,22 +10,22 @@ set core_size     {2343.36 1171.80}
 # ---- Spares ---------------------------------------------------------------
 
 # Two kinds of cluster alternate on the grid: compares with their
-# reduction, and enables, selects and set-clear terms. A flop stands in
-# every fourth cluster.
+# reduction, and enables, selects, set-clear terms, drive and delay. Every
+# fourth cluster, always one of the second kind, holds a flop.
 set spare_compare {sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_inv_2}
-set spare_control {sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
-                   sg13g2_mux2_1 sg13g2_buf_2}
+set spare_control {sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1
+                   sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1}
 set spare_kinds   {spare_compare spare_control}
 
 proc spare_kind {i j} { expr {($i + $j) % 2 == 0 ? "spare_compare" : "spare_control"} }
-proc spare_has_flop {i j} { expr {$i % 2 == 0 && $j % 2 == 0} }
+proc spare_has_flop {i j} { expr {$i % 2 == 1 && $j % 2 == 0} }
 
 # ---- Ties, resets and scan_en ---------------------------------------------
 
 set tie_group      8                 ;# the Liberty fanout limit
-set reset_fanout   8
+set reset_fanout   7                 ;# a free load on every leaf for a change
 set reset_buffer   sg13g2_buf_4
-set scan_en_buffer sg13g2_buf_2      ;# scan_en settles between shifts
+set scan_en_buffer sg13g2_buf_1      ;# scan_en settles between shifts
 
 # ---- Placement ------------------------------------------------------------
 
