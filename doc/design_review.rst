@@ -104,6 +104,63 @@ The following table gives the findings of the second review.
      - Layout writes get SLVERR while a commit is pending, and the request is an AXI-domain flop, so an AXI reset cancels the commit together with the configuration.
      - ``registers``, ``commit_sof``, ``axi_reset``
 
+The plan of revision B0 (the specification, section 8) changes the
+layout's architecture, so it was reviewed against the requirements and the
+targets of B0 before its layout, by a reviewer who had no part in it and
+got only the requirements and the plan. The following table gives the
+findings and the runs that cover them. Run 13 is B0's first full sign-off
+run and run 14 the clean rebuild of all three revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - The mix dropped ``buf_4`` and ``dlygate4sd3_1`` because A1 took none; a change like A1's change (a) with two stages of hold delay finds one ``buf_2`` or none within 120 um
+     - medium
+     - Control clusters hold ``buf_4`` and ``dlygate4sd3_1`` again, at about 5,700 um2 of spare area.
+     - ``make check-floorplan`` on B0 (every cluster holds one of the two mixes), run 13
+   * - B2
+     - Within 120 um of a register the clusters held 10 or 11 XOR functions, short of the 13 of a 13-bit compare; flops stood only in compare clusters, away from the set and clear gates
+     - medium
+     - Both kinds hold ``xor2_1`` and ``xnor2_1`` (14 XOR functions within 120 um), and flops stand in control clusters.
+     - ``make check-floorplan`` on B0, the count of section 8.4
+   * - B3
+     - Reset leaves of 8 loads leave 5 free leaf loads in the block, so a change that needs a reset load must reach across the die or break the fanout limit
+     - medium
+     - Reset leaves hold at most 7 loads, so every leaf has room for one more.
+     - run 13 (178 buffers over 1,058 loads of ``rst_core_n``)
+   * - B4
+     - The quantified savings (spares and clock buffers, about 62,500 um2) fell 19,500 um2 short of the area goal, with no figure for repair
+     - medium
+     - The plan gives the budget by kind that the trial layouts of run 12 reached together.
+     - sign-off ``goals`` (``cell_area_um2``) in runs 13 and 14
+   * - B5
+     - A setup margin of 0.05 ns with no statement of how the flow covers the sign-off's 5% derates; inferred clock gates chosen with ideal clocks
+     - medium
+     - The plan states that every repair is timed with the constraints' derates and a propagated tree, and that gating checks are timed after the tree.
+     - sign-off ``slack`` (setup and gating) in runs 13 and 14
+   * - B6
+     - Splitting loads once along the longer side makes strips the full height of the core, with tie and reset drivers up to 586 um from their loads
+     - low
+     - The plan states the halving, again and again, until each group holds at most 8 (the flow's recursive split).
+     - run 13 (reset path to the header FIFO), sign-off ``electrical``
+   * - B7
+     - The plan's counts did not add up: A1's gates by type summed to 39, the reset tree's levels, the spares by which the outline was sized, and the tie level's area
+     - low
+     - Corrected; the tie level now keeps its groups, so its area falls.
+     - none needed
+   * - B8
+     - B0's frozen outline stands in no sign-off goal
+     - low
+     - B0's sign-off configuration holds the frozen die area as a goal until its limits carry it.
+     - sign-off ``goals`` (``die_area_um2``) in runs 13 and 14
+
 2. Cases that held
 ==================
 
@@ -114,3 +171,12 @@ symbol leaves. The delay line holds 2,048 slots against 1,900 needed, and
 the sum and raw banks hold 1,024 symbol addresses against 996 used. Delay-line
 reads and writes never meet on one bank, because the banks are interleaved by
 word. The SRAM strips (4,380 um in all) fit three rows of the outline.
+
+For B0, the outline's ratio and rows, the die margins, the utilization of
+51.9% by the first sizing, and the SRAM rows and pin counts against the
+2,343 um core held. So did A1's area and power tables, the spare floor
+(3.4% even at A1's final area), the power goal against the causes named
+(about 4.8 mW against the 2.2 mW needed), the clock-tree slew at the
+typical corner, recovery and removal on the reset trees, the ``scan_en``
+tree at 50 MHz, the gated flops in shift mode, and the chip's TopMetal2
+straps over B0's outline.

@@ -2,9 +2,9 @@
 .. spec.rst  Juterbog-HDC block specification
 .. ==========================================================================
 
-================================================
-Juterbog-HDC VL-SNR header combiner, revision A0
-================================================
+==================================================================
+Juterbog-HDC VL-SNR header combiner, revisions A0, A1 and B0
+==================================================================
 
 1. Design
 =========
@@ -955,3 +955,268 @@ Item           Width x height (um)    Area (um2)
 Die            2,390.40 x 1,202.04    2,873,356
 Core           2,370.24 x 1,179.36    2,795,366
 =============  =====================  ===============
+
+8. Revision B0
+==============
+
+8.1 Aims
+--------
+
+Revision B0 is a full-layer revision with the function of revision A1. It
+is built from A1's RTL (A0's RTL with the two changes of A1 applied) and is
+judged on A1's testbench, with every target of sections 1 to 7 unchanged.
+Its netlists are proved equal to A1's RTL. B0 has an outline of its own and
+two goals of its own, which the following table gives against A1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - A1 (run 11)
+     - B0 goal
+     - Change
+   * - Standard-cell area of the final layout, fill left out
+     - 1,081,976 um2
+     - at most 1,000,000 um2
+     - -7.6%
+   * - Power with the workload's activity, typical corner
+     - 49.2 mW
+     - at most 47.0 mW
+     - -4.5%
+
+8.2 Causes and fixes
+--------------------
+
+The final layout of A1 has the cells of A0's. The following table gives
+where its area and power go, by kind of cell. Areas and counts are those of
+A0's final layout, and powers those of the sign-off's power check on it,
+both in run 12 (with the same figures as run 11). The SRAMs take a further
+4.0 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 13 11 42
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Power (mW)
+     - Cause
+   * - Flops
+     - 7,979
+     - 507,548
+     - 25.9
+     - the 3,479 flops on the free-running ``clk_core`` take 5.5 to 6.0 uW each, against 1.2 uW behind a clock gate of the RTL, and 1,311 of them hold their value under an enable
+   * - Clock tree buffers
+     - 2,974
+     - 34,693
+     - 12.2
+     - sink clusters of at most 60 um hold 3.3 sinks on average, and leaf drivers are sized for an 85 ps slew
+   * - Repair buffers
+     - 7,207
+     - 55,466
+     - 2.2
+     - a slew limit of 0.6 ns on every net and a setup margin of 0.3 ns; the core reset reaches the header FIFO through a chain of 20 buffers
+   * - Spare clusters
+     - 7,320
+     - 84,669
+     - 1.1
+     - 20 cells in every cluster and a flop in every second one, 7.8% of the final cell area against a floor of 3%; each spare flop takes 6.2 uW on its clock leaf
+   * - Tie levels
+     - 2,191
+     - 15,266
+     - 0
+     - one tie cell of each level for the whole block, behind which placement and repair build trees of 1,683 buffers and inverters, and a tie cell of its own for each of 506 SRAM pins
+   * - Logic, hold buffers, ``scan_en`` tree, diodes, clock gates, port buffers
+     - 39,833
+     - 384,332
+     - 3.9
+     - the function, hold margins and test; left as A1 has them
+
+B0 takes each cause at its source, and the RTL stays as it is.
+
+- Flops. Synthesis builds the enables of registers as clock gates of the
+  same cell as the RTL's own (``sg13g2_slgcp_1``), where enough bits share
+  an enable and its path leaves time for the gate's setup: 74 gates over
+  356 bits, beside the 114 gates of the RTL. The gates' test enables come
+  tied low from synthesis, and the layout joins them to ``scan_en`` when
+  the flops are swapped for their scan twins, so that the gated flops shift
+  in ``shift`` as the others do. With ``scan_en`` low the netlist equals
+  A1's RTL, with the gates proved as enables.
+- Clock tree. Sink clusters may span 120 um, so that a leaf drives up to
+  its fanout limit of 8 sinks, and the tree builder aims at a 150 ps slew at
+  the registers at the slow corner, which gives smaller drivers than the
+  sharpest edge. The sign-off's limit of 150 ps holds at the typical
+  corner, where slews are about two thirds of those at the slow corner.
+- Repair. Repair keeps a slew limit of 1.5 ns on data nets (the library
+  allows 2.5 ns, and the SRAM pins keep their own 0.6 and 1.0 ns) and a
+  setup margin of 0.05 ns. The flow times every repair with the 5% derates
+  of the constraints and a propagated clock tree, and its last timing
+  reads extracted parasitics, so the margin covers only the difference
+  between the flow's extraction and the sign-off's. Clock-gating checks are
+  timed with the gates' own clock arrivals after the tree is built.
+- Resets. Each synchronized reset is a placed tree (section 8.5) that
+  repair leaves as built, in the place of the buffers of synthesis.
+- Spares. Two smaller kinds of cluster alternate on the same 80 um grid,
+  with a flop in every fourth cluster (section 8.4).
+- Tie levels. Each group of up to 8 nearby loads gets a tie cell of its
+  own, the SRAM pins too (section 8.5).
+- Placement. Global placement packs cells to a density of 0.72 in place of
+  0.62, which shortens the clock and signal wires.
+
+Trial layouts of run 12 took these fixes one at a time. The following table
+gives the budget by kind that they reached together, against A1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Kind
+     - A1 area (um2)
+     - B0 area (um2)
+     - A1 power (mW)
+     - B0 power (mW)
+   * - Flops and clock gates
+     - 511,064
+     - 512,771
+     - 26.1
+     - 24.7
+   * - Clock tree buffers
+     - 34,693
+     - 21,152
+     - 12.2
+     - 8.7
+   * - Repair and hold buffers, reset trees
+     - 67,748
+     - 43,406
+     - 2.3
+     - 1.6
+   * - Spare clusters
+     - 84,669
+     - 46,683
+     - 1.1
+     - 0.6
+   * - Tie levels
+     - 15,266
+     - 7,432
+     - 0
+     - 0
+   * - Logic, ``scan_en`` tree, diodes, port buffers
+     - 368,534
+     - 356,123
+     - 3.6
+     - 3.5
+   * - Total of the standard cells
+     - 1,081,976
+     - 987,567
+     - 45.2
+     - 39.1
+
+8.3 Outline
+-----------
+
+The outline is sized as in section 7, at 52% utilization and 2:1, from
+B0's own area at the floorplan: 868,123 um2 of cells with their scan twins
+and 520,218 um2 of SRAMs, and the spare clusters of section 8.4. The first
+sizing took 36,124 um2 of spares, from a mix without ``xnor2_1``, ``buf_4``
+and ``dlygate4sd3_1`` in the control clusters. With the mix of section 8.4
+the floorplan estimate is 44,012 um2 and the planned utilization 52.2%, and
+the outline stands. The core is 2,343.36 x 1,171.80 um (310 rows), with the
+margins of A0 to the die edge. The SRAM rows, their orientations and the
+pin edges are those of section 7. The middle row stands 555.66 um above the
+die's south edge, and the north and south edges keep the stretches east of
+the SRAMs for their pins.
+
+The following table gives the outline, which is frozen for B0.
+
+=============  =====================  ===============
+Item           Width x height (um)    Area (um2)
+=============  =====================  ===============
+Die            2,363.52 x 1,194.48    2,823,173
+Core           2,343.36 x 1,171.80    2,745,949
+=============  =====================  ===============
+
+8.4 Spare cells
+---------------
+
+The spare mix is sized on what revision A1 took and on changes not yet
+known. A1 took 38 gates and one flop from 20 clusters: 14 XOR and XNOR
+gates, 10 NAND4 and NOR4 gates, 4 ``inv_2``, and 2 each of ``buf_2``,
+``nand2_1``, ``mux2_1`` and ``o21ai_1``, and one each of ``nor2_1`` and
+``a21oi_1``. It took no ``a22oi_1``, so B0 has none. ``buf_4`` and
+``dlygate4sd3_1`` stay for the drive and hold delay that a routed change
+can need.
+
+The following table gives the two kinds of cluster, which alternate like
+the squares of a chess board on the 80 um grid of section 7, so that each
+cluster has clusters of the other kind 80 um away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Kind
+     - Gates
+     - Use
+   * - Compare
+     - ``xor2_1``, ``xnor2_1``, ``nand4_1``, ``nor4_1``, ``inv_2``
+     - a compare in either polarity and its reduction
+   * - Control
+     - ``xor2_1``, ``xnor2_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``buf_2``, ``buf_4``, ``dlygate4sd3_1``
+     - enables, selects, set and clear of a sticky bit, drive and hold delay
+
+A control cluster on an odd column and an even line of the grid also holds
+an ``sdfrbpq_1`` flop with its tie-high cell, which gives one flop every
+160 um in both directions, beside the gates that set and clear it. Inputs,
+resets and clocks are tied and connected as in section 7, and the flops
+join the chains of their clocks.
+
+About seven clusters lie within 120 um of any register, three or four of
+each kind. They hold 14 XOR functions, 3 or 4 each of NAND4 and NOR4, 3 or
+4 of each control gate and one or two flops, which covers a 13-bit compare
+with its reduction and register, as change (b) of A1 needed. Any 20
+neighbouring clusters hold 40 XOR functions, 10 each of NAND4, NOR4 and
+``inv_2``, 10 of each control gate and five flops, which covers every type
+that A1 took at least twice over. At the floorplan the 367 clusters take
+46,683 um2, 5.1% of the cell area, and the floor of section 7 is 3% of the
+final cell area.
+
+8.5 Tie levels, resets and scan enable
+--------------------------------------
+
+After the first global placement, the trees of buffers and inverters that
+stand behind the tie cells of synthesis are taken out, with each load's
+level followed through the inverters. The loads of each level are halved
+along the longer side of their spread, and the halves again, until each
+group holds at most 8, the library's fanout limit. Each group gets a tie
+cell at its centre, and repair leaves the groups as made, so that no tie
+net carries a buffer or an inverter and no SRAM pin has a tie cell of its
+own.
+
+Each reset synchronizer's bypass multiplexer drives a tree built in the
+same way from its loads by place, with at most 7 loads on a buffer, so that
+every leaf has room for one more load in a later change. The leaves are
+``buf_4`` and the levels above them ``buf_8``. The buffers that synthesis
+put behind the multiplexer are taken out first, and loads behind an
+inverter get a tree of their own behind that inverter. ``rst_core_n``'s
+1,058 loads take 178 buffers in three levels, and ``rst_axi_n``'s 81 take
+14. Repair leaves the trees as built and puts repeaters only on the wire
+from each multiplexer, at the pins on the north edge, to the top of its
+tree. The figure to reach is recovery met at the slow corner with the
+farthest load no later than in A1, where the core reset took 4.4 ns from
+its multiplexer to the header FIFO.
+
+The ``scan_en`` tree keeps the structure of section 6 with ``buf_1`` in
+place of ``buf_4``, since ``scan_en`` changes only between shifts at 50
+MHz.
+
+8.6 Clock trees
+---------------
+
+The tree builder takes the settings of section 8.2. The figures to reach
+are at most 1,700 buffers on the two trees, a clock tree power under 9.5
+mW, the sign-off's limit of 150 ps of slew at the registers at the typical
+corner, and the registers on port paths within the sign-off's window of
+their mean arrival. ``clk_axi`` is split under buffers of at most 8 loads
+and balanced to ``clk_core`` with a chain of ``buf_4`` at its root, as in A0.
