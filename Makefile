@@ -7,6 +7,14 @@ include flow/config.mk
 include eco/Makefile.inc
 
 PYTHON   ?= python3
+
+# Revision B0: A1's RTL with its own settings over A0's
+B0_BUILD    := build/b0/flow
+B0_SETTINGS := flow/setup_b0.tcl
+B0_VARS      = BUILD=$(B0_BUILD) SETUP="$(SETUP) $(B0_SETTINGS)" FLOW_SETTINGS=$(B0_SETTINGS) \
+               CLOCK_GATE_CELL=sg13g2_slgcp_1 \
+               CONFIG=signoff/$(DESIGN)_b0.toml POWER_SOURCES=signoff/$(DESIGN)_b0_power.toml \
+               PICTURE=doc/layout_b0_placed.png ROUTED_PICTURE=doc/layout_b0_routed.png
 RTL      := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv)))
 STAMP    := $(PYTHON) scripts/stamp.py
 
@@ -29,7 +37,7 @@ $(BUILD)/.stamp:
 # Every stage keeps a hash of what it reads and runs again only when that
 # hash changes, whatever the files' times.
 $(BUILD)/1_synth.sum: $(RTL) FORCE | $(BUILD)/.stamp
-	@$(STAMP) $@ $(RTL) tools/synth.tcl constraints/hdc_func.sdc -- "$(SYNTH)"
+	@$(STAMP) $@ $(RTL) tools/synth.tcl constraints/hdc_func.sdc -- "$(SYNTH)" $(CLOCK_GATE_CELL)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
@@ -138,37 +146,43 @@ equivalence: $(PLACED).odb
 	$(EQUIV_RUN) $(PLACED).v $(BUILD)/synth_stages $(BUILD)/equivalence $(THREADS) $(RTL)
 
 early: $(PLACED).odb
-	signoff run $(CONFIG) --early $(PLACED).def --out build/signoff/hdc.early
+	signoff run $(CONFIG) --early $(PLACED).def --out build/signoff/$(basename $(notdir $(CONFIG))).early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/hdc.bench
 
-# ---- Sign-off of both revisions -------------------------------------------
+# ---- Sign-off of the three revisions --------------------------------------
 
-# make signoff builds A0 and A1 from the RTL, runs the sign-off on both
-# configurations side by side, the own checks on both netlists, the
-# base-layer compare and the strict antenna check, builds both revisions'
-# hand-off views, the clock report and their read-back, and, where both
-# sign-off runs pass, the release runs.
+# make signoff builds A0, A1 and B0 from the RTL, runs the sign-off on the
+# three configurations side by side, the own checks on every netlist, the
+# base-layer compare of A0 and A1 and the strict antenna check, builds every
+# revision's hand-off views, the clock report and their read-back, and,
+# where all three sign-off runs pass, the release runs.
 # SIGNOFF_ARGS=--record renews A0's rows of runs/signoff.csv, and
-# SIGNOFF_A1_ARGS=--record A1's. The two runs go side by side, unless both
-# record: two runs must not write one file at once.
+# SIGNOFF_A1_ARGS and SIGNOFF_B0_ARGS those of A1 and B0. The runs go one
+# after the other where more than one records: two runs must not write one
+# file at once.
 A1_CONFIG       := signoff/$(DESIGN)_a1.toml
+B0_CONFIG       := signoff/$(DESIGN)_b0.toml
 SIGNOFF_A1_ARGS ?=
-SIGNOFF_JOBS    := $(if $(and $(findstring --record,$(SIGNOFF_ARGS)),$(findstring --record,$(SIGNOFF_A1_ARGS))),1,2)
+SIGNOFF_B0_ARGS ?=
+RECORDING       := $(words $(filter --record,$(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) $(SIGNOFF_B0_ARGS)))
+SIGNOFF_JOBS    := $(if $(filter 0 1,$(RECORDING)),3,1)
+REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0
 
-.PHONY: signoff-runs signoff-run-a1 scan-check-a1 xcheck-a1 release a1-all
+.PHONY: signoff-runs signoff-run-a1 signoff-run-b0 scan-check-a1 scan-check-b0 xcheck-a1 xcheck-b0 \
+        release a1-all
 
 a1-all: a1-bench a1-synth a1-gds
 
-signoff: $(FINAL).gds a1-all
-	@$(PYTHON) scripts/run_steps.py signoff-runs check-floorplan scan-check scan-check-a1 \
-	    xcheck xcheck-a1 base-layers test-base-layers antenna-strict \
-	    handoff clock-report handoff-check release
+signoff: $(FINAL).gds a1-all b0-gds
+	@$(PYTHON) scripts/run_steps.py signoff-runs check-floorplan b0-check-floorplan \
+	    scan-check scan-check-a1 scan-check-b0 xcheck xcheck-a1 xcheck-b0 base-layers test-base-layers \
+	    antenna-strict handoff clock-report handoff-check release
 
 signoff-runs:
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-run signoff-run-a1
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-run signoff-run-a1 signoff-run-b0
 
 signoff-run: $(FINAL).gds
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 \
@@ -180,52 +194,70 @@ signoff-run-a1: $(A1_FLOW)/6_final.gds
 	    || { cat build/signoff/$(DESIGN)_a1.log; exit 1; }
 	@cat build/signoff/$(DESIGN)_a1.log
 
+# B0 is built by make b0-gds beforehand; this target only judges it.
+signoff-run-b0:
+	@test -f $(B0_BUILD)/6_final.gds || { echo "signoff-run-b0: B0 is not built (make b0-gds)"; exit 1; }
+	signoff run $(B0_CONFIG) --out build/signoff/$(DESIGN)_b0 $(SIGNOFF_B0_ARGS) > build/signoff/$(DESIGN)_b0.log 2>&1 \
+	    || { cat build/signoff/$(DESIGN)_b0.log; exit 1; }
+	@cat build/signoff/$(DESIGN)_b0.log
+
 scan-check-a1:
 	$(PYTHON) scripts/scan_check.py --netlist $(A1_FLOW)/6_final.v --work build/scancheck_a1 --sim "$(SIM_CHECK)"
+
+scan-check-b0:
+	$(PYTHON) scripts/scan_check.py --netlist $(B0_BUILD)/6_final.v --netlist $(B0_BUILD)/3_2_stitch.v \
+	    --work build/scancheck_b0 --sim "$(SIM_CHECK)"
 
 xcheck-a1:
 	$(PYTHON) tests/xcheck/run.py --work build/xcheck_a1 --sim "$(SIM_CHECK)" --netlist $(A1_FLOW)/6_final.v \
 	    $$(ls $(A1_BUILD)/rtl/*.sv | sort)
 
-# The release bars run only where both revisions ended SIGNOFF PASS.
+xcheck-b0:
+	$(PYTHON) tests/xcheck/run.py --work build/xcheck_b0 --sim "$(SIM_CHECK)" --netlist $(B0_BUILD)/6_final.v \
+	    $$(ls $(A1_BUILD)/rtl/*.sv | sort)
+
+# The release bars run only where all three revisions ended SIGNOFF PASS.
 release:
-	@for name in $(DESIGN) $(DESIGN)_a1; do \
+	@for name in $(REVISION_NAMES); do \
 	    tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS' \
 	        || { echo "release: $$name is not signed off"; exit 1; }; \
 	done
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j 2 release-$(DESIGN) release-$(DESIGN)_a1
+	@$(MAKE) --no-print-directory -j 3 $(addprefix release-,$(REVISION_NAMES))
 
-release-$(DESIGN) release-$(DESIGN)_a1: release-%:
+$(addprefix release-,$(REVISION_NAMES)): release-%:
 	signoff run signoff/$*.toml --release --out build/signoff/$*.release > build/signoff/$*.release.log 2>&1 \
 	    || { cat build/signoff/$*.release.log; exit 1; }
 	@cat build/signoff/$*.release.log
 
 # ---- Supply feed points ---------------------------------------------------
 
+POWER_SOURCES ?= signoff/hdc_power.toml
+
 power-sources: $(FINAL).odb
-	$(PYTHON) scripts/power_sources.py $(FINAL).def signoff/hdc_power.toml
+	$(PYTHON) scripts/power_sources.py $(FINAL).def $(POWER_SOURCES)
 
 # ---- Hand-off views -------------------------------------------------------
 
 HANDOFF      := build/handoff
-REVISIONS    := a0 $(if $(wildcard build/a1/flow/6_final.odb),a1)
+REVISIONS    := a0 $(if $(wildcard build/a1/flow/6_final.odb),a1) $(if $(wildcard $(B0_BUILD)/6_final.odb),b0)
 VIEW_CORNERS := slow typ fast
 
-.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-check-a0 handoff-check-a1 clock-report \
-        base-layers test-base-layers
+.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-check-a0 handoff-check-a1 \
+        handoff-check-b0 clock-report base-layers test-base-layers
 
 handoff-a0 handoff-check-a0: REVISION_FLOW = $(BUILD)
 handoff-a1 handoff-check-a1: REVISION_FLOW = build/a1/flow
-handoff handoff-check handoff-a0 handoff-a1 handoff-check-a0 handoff-check-a1 clock-report \
-base-layers test-base-layers: THREADS = 4
+handoff-b0 handoff-check-b0: REVISION_FLOW = $(B0_BUILD)
+handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-check-a0 handoff-check-a1 handoff-check-b0 \
+clock-report base-layers test-base-layers: THREADS = 4
 
 handoff: $(addprefix handoff-,$(REVISIONS))
 handoff-check: $(addprefix handoff-check-,$(REVISIONS))
 
 # The views come from a copy of the revision's final database, so that a
 # flow run meanwhile cannot mix two layouts in them.
-handoff-a0 handoff-a1: handoff-%:
+handoff-a0 handoff-a1 handoff-b0: handoff-%:
 	@for file in 6_final.odb 6_final.v 6_final.gds; do \
 	    test -f $(REVISION_FLOW)/$$file || { echo "handoff-$*: $(REVISION_FLOW)/$$file is missing"; exit 1; }; \
 	done
@@ -266,7 +298,7 @@ check_line    = printf '%-9s %-15s %-7s %-5s %s\n' $(1) >> $(HANDOFF)/$*/check.t
 check_session = $(2) > $(HANDOFF)/$*/work/logs/$(1).log 2>&1 \
                 || { failed=1; $(call check_line,session $(1) - fail "see work/logs/$(1).log"); };
 
-handoff-check-a0 handoff-check-a1: handoff-check-%:
+handoff-check-a0 handoff-check-a1 handoff-check-b0: handoff-check-%:
 	@for view in $(HANDOFF_VIEWS) $(if $(filter a1,$*),eco/README.rst); do \
 	    test -f $(HANDOFF)/$*/$$view \
 	        || { echo "handoff-check-$*: $(HANDOFF)/$*/$$view is missing (make handoff)"; exit 1; }; \
@@ -334,7 +366,7 @@ test-antenna-strict:
 # The flow's netlists are copied and read as they stand, never rebuilt here.
 # SIZE_BEFORE=FILE adds the registers that FILE, the flow's synthesis
 # netlist of an earlier commit, holds and the current one lacks.
-SIZE_DIR    := build/size
+SIZE_DIR    := $(dir $(BUILD))size
 SIZE_BEFORE ?=
 
 .PHONY: size-table
@@ -358,6 +390,14 @@ size-table:
 	    > $(SIZE_DIR)/inputs.txt
 	@cat $(SIZE_DIR)/reports/synth_summary.txt $(SIZE_DIR)/inputs.txt
 
+# ---- Revision B0 ----------------------------------------------------------
+
+# B0 lays out A1's RTL afresh with its own settings over A0's (B0_VARS),
+# in a build folder of its own. Every A0 target serves it as b0-TARGET.
+.PHONY: b0-%
+b0-%: a1-bench
+	@$(MAKE) --no-print-directory $(B0_VARS) RTL="$$(ls $(A1_BUILD)/rtl/*.sv | sort | tr "\n" " ")" $*
+
 # ---- CI -------------------------------------------------------------------
 
 check-tools:
@@ -368,7 +408,7 @@ check-tools:
 ci-flow: $(REPORTS)/place_summary.txt check-floorplan
 
 ci:
-	@$(PYTHON) scripts/run_steps.py bench ci-flow equivalence early
+	@$(PYTHON) scripts/run_steps.py bench ci-flow equivalence early b0-ci-flow b0-equivalence b0-early
 
 clean:
 	rm -rf $(BUILD)

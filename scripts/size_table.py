@@ -61,6 +61,8 @@ KINDS = [
     ("Repair buffers", r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+"),
     ("Rebuilt logic", r"remap\d+"),
     ("Tie cells at SRAM pins", r"u_\w+\.u_macro_\d+"),
+    ("Tie cells by their loads", r"tie_(low|high)_\d+"),
+    ("Reset trees", r"rst_\w+_tree(_n)*_buffer_\d+_\d+"),
     ("Antenna diodes", r"sram_diode_\d+|ANTENNA_.*"),
     ("Fill", r"FILLER_.*"),
 ]
