@@ -178,7 +178,7 @@ a1-all: a1-bench a1-synth a1-gds
 signoff: $(FINAL).gds a1-all b0-gds
 	@$(PYTHON) scripts/run_steps.py signoff-runs check-floorplan b0-check-floorplan \
 	    scan-check scan-check-a1 scan-check-b0 xcheck xcheck-a1 xcheck-b0 base-layers test-base-layers \
-	    antenna-strict handoff clock-report handoff-check release
+	    antenna-strict handoff clock-report-a0 clock-report-b0 handoff-check release
 
 signoff-runs:
 	@mkdir -p build/signoff
@@ -250,7 +250,7 @@ handoff-a0 handoff-check-a0: REVISION_FLOW = $(BUILD)
 handoff-a1 handoff-check-a1: REVISION_FLOW = build/a1/flow
 handoff-b0 handoff-check-b0: REVISION_FLOW = $(B0_BUILD)
 handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-check-a0 handoff-check-a1 handoff-check-b0 \
-clock-report base-layers test-base-layers: THREADS = 4
+clock-report clock-report-a0 clock-report-b0 base-layers test-base-layers: THREADS = 4
 
 handoff: $(addprefix handoff-,$(REVISIONS))
 handoff-check: $(addprefix handoff-check-,$(REVISIONS))
@@ -322,18 +322,21 @@ handoff-check-a0 handoff-check-a1 handoff-check-b0: handoff-check-%:
 
 # ---- Clock insertion report -----------------------------------------------
 
-# The report reads A0's hand-off folder as make handoff left it.
-clock-report:
-	@test -f $(HANDOFF)/a0/work/6_final.odb -a -f $(HANDOFF)/a0/hdc_slow.spef \
-	    || { echo "clock-report: $(HANDOFF)/a0 is not built (make handoff-a0)"; exit 1; }
-	rm -f $(HANDOFF)/a0/work/clock_insertion.txt
+# The report reads a revision's hand-off folder as make handoff left it:
+# clock-report for A0, clock-report-b0 for B0 (A1 has A0's trees).
+.PHONY: clock-report-a0 clock-report-b0
+clock-report: clock-report-a0
+
+clock-report-a0 clock-report-b0: clock-report-%:
+	@test -f $(HANDOFF)/$*/work/6_final.odb -a -f $(HANDOFF)/$*/hdc_slow.spef \
+	    || { echo "clock-report-$*: $(HANDOFF)/$* is not built (make handoff-$*)"; exit 1; }
+	rm -f $(HANDOFF)/$*/work/clock_insertion.txt
 	@for corner in $(VIEW_CORNERS); do \
-	    log=$(HANDOFF)/a0/work/logs/clock_$$corner.log; \
-	    HANDOFF_DIR=$(HANDOFF)/a0 CLOCK_CORNER=$$corner CLOCK_TABLE=$(HANDOFF)/a0/work/clock_insertion.txt \
+	    log=$(HANDOFF)/$*/work/logs/clock_$$corner.log; \
+	    HANDOFF_DIR=$(HANDOFF)/$* CLOCK_CORNER=$$corner CLOCK_TABLE=$(HANDOFF)/$*/work/clock_insertion.txt \
 	        $(PNR_RUN) flow/clock_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
-	cp $(HANDOFF)/a0/work/clock_insertion.txt $(REPORTS)/clock_insertion.txt
-	@cat $(REPORTS)/clock_insertion.txt
+	@cat $(HANDOFF)/$*/work/clock_insertion.txt
 
 # ---- Base layers of A0 and A1 ---------------------------------------------
 
@@ -345,18 +348,22 @@ test-base-layers:
 
 # ---- Strict antenna check -------------------------------------------------
 
-# The kit's antenna deck with diodes counted only by size, on both revisions'
-# merged GDS side by side (scripts/antenna_strict.py gives the reason).
-.PHONY: antenna-strict antenna-strict-a0 antenna-strict-a1 test-antenna-strict
+# The kit's antenna deck with diodes counted only by size, on the three
+# revisions' merged GDS side by side (scripts/antenna_strict.py gives the
+# reason).
+.PHONY: antenna-strict antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 test-antenna-strict
 
 antenna-strict:
-	@$(MAKE) --no-print-directory -j 2 antenna-strict-a0 antenna-strict-a1
+	@$(MAKE) --no-print-directory -j 3 antenna-strict-a0 antenna-strict-a1 antenna-strict-b0
 
 antenna-strict-a0:
 	$(PYTHON) scripts/antenna_strict.py $(FINAL).gds --work build/antenna_strict/a0 --threads 4
 
 antenna-strict-a1:
 	$(PYTHON) scripts/antenna_strict.py $(A1_FLOW)/6_final.gds --work build/antenna_strict/a1 --threads 4
+
+antenna-strict-b0:
+	$(PYTHON) scripts/antenna_strict.py $(B0_BUILD)/6_final.gds --work build/antenna_strict/b0 --threads 4
 
 test-antenna-strict:
 	$(PYTHON) tests/antenna_strict/run.py --gds $(FINAL).gds --work build/antenna_strict/test --threads 4
