@@ -2,24 +2,35 @@
 .. integration.rst  Juterbog-HDC notes for the modem's top level
 .. ==========================================================================
 
-===================================================
-Juterbog-HDC integration notes, revisions A0 and A1
-===================================================
+=========================================================
+Juterbog-HDC integration notes, revisions A0, A1 and B0
+=========================================================
 
 1. Block
 ========
 
 Juterbog-HDC (``hdc``) is a hard block in IHP SG13G2, one flat level with
-seven SRAMs. Its die is 2,390.40 x 1,202.04 um with the origin at its
-south-west corner, and the core lies 10.08 um inside the west and east edges
-and 11.34 um inside the south and north edges (the specification, section
-7). Revision A1 is a metal-only change of A0 with the same outline, pins
-and cells.
+seven SRAMs, in three revisions. A0 and A1 are released, and A1 is a
+metal-only change of A0 with the same outline, pins and cells. B0 is a
+full-layer revision with the function of A1, built from A1's RTL and laid
+out afresh to take less cell area and power (the specification, section 8).
 
-Unless a figure names another source, it comes from the final DEF, netlist
-and reports of A0 in run 12. Run 12 rebuilt both revisions from the flow of
-release 1.1, and its layout is the released layout, with the same figures
-as run 11.
+B0 has its own outline, pin positions, supply straps, cells and clock
+trees. Its ports, the edge and layer of every pin, the SRAM rows and all
+interfaces are those of A0, so the port list, the layers, the port budgets,
+the resets and the changes of A1 hold for B0 as written. Sections 2 to 9
+give the figures of A0, which A1 shares, and section 10 gives those of B0
+where they differ.
+
+The die of A0 is 2,390.40 x 1,202.04 um with the origin at its south-west
+corner, and the core lies 10.08 um inside the west and east edges and 11.34
+um inside the south and north edges (the specification, section 7).
+
+Unless a figure names another source, the figures of A0 come from the final
+DEF, netlist and reports of A0 in run 12. Run 12 rebuilt A0 and A1 from the
+flow of release 1.1, and its layout is the released layout, with the same
+figures as run 11. The figures of B0 come from run 13, the sign-off run of
+B0, whose layout is also trial l of run 12.
 
 2. Outline and routing
 ======================
@@ -30,10 +41,10 @@ as run 11.
 Every signal pin is a 0.20 x 0.72 um shape that reaches the die edge. Pins
 on the north and south edges are on Metal2 and those on the west and east
 edges on Metal3. The north and south pins lie in the widest stretch of their
-edge that the SRAMs leave free, east of x = 1,987.52 um on the north edge and
-east of x = 2,112.64 um on the south edge.
+edge that the SRAMs leave free, in A0 east of x = 1,987.52 um on the north
+edge and east of x = 2,112.64 um on the south edge.
 
-The following table gives the pins by edge.
+The following table gives the pins of A0 by edge.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +76,9 @@ The following table gives the pins by edge.
      - 18
      - y = 248.22 to 455.70
 
-``clk_core`` is at x = 2,278.56 um and ``clk_axi`` at x = 2,094.24 um. The
-port budgets of section 4.2 assume that the demodulator abuts the west edge
-and that the decoder lies across a channel on the east
+In A0, ``clk_core`` is at x = 2,278.56 um and ``clk_axi`` at x = 2,094.24
+um. The port budgets of section 4.2 assume that the demodulator abuts the
+west edge and that the decoder lies across a channel on the east
 (``signoff/hdc.limits.toml``).
 
 2.2 Layers and keep-outs
@@ -107,10 +118,10 @@ The following table gives the layers.
 ----------
 
 The block's supply pins are its vertical TopMetal1 straps, which run over
-the full die height, 0 to 1,202.04 um. The VDD and VSS straps alternate
-25.2 um apart.
+the full die height, 0 to 1,202.04 um in A0. The VDD and VSS straps
+alternate 25.2 um apart.
 
-The following table gives the straps.
+The following table gives the straps of A0.
 
 .. list-table::
    :header-rows: 1
@@ -139,11 +150,11 @@ The chip feeds the block from horizontal TopMetal2 straps with vias down to
 every TopMetal1 strap of both nets. The static drop was measured with ideal
 supplies at the crossings of the TopMetal1 straps with TopMetal2 straps 300
 um apart, the first 150 um above the die's south edge (the specification,
-section 7). That gives four rows, at y = 150, 450, 750 and 1,050 um, and 188
-feed points on each net (``signoff/hdc_power.toml``, written from the final
-DEF by ``scripts/power_sources.py``). The chip's straps must cross the block
-at those rows, or more densely. With other rows the points are written anew
-by ``make power-sources`` and the drop is measured again.
+section 7). That gives four rows, at y = 150, 450, 750 and 1,050 um, and
+in A0 188 feed points on each net (``signoff/hdc_power.toml``, written from
+the final DEF by ``scripts/power_sources.py``). The chip's straps must
+cross the block at those rows, or more densely. With other rows the points
+are written anew by ``make power-sources`` and the drop is measured again.
 
 The specification allows 3% static drop on each rail. The drops of the
 chip's grid and of the block add, so the limit is shared between the
@@ -163,16 +174,16 @@ to 2.9% on each rail. Dynamic drop was not checked.
 ``clk_axi`` at half the frequency, so that each rising edge of ``clk_axi``
 coincides with a rising edge of ``clk_core`` (the specification, section
 6.1). The block times the paths between them as synchronous paths without a
-synchronizer. A chain of 11 buffers at the root of the ``clk_axi`` tree
-brings its mean arrival close to that of ``clk_core``, so that these paths
-need no hold buffers. In shift mode both ports carry the same 50 MHz shift
-clock.
+synchronizer. In A0 a chain of 11 buffers at the root of the ``clk_axi``
+tree brings its mean arrival close to that of ``clk_core``, so that these
+paths need no hold buffers. In shift mode both ports carry the same 50 MHz
+shift clock.
 
-The following table gives the insertion delay of each tree, least, mean and
-greatest, from ``make clock-report`` in run 10 on the released layout. Run
-11 wrote the same report. Each corner is timed in a session of its own on
-the extracted parasitics. A port register is a register on an input or
-output port.
+The following table gives the insertion delay of each tree in A0, least,
+mean and greatest, from ``make clock-report`` in run 10 on the released
+layout. Run 11 wrote the same report. Each corner is timed in a session of
+its own on the extracted parasitics. A port register is a register on an
+input or output port.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +349,7 @@ and ``scan_en`` low. For shift both are high, and ``clk_core`` and
 ``clk_axi`` carry one shift clock of up to 50 MHz. With ``scan_mode`` high
 the resets bypass their synchronizers.
 
-The following table gives the chains as the layout stitched them.
+The following table gives the chains of A0 as the layout stitched them.
 
 .. list-table::
    :header-rows: 1
@@ -369,16 +380,17 @@ high was not timed, and no test patterns were generated.
 7. Fill
 =======
 
-Metal fill and the density checks are left to the chip. The block's rows
-are filled with 90,505 filler cells, as in run 8, but the layout carries no
+Metal fill and the density checks are left to the chip. The rows of A0 are
+filled with 90,505 filler cells, as in run 8, but the layout carries no
 metal fill, and density was not checked in runs 8, 10 and 11.
 
 8. Spares
 =========
 
-The spare cells stand in 366 fixed clusters on a grid of 80 um over the
-core, outside the SRAMs and their pin channels (``flow/spares.tcl``), and
-take 84,669 um2. The specification, section 7, gives the mix and its use.
+The spare cells of A0 stand in 366 fixed clusters on a grid of 80 um over
+the core, outside the SRAMs and their pin channels (``flow/spares.tcl``),
+and take 84,669 um2. The specification, section 7, gives the mix and its
+use.
 Every spare gate input and each spare flop's D input are tied low, the
 flop's reset is tied high, and each spare flop is clocked and stitched into
 the chain of its clock.
@@ -440,11 +452,309 @@ The following table gives the differences.
      - loaded with every measured phase
      - held when the step exceeds a quarter turn (``|step|`` > 1024)
 
-10. Views
+10. Revision B0
+===============
+
+B0 behaves as A1 in the items of section 9. Its figures below come from the
+final DEF, netlist and stage logs of run 13, whose final DEF has the hash
+99125de470f705d7..., and from the views and clock report that run 13 built
+from that layout.
+
+10.1 Outline and pins
+---------------------
+
+The die of B0 is 2,363.52 x 1,194.48 um with the origin at its south-west
+corner, and its core of 2,343.36 x 1,171.80 um lies 10.08 um inside the
+west and east edges and 11.34 um inside the south and north edges, as in A0
+(the specification, section 8.3). The SRAM rows keep the order and
+orientations of A0. The free stretches for pins lie east of x = 1,969.28 um
+on the north edge and east of x = 2,094.88 um on the south edge.
+
+Every pin keeps the port, edge, layer and shape that it has in A0, and only
+its position differs. The following table gives the pin spans of both
+layouts by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 33 33
+
+   * - Edge
+     - Layer
+     - Pins
+     - A0, run 12 (um)
+     - B0, run 13 (um)
+   * - North
+     - Metal2
+     - 117
+     - x = 1,993.44 to 2,369.76
+     - x = 1,975.20 to 2,155.68
+   * - East
+     - Metal3
+     - 41
+     - y = 168.42 to 1,001.70
+     - y = 148.26 to 1,009.26
+   * - South
+     - Metal2
+     - 18
+     - x = 2,118.24 to 2,369.76
+     - x = 2,100.00 to 2,342.88
+   * - West
+     - Metal3
+     - 18
+     - y = 248.22 to 455.70
+     - y = 294.42 to 449.82
+
+In B0, ``clk_core`` is at x = 2,155.68 um and ``clk_axi`` at x = 2,010.72
+um. The LEF abstract of section 11 gives every pin.
+
+10.2 Supply
+-----------
+
+The supply pins of B0 are vertical TopMetal1 straps, 2.2 um wide, over the
+full die height of 0 to 1,194.48 um, with VDD and VSS alternating 25.2 um
+apart. The straps start at the same offsets as in A0, and the narrower die
+holds one VDD strap fewer. The following table gives the straps in the
+final DEF of run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 36 14 14
+
+   * - Net
+     - Straps
+     - Centres (um)
+     - Pitch (um)
+     - Width (um)
+   * - VDD
+     - 46
+     - x = 48.88 to 2,316.88
+     - 50.4
+     - 2.2
+   * - VSS
+     - 47
+     - x = 23.68 to 2,342.08
+     - 50.4
+     - 2.2
+
+The feed rows of section 3.2, at y = 150, 450, 750 and 1,050 um, cross
+these straps at 184 points on VDD and 188 on VSS
+(``signoff/hdc_b0_power.toml``, whose points match the straps of run 13).
+With other rows the points are written anew by ``make b0-power-sources``.
+The drop budget of section 3.2 was derived on A0. B0's static drop is
+checked by its own sign-off on these points, and no B0 drop figure was read
+for this note.
+
+10.3 Clocks
+-----------
+
+The clock ports, their relation and the port budgets of sections 4.1 and
+4.2 hold for B0, with the budgets counted from the mean arrivals of B0
+given below. The trees of B0 are its own, and a chain of 9
+``sg13g2_buf_4`` at the root of the ``clk_axi`` tree brings its mean
+arrival close to that of ``clk_core``. Synthesis built 74 clock gates in B0
+beside the 114 of the RTL, all ``sg13g2_slgcp_1``.
+
+The following table gives the insertion delay of each tree in B0, from
+``make clock-report-b0`` in run 13 on the views of section 11. Each corner
+is timed in a session of its own on the extracted parasitics. The 75 port
+sinks of ``clk_axi`` are 74 port registers and one clock gate of synthesis
+whose enable comes from ``s_axi_awaddr``, and the tree reaches that gate
+earlier than any register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 16 16 16
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Least (ns)
+     - Mean (ns)
+     - Greatest (ns)
+   * - slow
+     - ``clk_core``
+     - 73 port registers
+     - 1.506
+     - 1.601
+     - 1.655
+   * - slow
+     - ``clk_core``
+     - 7 SRAMs
+     - 1.321
+     - 1.459
+     - 1.617
+   * - slow
+     - ``clk_axi``
+     - 75 port sinks
+     - 1.417
+     - 1.673
+     - 1.706
+   * - typical
+     - ``clk_core``
+     - 73 port registers
+     - 0.969
+     - 1.027
+     - 1.070
+   * - typical
+     - ``clk_core``
+     - 7 SRAMs
+     - 0.855
+     - 0.941
+     - 1.046
+   * - typical
+     - ``clk_axi``
+     - 75 port sinks
+     - 0.878
+     - 1.036
+     - 1.062
+   * - fast
+     - ``clk_core``
+     - 73 port registers
+     - 0.666
+     - 0.704
+     - 0.740
+   * - fast
+     - ``clk_core``
+     - 7 SRAMs
+     - 0.595
+     - 0.650
+     - 0.721
+   * - fast
+     - ``clk_axi``
+     - 75 port sinks
+     - 0.594
+     - 0.695
+     - 0.717
+
+The ``clk_axi`` tree reaches its port sinks 0.072 ns (slow) and 0.009 ns
+(typical) after the ``clk_core`` tree reaches its own, and 0.009 ns before
+it at the fast corner. The same report of run 13 gives the margin for skew
+that the chip adds between the two ports, with the sign-off's derates and
+uncertainty included. The fast corner binds again: the ``clk_axi`` port may
+lag the ``clk_core`` port by at most 0.150 ns and lead it by at most 0.267
+ns. A chip that must take any of the three revisions keeps within 0.150 ns
+late and 0.264 ns early (runs 10 and 13). The following table gives the
+margin of B0 at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``clk_axi`` port late by at most (ns)
+     - ``clk_axi`` port early by at most (ns)
+   * - slow
+     - 0.363
+     - 0.878
+   * - typical
+     - 0.243
+     - 0.478
+   * - fast
+     - 0.150
+     - 0.267
+
+10.4 Resets and scan
+--------------------
+
+The resets are used as in section 5. Inside B0 each synchronizer's bypass
+multiplexer drives a placed tree with ``sg13g2_buf_4`` leaves and
+``sg13g2_buf_8`` above them, and no buffer of a tree drives more than 7
+loads. Loads behind an inverter have a tree of their own. The following
+table gives the trees, from the stitch log and the final DEF of run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Loads
+     - Tree buffers
+   * - ``rst_core_n``
+     - 1,058, of which 16 behind an inverter
+     - 178: 4 and 22 ``sg13g2_buf_8`` and 149 ``sg13g2_buf_4`` in three
+       levels, and 3 ``sg13g2_buf_4`` behind the inverter
+   * - ``rst_axi_n``
+     - 81, of which 21 behind an inverter
+     - 14: 2 ``sg13g2_buf_8`` and 9 ``sg13g2_buf_4`` in two levels, and 3
+       ``sg13g2_buf_4`` behind the inverter
+
+Scan works as in section 6. In B0, ``scan_en`` drives the test enables of
+all 188 clock gates, the 74 of synthesis included, so that the gated flops
+shift like the others.
+The following table gives the chains of B0, traced from port to port in the
+final netlist of run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 26 20 20
+
+   * - Chains
+     - Clock
+     - Flops
+     - In
+     - Out
+   * - 0 to 6
+     - ``clk_core``
+     - 1,143 (chains 0, 1, 2, 4 and 5) or 1,144
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
+   * - 7
+     - ``clk_axi``
+     - 82
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The chains hold the 7,980 flops of the design and the 105 spare flops.
+``make scan-check-b0`` traces and shifts them as ``make scan-check`` does
+for A0.
+
+10.5 Spares and fill
+--------------------
+
+The spare cells of B0 stand in 367 fixed clusters on the grid of 80 um, in
+two kinds that alternate like the squares of a chess board (the
+specification, section 8.4), and take 46,683 um2 (spares log of run 13).
+Inputs, resets and clocks are tied and connected as in section 8. Every
+spare is free, since the changes of A1 are in the RTL of B0. The following
+table gives the spare cells, counted in the final DEF of run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Cell
+     - In each cluster
+     - In the block
+   * - compare cluster: ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``,
+       ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_inv_2``
+     - 1 of each
+     - 184 clusters, 920 gates
+   * - control cluster: ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``,
+       ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``,
+       ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - 1 of each
+     - 183 clusters, 1,830 gates
+   * - ``sg13g2_sdfrbpq_1``
+     - 1 in 105 of the control clusters
+     - 105, of which 2 on ``clk_axi``
+   * - ``sg13g2_tiehi``, for the flop's reset
+     - 1 with each flop
+     - 105
+   * - ``sg13g2_tielo``
+     - 2 (compare) or 3 (control)
+     - 917
+
+The rows of B0 are filled with 89,897 filler cells (fill log and final DEF
+of run 13). As in A0, the layout carries no metal fill, and its density was
+not checked.
+
+11. Views
 =========
 
-``make handoff`` builds the views of each revision into
-``build/handoff/a0`` and ``build/handoff/a1``. They are not committed.
+``make handoff`` builds the views of each revision that is built into
+``build/handoff/a0``, ``build/handoff/a1`` and ``build/handoff/b0``. They
+are not committed.
 
 The following table gives the views of each revision.
 
@@ -472,50 +782,56 @@ The following table gives the views of each revision.
 ``make handoff-check`` reads every view back in a session of its own and
 writes ``check.txt`` beside the views; ``make signoff`` runs it after
 ``make handoff``. The following table gives the tool that read each view
-and what it held the view to, with the results of run 11 for both
-revisions.
+and what it held the view to, with the results of run 11 for A0 and A1 and
+of run 13 for B0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 44 24
+   :widths: 15 12 37 18 18
 
    * - View
      - Read by
      - Check
-     - Run 11
+     - A0 and A1, run 11
+     - B0, run 13
    * - LEF abstract
      - the router
      - outline, the 194 signal pins against the Liberty model, VDD and VSS
        on TopMetal1, obstructions by layer
-     - pass, both revisions
+     - pass
+     - pass, 2,363.52 x 1,194.48 um
    * - Verilog netlist
      - OpenSTA
-     - links with the cell and SRAM views at each corner (158,016 instances,
-       194 ports)
-     - pass, both revisions
+     - links with the cell and SRAM views at each corner
+     - pass, 158,016 instances, 194 ports
+     - pass, 147,158 instances, 194 ports
    * - SPEF
      - OpenSTA
      - every loaded net of the netlist annotated, at each corner
-     - pass, both revisions
+     - pass
+     - pass
    * - Liberty
      - OpenSTA
      - the model's pins equal the netlist's ports; each port's setup and
        hold slack in a shell around the model lies within 50 ps under and
        5 ps over the flat netlist's, on the same plain constraints
-     - pass, both revisions: 308 port slacks a corner, from 11 ps under to
-       1 ps over
+     - pass, 308 port slacks a corner, from 11 ps under to 1 ps over
+     - pass, 308 port slacks a corner, from 11.5 ps under to 2.7 ps over
    * - SDC
      - OpenSTA
      - each mode's constraints read on the netlist and parasitics at each
        corner with no warning, and met
-     - pass, both revisions
+     - pass
+     - pass
    * - GDS
      - KLayout
      - top cell, outline equal to the LEF's, the seven SRAMs placed as in
        the netlist and drawn down to the base layers
-     - pass, both revisions
+     - pass
+     - pass
    * - ECO record
      - not read by a tool
+     - \-
      - \-
      - \-
 
@@ -529,6 +845,7 @@ where that input reaches two inputs of one AND-OR-invert gate on its way to
 a register, and the slow model failed the check. From release 1.1 the
 model sessions turn it off, and every port lies within the window at every
 corner. A top that wants margin for inputs that switch together adds it on
-its own side; on this block it is at most 60 ps of hold, at
-``s_axi_wstrb[2]``. The chip's own flat timing with the netlist and SPEF is
-not affected.
+its own side. On A0 and A1 it is at most 60 ps of hold, at
+``s_axi_wstrb[2]``, and the models of B0 were not compared with that
+default. The chip's own flat timing with the netlist and SPEF is not
+affected.
