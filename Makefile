@@ -154,10 +154,11 @@ bench:
 # ---- Sign-off of the three revisions --------------------------------------
 
 # make signoff builds A0, A1 and B0 from the RTL, runs the sign-off on the
-# three configurations side by side, the own checks on every netlist, the
+# three configurations, the own checks on every netlist, the
 # base-layer compare of A0 and A1 and the strict antenna check, builds every
-# revision's hand-off views, the clock report and their read-back, and,
-# where all three sign-off runs pass, the release runs.
+# revision's hand-off views, the clock reports and their read-back, and,
+# where all three sign-off runs pass, the release runs. At most two sign-off
+# or release runs go side by side, since one takes up to 15 GB in drc.
 # SIGNOFF_ARGS=--record renews A0's rows of runs/signoff.csv, and
 # SIGNOFF_A1_ARGS and SIGNOFF_B0_ARGS those of A1 and B0. The runs go one
 # after the other where more than one records: two runs must not write one
@@ -167,7 +168,7 @@ B0_CONFIG       := signoff/$(DESIGN)_b0.toml
 SIGNOFF_A1_ARGS ?=
 SIGNOFF_B0_ARGS ?=
 RECORDING       := $(words $(filter --record,$(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) $(SIGNOFF_B0_ARGS)))
-SIGNOFF_JOBS    := $(if $(filter 0 1,$(RECORDING)),3,1)
+SIGNOFF_JOBS    := $(if $(filter 0 1,$(RECORDING)),2,1)
 REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0
 
 .PHONY: signoff-runs signoff-run-a1 signoff-run-b0 scan-check-a1 scan-check-b0 xcheck-a1 xcheck-b0 \
@@ -223,7 +224,7 @@ release:
 	        || { echo "release: $$name is not signed off"; exit 1; }; \
 	done
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j 3 $(addprefix release-,$(REVISION_NAMES))
+	@$(MAKE) --no-print-directory -j 2 $(addprefix release-,$(REVISION_NAMES))
 
 $(addprefix release-,$(REVISION_NAMES)): release-%:
 	signoff run signoff/$*.toml --release --out build/signoff/$*.release > build/signoff/$*.release.log 2>&1 \

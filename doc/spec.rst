@@ -1133,7 +1133,7 @@ The following table gives the outline, which is frozen for B0.
 =============  =====================  ===============
 Item           Width x height (um)    Area (um2)
 =============  =====================  ===============
-Die            2,363.52 x 1,194.48    2,823,173
+Die            2,363.52 x 1,194.48    2,823,177
 Core           2,343.36 x 1,171.80    2,745,949
 =============  =====================  ===============
 

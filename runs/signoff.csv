@@ -35,3 +35,21 @@ hdc_a1,setup_slack_ns,0.378847
 hdc_a1,synth_cells,45439
 hdc_a1,timed_endpoints,35592
 hdc_a1,wire_length_um,2.96843e+06
+hdc_b0,bench_fill_max,36
+hdc_b0,bench_iterations_min,3
+hdc_b0,bench_latency_max,1900
+hdc_b0,bench_latency_min,1900
+hdc_b0,bench_samples_per_cycle,1
+hdc_b0,cell_area_um2,987567
+hdc_b0,core_area_um2,2.74595e+06
+hdc_b0,die_area_um2,2.82318e+06
+hdc_b0,excepted_endpoints,2306
+hdc_b0,exceptions,8
+hdc_b0,hold_slack_ns,0.050873
+hdc_b0,max_delays_ns,17
+hdc_b0,period_ns,7.142
+hdc_b0,power_mw,43.0396
+hdc_b0,setup_slack_ns,0.570692
+hdc_b0,synth_cells,44874
+hdc_b0,timed_endpoints,35586
+hdc_b0,wire_length_um,2.66462e+06

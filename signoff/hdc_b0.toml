@@ -19,5 +19,5 @@ gds   = "build/b0/flow/6_final.gds"
 
 [[goal]]
 figure = "die_area_um2"
-min    = 2823173
-max    = 2823174
+min    = 2823177
+max    = 2823178
