@@ -2,9 +2,9 @@
 .. checks.rst  Own checks of floorplan, scan shift and unknown outputs
 .. ==========================================================================
 
-=========================================
-Juterbog-HDC own checks, revision A0
-=========================================
+==================================================
+Juterbog-HDC own checks, revisions A0, A1 and B0
+==================================================
 
 1. Design
 =========
@@ -36,12 +36,25 @@ Target                Result     Figures                                        
                                  responses
 ====================  =========  ==========================================================  ========
 
+Run 14 (a clean checkout of commit 6d8bfb8) ran the same checks inside its
+``make signoff`` on all three revisions, and all passed. On B0,
+``scan-check`` passed 34 items on the final and the stitched netlists:
+chains of 1,143, 1,143, 1,143, 1,144, 1,143, 1,143, 1,144 and 82 flops, the
+flops behind the clock gates that synthesis added among them, and 0 wrong
+bits in every shift. ``xcheck`` passed 28 items on B0's final netlist
+against A1's RTL: 3,992 cycles with no unknown output, 169 ``sym_valid``
+cycles, 1 ``hdr_valid`` and 4 of 4 AXI responses. A0 and A1 gave the
+figures of the table above again.
+
 2. Floorplan check
 ==================
 
 ``check-floorplan`` reads the placed and stitched DEF (``3_2_stitch.def``) with
 the flow's settings and holds it to the floorplan of the specification,
-section 7. ``test-check-floorplan`` runs it on a broken DEF
+section 7. For B0 (``make b0-check-floorplan``) it reads B0's settings over
+A0's, so that B0's outline and its two kinds of spare cluster are the
+reference, and in run 14 it passed all nine items on B0 (53.3% utilization,
+367 clusters at 4.9% of the cell area, neighbours at most 78 um apart). ``test-check-floorplan`` runs it on a broken DEF
 (``tests/check_floorplan/bad.def``) and passes only when all seven faults in
 it are reported. Both run in CI.
 
@@ -116,7 +129,7 @@ joins, and the SRAMs' pins carry no antenna figures. A net into an SRAM can
 then break the antenna rule in the GDS while both pass. ``antenna-strict``
 derives a stricter copy of the kit's deck in ``build/antenna_strict``, in
 which only a diode of more than 0.16 um2 on the net clears its gates, runs it
-on the merged GDS of A0 and of A1 side by side (KLayout, 4 threads each) and
+on the merged GDS of each revision side by side (KLayout, 4 threads each) and
 fails on any marker. It exits 2 when it cannot run: a missing GDS, a kit deck
 without the lines that it changes, a crash, a time-out (90 minutes) or a
 report without a ratio rule for each routing layer. It is a step of ``make
@@ -155,6 +168,18 @@ DEF and netlists equal run 8's.
      - pass
      - 0
      - 15 min
+   * - A0, run 14
+     - pass
+     - 0
+     - 15 min
+   * - A1, run 14
+     - pass
+     - 0
+     - 15 min
+   * - B0, run 14
+     - pass
+     - 0
+     - 13 min
    * - A0 without its antenna diodes
      - fail
      - 36: 4 on Metal3 and 8 each on Metal4, Metal5, TopMetal1 and
@@ -166,6 +191,6 @@ DEF and netlists equal run 8's.
      - 0 min
 
 Each run took 4 threads. The run 8 files were checked beside the sign-off
-runs of run 10, and run 11 ran A0 and A1 side by side after its sign-off
-runs.
+runs of run 10, run 11 ran A0 and A1 side by side after its sign-off runs,
+and run 14 ran the three revisions side by side.
 

@@ -10,3 +10,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 9,2026-12-23,a2b9d8d,A1 sign-off recorded on run 8's layout,0.379,0.000,0.045,1,0,1081976
 10,2026-12-23,3bafb8d,routed and filled (A0 and A1 equal to run 8; release runs pass),0.379,0.000,0.045,1,0,1081976
 11,2026-12-23,465e0a8,routed and filled (A0 and A1 equal to runs 8 and 10; release runs and hand-off read-back pass),0.379,0.000,0.045,1,0,1081976
+12,2026-12-23,639671a,routed and filled (A0 and A1 rebuilt equal to run 11's figures; B0 trial l),0.739,0.000,0.065,1,,987567
+13,2026-12-23,8ce9f5c,routed and filled (B0 signed off but its own die area goal; power 43.04 mW),0.571,0.000,0.051,1,0,987567
+14,2026-12-24,6d8bfb8,routed and filled (A0 A1 B0 signed off; release runs and read-back pass; release 2.0),0.571,0.000,0.051,1,0,987567
