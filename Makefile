@@ -9,16 +9,40 @@ include eco/Makefile.inc
 PYTHON   ?= python3
 
 # Revision B0: A1's RTL with its own settings over A0's
+B0_SOURCES  := build/b0
 B0_BUILD    := build/b0/flow
 B0_SETTINGS := flow/setup_b0.tcl
 B0_VARS      = BUILD=$(B0_BUILD) SETUP="$(SETUP) $(B0_SETTINGS)" FLOW_SETTINGS=$(B0_SETTINGS) \
-               CLOCK_GATE_CELL=sg13g2_slgcp_1 \
+               CLOCK_GATE_CELL=sg13g2_slgcp_1 REVISION=b0 \
                CONFIG=signoff/$(DESIGN)_b0.toml POWER_SOURCES=signoff/$(DESIGN)_b0_power.toml \
                PICTURE=doc/layout_b0_placed.png ROUTED_PICTURE=doc/layout_b0_routed.png
+# Revision C0: B0's architecture at 160 MHz, settings of its own over B0's
+C0_SOURCES  := build/c0
+C0_BUILD    := build/c0/flow
+C0_PATCHES  ?=
+C0_SETTINGS := flow/setup_c0.tcl
+C0_VARS      = BUILD=$(C0_BUILD) SETUP="$(SETUP) $(B0_SETTINGS) $(C0_SETTINGS)" FLOW_SETTINGS=$(C0_SETTINGS) \
+               CLOCK_GATE_CELL=sg13g2_slgcp_1 REVISION=c0 FUNC_SDC=constraints/hdc_c0_func.sdc \
+               SDC="constraints/hdc_c0_func.sdc constraints/hdc_shift.sdc" \
+               CONFIG=signoff/$(DESIGN)_c0.toml POWER_SOURCES=signoff/$(DESIGN)_c0_power.toml \
+               PICTURE=doc/layout_c0_placed.png ROUTED_PICTURE=doc/layout_c0_routed.png
 RTL      := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv)))
 STAMP    := $(PYTHON) scripts/stamp.py
 
 export FLOW_BUILD := $(BUILD)
+
+# A revision's layout folder is written only with that revision's settings
+# (b0-TARGET, c0-TARGET), and any other folder only with the settings that
+# first wrote it, so that a target called without them stops here.
+REVISION_FOLDERS := a0:build/flow b0:$(B0_BUILD) c0:$(C0_BUILD)
+$(foreach pair,$(REVISION_FOLDERS),$(if $(filter $(abspath $(lastword $(subst :, ,$(pair)))),$(abspath $(BUILD))),\
+    $(if $(filter $(firstword $(subst :, ,$(pair))),$(REVISION)),,\
+        $(error $(BUILD) is revision $(firstword $(subst :, ,$(pair)))'s folder, and these are $(REVISION)'s settings))))
+ifneq ($(wildcard $(BUILD)/.revision),)
+ifneq ($(shell cat $(BUILD)/.revision),$(REVISION))
+$(error $(BUILD) holds revision $(shell cat $(BUILD)/.revision), and these are $(REVISION)'s settings)
+endif
+endif
 
 .PHONY: power-sources signoff-run
 .PHONY: all ci ci-flow synth floorplan place report cts route final gds picture picture-routed \
@@ -30,6 +54,7 @@ all: place
 
 $(BUILD)/.stamp:
 	mkdir -p $(BUILD) $(REPORTS) $(LOGS)
+	echo $(REVISION) > $(BUILD)/.revision
 	touch $@
 
 # ---- Synthesis ------------------------------------------------------------
@@ -37,13 +62,13 @@ $(BUILD)/.stamp:
 # Every stage keeps a hash of what it reads and runs again only when that
 # hash changes, whatever the files' times.
 $(BUILD)/1_synth.sum: $(RTL) FORCE | $(BUILD)/.stamp
-	@$(STAMP) $@ $(RTL) tools/synth.tcl constraints/hdc_func.sdc -- "$(SYNTH)" $(CLOCK_GATE_CELL)
+	@$(STAMP) $@ $(RTL) tools/synth.tcl $(FUNC_SDC) -- "$(SYNTH)" $(CLOCK_GATE_CELL)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
 	rm -rf $(BUILD)/synth_stages
 	@start=$$(date +%s%N); \
-	$(SYNTH_RUN) $@ $(BUILD)/synth_stages $(REPORTS) $(THREADS) constraints/hdc_func.sdc $(RTL) \
+	$(SYNTH_RUN) $@ $(BUILD)/synth_stages $(REPORTS) $(THREADS) $(FUNC_SDC) $(RTL) \
 	    > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }; \
 	echo "1_synth $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(LOGS)/times.txt
 	@cat $(REPORTS)/synth_summary.txt
@@ -55,7 +80,7 @@ synth: $(BUILD)/1_synth.v
 # $(call layout,STAGE,INPUTS,SCRIPTS): the first script runs the stage.
 define layout
 $(BUILD)/$(1).sum: $(2) FORCE | $(BUILD)/.stamp
-	@$$(STAMP) $$@ $(2) $(3) $(SETUP) constraints/hdc_func.sdc -- "$$(PNR)"
+	@$$(STAMP) $$@ $(2) $(3) $(SETUP) $(FUNC_SDC) -- "$$(PNR)"
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@echo "$(1)"
@@ -215,7 +240,7 @@ xcheck-a1:
 
 xcheck-b0:
 	$(PYTHON) tests/xcheck/run.py --work build/xcheck_b0 --sim "$(SIM_CHECK)" --netlist $(B0_BUILD)/6_final.v \
-	    $$(ls $(A1_BUILD)/rtl/*.sv | sort)
+	    $$(ls $(B0_SOURCES)/rtl/*.sv | sort)
 
 # The release bars run only where all three revisions ended SIGNOFF PASS.
 release:
@@ -390,7 +415,7 @@ size-table:
 	cp $(BUILD)/1_synth.v $(SIZE_DIR)/flow_synth.v
 	cp $(FINAL).v $(SIZE_DIR)/flow_final.v
 	$(UNITS_RUN) $(SIZE_DIR)/units.v $(SIZE_DIR)/stages $(SIZE_DIR)/reports $(THREADS) \
-	    constraints/hdc_func.sdc $(RTL) > $(SIZE_DIR)/synth.log 2>&1 || { tail -30 $(SIZE_DIR)/synth.log; exit 1; }
+	    $(FUNC_SDC) $(RTL) > $(SIZE_DIR)/synth.log 2>&1 || { tail -30 $(SIZE_DIR)/synth.log; exit 1; }
 	$(PYTHON) scripts/size_table.py --units $(SIZE_DIR)/units.v --synth $(SIZE_DIR)/flow_synth.v \
 	    --final $(SIZE_DIR)/flow_final.v $(if $(SIZE_BEFORE),--before $(SIZE_BEFORE)) --out $(SIZE_DIR)/tables.rst
 	@{ echo "commit $$(git rev-parse --short HEAD)"; \
@@ -402,9 +427,23 @@ size-table:
 
 # B0 lays out A1's RTL afresh with its own settings over A0's (B0_VARS),
 # in a build folder of its own. Every A0 target serves it as b0-TARGET.
+# B0 keeps its own patched copy of A1's RTL, bench and model.
+$(eval $(call revision_sources,b0,$(B0_SOURCES),$(A1_PATCHES)))
+
 .PHONY: b0-%
-b0-%: a1-bench
-	@$(MAKE) --no-print-directory $(B0_VARS) RTL="$$(ls $(A1_BUILD)/rtl/*.sv | sort | tr "\n" " ")" $*
+b0-%: b0-bench
+	@$(MAKE) --no-print-directory $(B0_VARS) RTL="$$(ls $(B0_SOURCES)/rtl/*.sv | sort | tr "\n" " ")" $*
+
+# ---- Revision C0 ----------------------------------------------------------
+
+# C0 lays out A1's RTL, with C0's own patches where it has them, and runs
+# A1's bench at its own clocks.
+$(eval $(call revision_sources,c0,$(C0_SOURCES),$(A1_PATCHES) $(C0_PATCHES),\
+    --clock clk_core=6.25 --clock clk_axi=12.5 --sdc constraints/hdc_c0_func.sdc))
+
+.PHONY: c0-%
+c0-%: c0-bench
+	@$(MAKE) --no-print-directory $(C0_VARS) RTL="$$(ls $(C0_SOURCES)/rtl/*.sv | sort | tr "\n" " ")" $*
 
 # ---- CI -------------------------------------------------------------------
 

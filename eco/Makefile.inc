@@ -9,42 +9,50 @@ endif
 A1_BUILD   ?= build/a1
 A1_PATCHES ?= eco/a1_step_hold.patch eco/a1_dec_changed.patch
 
-.PHONY: a1-rtl a1-synth
-
-# ---- Patched copy ---------------------------------------------------------
-
-# The copy is made anew on every call, so that a patch that no longer
-# applies to the current rtl/ stops the build.
-a1-rtl:
-	rm -rf $(A1_BUILD)/rtl
-	mkdir -p $(A1_BUILD)
-	cp -r rtl $(A1_BUILD)/rtl
-	for change in $(A1_PATCHES); do \
-	    patch -d $(A1_BUILD) -p1 --batch --forward --no-backup-if-mismatch < $$change || exit 1; \
-	done
-
-# ---- Testbench and vectors ------------------------------------------------
-
-.PHONY: a1-bench
+.PHONY: a1-rtl a1-bench a1-synth
 
 PYTHON           ?= python3
 A1_BENCH_PATCHES ?= eco/a1_bench.patch eco/a1_model.patch
 
-# The bench and the model are copied and patched like the RTL. The expected
-# vectors come from the patched model, over the A0 cases' stimulus and over
-# the two cases of the A1 changes.
-a1-bench: a1-rtl
-	rm -rf $(A1_BUILD)/tb $(A1_BUILD)/model $(A1_BUILD)/cases $(A1_BUILD)/design.json
-	mkdir -p $(A1_BUILD)/tb $(A1_BUILD)/model
-	cp tb/hdc_tb.sv $(A1_BUILD)/tb/
-	cp model/*.py $(A1_BUILD)/model/
-	for change in $(A1_BENCH_PATCHES); do \
-	    patch -d $(A1_BUILD) -p1 --batch --forward --no-backup-if-mismatch < $$change || exit 1; \
+# ---- Patched copies of the RTL, bench and model ---------------------------
+
+# $(call revision_sources,NAME,FOLDER,RTL PATCHES,DESIGN OPTIONS) makes
+# NAME-rtl and NAME-bench, which copy and patch the RTL, the bench and the
+# model into FOLDER. The copy is made anew on every call, so that a patch
+# that no longer applies to the current rtl/ stops the build. It is made
+# beside the folder and synced into it by content, so that a file whose
+# content stays the same is never rewritten under a run that reads it. The
+# expected vectors come from the patched model, over the A0 cases' stimulus
+# and over the two cases of the A1 changes.
+define revision_sources
+$(1)-rtl:
+	rm -rf $(2).next
+	mkdir -p $(2).next $(2)
+	cp -r rtl $(2).next/rtl
+	for change in $(3); do \
+	    patch -d $(2).next -p1 --batch --forward --no-backup-if-mismatch < $$$$change || exit 1; \
 	done
-	$(PYTHON) eco/a1_cases.py --model $(A1_BUILD)/model --cases tests/cases --out $(A1_BUILD)/cases
-	$(PYTHON) $(A1_BUILD)/model/hdc_model.py --cases $(A1_BUILD)/cases \
-	    --check $$(ls $(A1_BUILD)/cases | sed -n 's/\.in\.hex$$//p')
-	$(PYTHON) eco/a1_design.py design.json $(A1_BUILD) $(A1_BUILD)/design.json
+	rsync -rc --delete $(2).next/rtl/ $(2)/rtl/
+	rm -rf $(2).next
+
+$(1)-bench: $(1)-rtl
+	rm -rf $(2).next
+	mkdir -p $(2).next/tb $(2).next/model
+	cp tb/hdc_tb.sv $(2).next/tb/
+	cp model/*.py $(2).next/model/
+	for change in $(A1_BENCH_PATCHES); do \
+	    patch -d $(2).next -p1 --batch --forward --no-backup-if-mismatch < $$$$change || exit 1; \
+	done
+	$(PYTHON) eco/a1_cases.py --model $(2).next/model --cases tests/cases --out $(2).next/cases
+	$(PYTHON) $(2).next/model/hdc_model.py --cases $(2).next/cases \
+	    --check $$$$(ls $(2).next/cases | sed -n 's/\.in\.hex$$$$//p')
+	$(PYTHON) eco/a1_design.py design.json $(2) $(2).next/design.json $(4)
+	for part in tb model cases; do rsync -rc --delete $(2).next/$$$$part/ $(2)/$$$$part/ || exit 1; done
+	cmp -s $(2).next/design.json $(2)/design.json || cp $(2).next/design.json $(2)/design.json
+	rm -rf $(2).next
+endef
+
+$(eval $(call revision_sources,a1,$(A1_BUILD),$(A1_PATCHES)))
 
 # ---- Synthesis ------------------------------------------------------------
 

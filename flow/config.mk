@@ -3,11 +3,13 @@
 # ==========================================================================
 
 DESIGN         := hdc
+REVISION       := a0
 BUILD          := build/flow
 REPORTS        := $(BUILD)/reports
 LOGS           := $(BUILD)/logs
 SETUP          := flow/setup.tcl
-SDC            := constraints/hdc_func.sdc constraints/hdc_shift.sdc
+FUNC_SDC       := constraints/hdc_func.sdc
+SDC            := $(FUNC_SDC) constraints/hdc_shift.sdc
 PLACED         := $(BUILD)/3_2_stitch
 FINAL          := $(BUILD)/6_final
 PICTURE        := doc/layout_placed.png

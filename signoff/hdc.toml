@@ -2,7 +2,7 @@
 # hdc.toml  Juterbog-HDC revision A0 sign-off
 # ---------------------------------------------------------------------------
 
-include = ["signoff/hdc.limits.toml", "signoff/hdc_common.toml", "signoff/hdc_power.toml"]
+include = ["signoff/hdc.limits.toml", "signoff/hdc_common.toml", "signoff/hdc_modes.toml", "signoff/hdc_power.toml"]
 design  = "design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # hdc_a1.toml  Juterbog-HDC revision A1 sign-off
 # ---------------------------------------------------------------------------
 
-include = ["signoff/hdc.limits.toml", "signoff/hdc_common.toml", "signoff/hdc_power.toml"]
+include = ["signoff/hdc.limits.toml", "signoff/hdc_common.toml", "signoff/hdc_modes.toml", "signoff/hdc_power.toml"]
 name    = "hdc_a1"
 design  = "build/a1/design.json"
 

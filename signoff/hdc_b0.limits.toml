@@ -126,3 +126,12 @@ max    = 1000000
 [[goal]]
 figure = "power_mw"                  # workload activity, typical corner
 max    = 47.0
+
+# ---------------------------------------------------------------------------
+# Frozen outline of revision B0, 2,363.52 x 1,194.48 um at 52%
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 2823177
+max    = 2823178

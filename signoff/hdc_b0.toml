@@ -3,21 +3,11 @@
 # ---------------------------------------------------------------------------
 
 # B0 lays out A1's RTL afresh, so it is judged on A1's bench.
-include = ["signoff/hdc_b0.limits.toml", "signoff/hdc_common.toml", "signoff/hdc_b0_power.toml"]
+include = ["signoff/hdc_b0.limits.toml", "signoff/hdc_common.toml", "signoff/hdc_modes.toml", "signoff/hdc_b0_power.toml"]
 name    = "hdc_b0"
-design  = "build/a1/design.json"
+design  = "build/b0/design.json"
 
 [files]
 synth = "build/b0/flow/1_synth.v"
 def   = "build/b0/flow/6_final.def"
 gds   = "build/b0/flow/6_final.gds"
-
-# ---------------------------------------------------------------------------
-# Frozen outline (specification, section 8.3), held here until the limits
-# carry it
-# ---------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"
-min    = 2823177
-max    = 2823178

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# hdc_common.toml  Settings shared by revisions A0 and A1
+# hdc_common.toml  Settings shared by every revision
 # ---------------------------------------------------------------------------
 
 # clk_axi is clk_core divided by two at the root, edges aligned.
@@ -18,18 +18,6 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/hdc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/hdc_shift.sdc"]
 
 # ---------------------------------------------------------------------------
 # Scan
