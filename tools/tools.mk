@@ -34,6 +34,14 @@ MODEL_SETTINGS := tools/model_timing.tcl
 TIMER      := sta
 TIMER_RUN   = $(TIMER) -no_init -no_splash -exit -threads $(THREADS)
 
+# ---- Extraction of routed layouts -----------------------------------------
+
+# Where a revision extracts by the sign-off's method, the sign-off's own
+# extraction tool runs it: laypnr's extraction of the same DEF with the same
+# rules gave 5% more capacitance.
+EXTRACTOR  := openroad
+export FLOW_EXTRACTOR = $(EXTRACTOR) -exit -no_init -no_splash -threads $(THREADS)
+
 # ---- Layout stream --------------------------------------------------------
 
 STREAM     := klayout
