@@ -22,14 +22,15 @@ C0_BUILD    := build/c0/flow
 C0_PATCHES  ?=
 C0_SETTINGS := flow/setup_c0.tcl
 C0_VARS      = BUILD=$(C0_BUILD) SETUP="$(SETUP) $(B0_SETTINGS) $(C0_SETTINGS)" FLOW_SETTINGS=$(C0_SETTINGS) \
-               CLOCK_GATE_CELL=sg13g2_slgcp_1 REVISION=c0 FUNC_SDC=constraints/hdc_c0_func.sdc \
+               CLOCK_GATE_CELL=sg13g2_slgcp_1 REVISION=c0 FUNC_SDC=constraints/hdc_c0_func.sdc ROUTED=5_3_eco \
                SDC="constraints/hdc_c0_func.sdc constraints/hdc_shift.sdc" \
                CONFIG=signoff/$(DESIGN)_c0.toml POWER_SOURCES=signoff/$(DESIGN)_c0_power.toml \
                PICTURE=doc/layout_c0_placed.png ROUTED_PICTURE=doc/layout_c0_routed.png
 RTL      := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv)))
 STAMP    := $(PYTHON) scripts/stamp.py
 
-export FLOW_BUILD := $(BUILD)
+export FLOW_BUILD  := $(BUILD)
+export FLOW_ROUTED := $(ROUTED)
 
 # A revision's layout folder is written only with that revision's settings
 # (b0-TARGET, c0-TARGET), and any other folder only with the settings that
@@ -112,7 +113,8 @@ report: $(REPORTS)/place_summary.txt
 $(eval $(call layout,4_cts,$(PLACED).odb,flow/cts.tcl))
 $(eval $(call layout,5_1_grt,$(BUILD)/4_cts.odb,flow/global_route.tcl))
 $(eval $(call layout,5_2_route,$(BUILD)/5_1_grt.odb,flow/route.tcl))
-$(eval $(call layout,6_1_fill,$(BUILD)/5_2_route.odb,flow/fill.tcl))
+$(eval $(call layout,5_3_eco,$(BUILD)/5_2_route.odb,flow/route_eco.tcl))
+$(eval $(call layout,6_1_fill,$(BUILD)/$(ROUTED).odb,flow/fill.tcl))
 $(eval $(call layout,6_final,$(BUILD)/6_1_fill.odb,flow/final.tcl))
 
 $(FINAL).gds: $(FINAL).odb flow/gds.py
@@ -393,6 +395,14 @@ antenna-strict-b0:
 
 test-antenna-strict:
 	$(PYTHON) tests/antenna_strict/run.py --gds $(FINAL).gds --work build/antenna_strict/test --threads 4
+
+# ---- Metal fill over the block --------------------------------------------
+
+# The final database is filled in a copy, and both are extracted and timed
+# by the same method (scripts/fill_analysis.sh): c0-fill-timing for C0.
+.PHONY: fill-timing
+fill-timing: $(FINAL).odb
+	FILL_PNR="$(PNR) -exit -no_init" bash scripts/fill_analysis.sh $(dir $(BUILD))fill $(FINAL).odb
 
 # ---- Size tables ----------------------------------------------------------
 

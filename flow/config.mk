@@ -11,6 +11,7 @@ SETUP          := flow/setup.tcl
 FUNC_SDC       := constraints/hdc_func.sdc
 SDC            := $(FUNC_SDC) constraints/hdc_shift.sdc
 PLACED         := $(BUILD)/3_2_stitch
+ROUTED         := 5_2_route
 FINAL          := $(BUILD)/6_final
 PICTURE        := doc/layout_placed.png
 ROUTED_PICTURE := doc/layout_routed.png

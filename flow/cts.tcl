@@ -99,6 +99,72 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 
+# ---- SRAM clocks ahead of their read registers ----------------------------
+
+# The read data of an SRAM arrives late in the cycle, so its clock is taken
+# up the tree, a level at a time, until it leads the mean of its read
+# registers by sram_clock_lead at the slow corner. A leaf buffer left with
+# no load goes, and no driver takes more than the fanout limit.
+proc pin_arrival {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc read_register_clocks {sram} {
+    set found {}
+    foreach iterm [$sram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set clock [[$load getInst] findITerm CLK]
+            if {[$load isInputSignal] && $clock ne "NULL" && $clock ni $found} { lappend found $clock }
+        }
+    }
+    return $found
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
+
+if {$sram_clock_lead > 0} {
+    set sram_clock_report [open $reports/4_cts_sram_clocks.txt w]
+    puts $sram_clock_report [format "%-14s %6s %8s %8s %8s" sram levels sram_ns regs_ns lead_ns]
+    foreach sram [sram_instances] {
+        set clock_pin [$sram findITerm A_CLK]
+        set registers [read_register_clocks $sram]
+        set levels 0
+        while 1 {
+            estimate_parasitics -placement
+            set mean 0.0
+            foreach register $registers { set mean [expr {$mean + [pin_arrival $register]}] }
+            set mean [expr {$mean / [llength $registers]}]
+            set arrival [pin_arrival $clock_pin]
+            if {$mean - $arrival >= $sram_clock_lead} break
+            set net [$clock_pin getNet]
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} break
+            set buffer [$driver getInst]
+            set input [lindex [lmap iterm [$buffer getITerms] {
+                if {[$iterm isInputSignal]} { set iterm } else continue
+            }] 0]
+            set parent [$input getNet]
+            set alone [expr {[llength [$net getITerms]] == 2}]
+            if {!$alone && [llength [$parent getITerms]] > $cts_cluster_size} break
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            if {$alone} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+            incr levels
+        }
+        puts $sram_clock_report [format "%-14s %6d %8.3f %8.3f %8.3f" [$sram getName] $levels $arrival $mean \
+                                     [expr {$mean - $arrival}]]
+    }
+    close $sram_clock_report
+    puts [exec cat $reports/4_cts_sram_clocks.txt]
+}
+
 # ---- clk_axi against clk_core ---------------------------------------------
 
 # The builder gives the small clk_axi tree one level under its port, so

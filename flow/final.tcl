@@ -20,14 +20,13 @@ write_verilog $build/6_final.v
 
 # ---- Extracted timing -----------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_extracted $build/6_final.spef $build/6_final.def
 timing_summary $reports/6_final_summary.txt extracted
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 3 > $reports/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $reports/6_final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+write_endpoint_slacks $reports/6_final_endpoints.tsv
 foreach corner {slow fast} {
     puts [format "mean arrival at %s: clk_core %.3f ns, clk_axi %.3f ns" $corner \
               [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_axi $corner]]

@@ -171,6 +171,7 @@ set setup_margin      0.30           ;# long nets extract up to 1.6 times their 
 set data_slew         0.60           ;# repair's own limit, under the library's
 set hold_margin       0.15           ;# SRAM data inputs and port paths at the fast corner
 set cts_options       {}             ;# more options of the tree builder
+set sram_clock_lead   0.0            ;# least lead of an SRAM's clock over its read registers; 0 keeps the tree
 
 # Latches stay barred, but the delay cells serve hold repair.
 set dont_use_cells    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -182,6 +183,18 @@ set route_adjust   {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.05}
 set antenna_cell   sg13g2_antennanp
 set antenna_margin 10
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---- Extraction -----------------------------------------------------------
+
+# nominal: the flow's own rules and via resistances, at every corner.
+# signoff: the sign-off's method, which takes the tech LEF's layer
+# resistances and spreads the nominal rules' capacitance to 1.12 at the
+# slow corner and 0.88 at the fast one.
+set extraction       nominal
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set rc_spread        {slow 1.12 fast 0.88}
+set route_eco_setup  0.05            ;# margins of the repair on extracted routes
+set route_eco_hold   0.05
 
 # ---- Procedures of the later stages ---------------------------------------
 
@@ -197,6 +210,50 @@ proc read_stage_corners {name} {
     read_db $build/$name.odb
     read_sdc $sdc_func
     source $platform/setRC.tcl
+}
+
+# Extracts the routed layout into SPEF and reads it at each corner, by the
+# method that extraction names. The sign-off's method runs in a session of
+# its own on the stage's DEF, which holds the tech LEF's resistances where
+# the flow's database holds its estimates, by the extraction tool of the
+# sign-off (FLOW_EXTRACTOR).
+proc read_extracted {spef def} {
+    global env extraction extraction_rules rc_spread
+    if {$extraction ne "signoff"} {
+        extract_parasitics -ext_model_file $extraction_rules
+        write_spef $spef
+        read_spef $spef
+        return
+    }
+    file delete $spef
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$env(FLOW_EXTRACTOR) flow/extract.tcl \
+        > [file rootname $spef]_extract.log 2>@1
+    if {![file exists $spef]} { error "no parasitics from $def; see [file rootname $spef]_extract.log" }
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\*C_UNIT 1 PF} $text]} { error "$spef: no *C_UNIT 1 PF line to scale" }
+    foreach {corner scale} $rc_spread {
+        set copy [file rootname $spef]_$corner.spef
+        set handle [open $copy w]
+        puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $handle
+        read_spef -corner $corner $copy
+    }
+}
+
+# Slack of every endpoint: setup at the slow corner, hold at the fast one.
+proc write_endpoint_slacks {file} {
+    set out [open $file w]
+    puts $out "corner\tdelay\tendpoint\tslack_ns"
+    foreach {corner delay} {slow max fast min} {
+        foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
+                         -endpoint_path_count 1] {
+            puts $out [format "%s\t%s\t%s\t%.4f" $corner $delay [get_full_name [get_property $end endpoint]] \
+                           [get_property $end slack]]
+        }
+    }
+    close $out
 }
 
 # Worst setup and hold slack of each clock at each corner.
