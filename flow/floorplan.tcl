@@ -101,6 +101,6 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # ---- SRAMs and pins -------------------------------------------------------
 
 source flow/macros.tcl
-source flow/pins.tcl
+source $pin_script
 
 write_stage 2_1_floorplan

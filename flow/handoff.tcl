@@ -29,8 +29,16 @@ write_abstract_lef $folder/hdc.lef
 
 # ---- Parasitics -----------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $folder/hdc_typ.spef
+# Where a revision extracts by the sign-off's method, its final DEF is
+# extracted so, in a session of its own (setup.tcl, read_extracted).
+if {$extraction eq "signoff"} {
+    write_def $folder/work/6_final.def
+    exec env EXTRACT_DEF=$folder/work/6_final.def EXTRACT_SPEF=$folder/hdc_typ.spef \
+        {*}$env(FLOW_EXTRACTOR) flow/extract.tcl > $folder/work/logs/extract.log 2>@1
+} else {
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $folder/hdc_typ.spef
+}
 
 # Maximum and minimum RC are the typical extraction with every capacitance
 # scaled by 1.12 and 0.88 in the SPEF header, as the sign-off's corners take
@@ -57,7 +65,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 # The models hold the block's own delays and checks. The ports' driving cells
 # are left out, since their delay would enter every arc from a clock port,
 # and so are the derates and the clock uncertainty, which the top applies.
-set in [open constraints/hdc_func.sdc]
+set in [open $sdc_func]
 set out [open $folder/work/hdc_func_model.sdc w]
 set command ""
 set left_out {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)\s}

@@ -13,7 +13,9 @@ set env(FLOW_BUILD) $fill_dir
 if {![info exists env(FLOW_SETTINGS)]} { set env(FLOW_SETTINGS) flow/setup_c0.tcl }
 source flow/setup.tcl
 
+# FILL_RULES overrides the platform's rules, e.g. flow/fill_dense.json to reach the kit's 35% density floor
 set rules       $platform/fill.json
+if {[info exists env(FILL_RULES)] && $env(FILL_RULES) ne ""} { set rules [file normalize $env(FILL_RULES)] }
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # ---- Database -------------------------------------------------------------

@@ -464,13 +464,16 @@ proc reset_loads {net} {
 }
 
 proc rebuild_reset {net prefix} {
-    global reset_buffer reset_trunk reset_fanout
+    global block reset_buffer reset_trunk reset_fanout
     set loads [reset_loads $net]
     set count 0
     foreach iterm $loads {
         set inst [$iterm getInst]
         if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-            incr count [rebuild_reset [[$inst findITerm Y] getNet] ${prefix}_n]
+            # A second inverter on one level gets a numbered name of its own.
+            set name ${prefix}_n
+            for {set index 2} {[$block findNet ${name}_0_0] ne "NULL"} {incr index} { set name ${prefix}_n$index }
+            incr count [rebuild_reset [[$inst findITerm Y] getNet] $name]
         }
     }
     foreach iterm $loads { $iterm disconnect }

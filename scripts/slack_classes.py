@@ -7,8 +7,10 @@ and writes, for each path class, the worst setup slack at the slow corner,
 the number of endpoints under zero with their total, and the worst hold
 slack at the fast corner, as a reStructuredText table.
 
---shift NS takes NS off the setup slack of every clk_core to clk_core
-register path, which times a layout at a shorter clk_core period."""
+--shift NS times a layout at a clk_core period NS shorter: every setup and
+recovery slack loses NS, and that of a path from clk_axi to clk_axi twice
+NS, since clk_axi is clk_core divided by two. Port budgets stay as they are,
+so port paths lose NS too."""
 
 import argparse
 import pathlib
@@ -89,7 +91,7 @@ def classify(check, end, start, clocks):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("timing", type=pathlib.Path, help="OUT/timing/func of a sign-off run")
-    parser.add_argument("--shift", type=float, default=0.0, help="ns off every clk_core register-to-register setup slack")
+    parser.add_argument("--shift", type=float, default=0.0, help="ns off the clk_core period")
     parser.add_argument("--title", default="", help="a line above the table")
     args = parser.parse_args()
 
@@ -98,8 +100,11 @@ def main():
     for delay, check, slack, end, start in slow_paths:
         if delay != "max":
             continue
-        if args.shift and check == "setup" and clock_of(end, slow_clocks, start) == clock_of(start, slow_clocks) == "clk_core":
-            slack -= args.shift
+        if args.shift and check in ("setup", "output setup", "recovery"):
+            start_clock, end_clock = clock_of(start, slow_clocks), clock_of(end, slow_clocks, start)
+            start_clock = end_clock if start_clock == "port" else start_clock
+            end_clock = start_clock if end_clock == "port" else end_clock
+            slack -= 2 * args.shift if start_clock == end_clock == "clk_axi" else args.shift
         row = rows.setdefault(classify(check, end, start, slow_clocks), [0, None, 0, 0.0, None])
         row[0] += 1
         row[1] = slack if row[1] is None else min(row[1], slack)
