@@ -90,7 +90,8 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	echo "$(1) $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" >> $(LOGS)/times.txt
 endef
 
-$(eval $(call layout,2_1_floorplan,$(BUILD)/1_synth.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl))
+$(eval $(call layout,2_1_floorplan,$(BUILD)/1_synth.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+    flow/pins_c0.tcl))
 $(eval $(call layout,2_2_scan_swap,$(BUILD)/2_1_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call layout,2_3_pdn,$(BUILD)/2_2_scan_swap.odb,flow/pdn.tcl))
 $(eval $(call layout,2_4_spares,$(BUILD)/2_3_pdn.odb,flow/spares.tcl))
@@ -180,37 +181,41 @@ bench:
 
 # ---- Sign-off of the three revisions --------------------------------------
 
-# make signoff builds A0, A1 and B0 from the RTL, runs the sign-off on the
-# three configurations, the own checks on every netlist, the
-# base-layer compare of A0 and A1 and the strict antenna check, builds every
-# revision's hand-off views, the clock reports and their read-back, and,
-# where all three sign-off runs pass, the release runs. At most two sign-off
+# make signoff builds A0, A1, B0 and C0 from the RTL, runs the sign-off on
+# the four configurations, the own checks on every netlist, C0's slack
+# agreement and metal fill analysis, the base-layer compare of A0 and A1 and
+# the strict antenna check, builds every revision's hand-off views, the
+# clock reports, their read-back and C0's pin compare against B0, and,
+# where all four sign-off runs pass, the release runs. At most two sign-off
 # or release runs go side by side, since one takes up to 15 GB in drc.
 # SIGNOFF_ARGS=--record renews A0's rows of runs/signoff.csv, and
-# SIGNOFF_A1_ARGS and SIGNOFF_B0_ARGS those of A1 and B0. The runs go one
-# after the other where more than one records: two runs must not write one
-# file at once.
+# SIGNOFF_A1_ARGS, SIGNOFF_B0_ARGS and SIGNOFF_C0_ARGS those of A1, B0 and
+# C0. The runs go one after the other where more than one records: two
+# runs must not write one file at once.
 A1_CONFIG       := signoff/$(DESIGN)_a1.toml
 B0_CONFIG       := signoff/$(DESIGN)_b0.toml
+C0_CONFIG       := signoff/$(DESIGN)_c0.toml
 SIGNOFF_A1_ARGS ?=
 SIGNOFF_B0_ARGS ?=
-RECORDING       := $(words $(filter --record,$(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) $(SIGNOFF_B0_ARGS)))
+SIGNOFF_C0_ARGS ?=
+RECORDING       := $(words $(filter --record,$(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) $(SIGNOFF_B0_ARGS) $(SIGNOFF_C0_ARGS)))
 SIGNOFF_JOBS    := $(if $(filter 0 1,$(RECORDING)),2,1)
-REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0
+REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0 $(DESIGN)_c0
 
-.PHONY: signoff-runs signoff-run-a1 signoff-run-b0 scan-check-a1 scan-check-b0 xcheck-a1 xcheck-b0 \
-        release a1-all
+.PHONY: signoff-runs signoff-run-a1 signoff-run-b0 signoff-run-c0 scan-check-a1 scan-check-b0 scan-check-c0 \
+        xcheck-a1 xcheck-b0 xcheck-c0 slack-agreement-c0 pins-c0 test-pins release a1-all
 
 a1-all: a1-bench a1-synth a1-gds
 
-signoff: $(FINAL).gds a1-all b0-gds
-	@$(PYTHON) scripts/run_steps.py signoff-runs check-floorplan b0-check-floorplan \
-	    scan-check scan-check-a1 scan-check-b0 xcheck xcheck-a1 xcheck-b0 base-layers test-base-layers \
-	    antenna-strict handoff clock-report-a0 clock-report-b0 handoff-check release
+signoff: $(FINAL).gds a1-all b0-gds c0-gds
+	@$(PYTHON) scripts/run_steps.py signoff-runs check-floorplan b0-check-floorplan c0-check-floorplan \
+	    scan-check scan-check-a1 scan-check-b0 scan-check-c0 xcheck xcheck-a1 xcheck-b0 xcheck-c0 \
+	    slack-agreement-c0 test-slack-agreement c0-fill-timing base-layers test-base-layers antenna-strict \
+	    handoff clock-report-a0 clock-report-b0 clock-report-c0 handoff-check pins-c0 test-pins release
 
 signoff-runs:
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-run signoff-run-a1 signoff-run-b0
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-run signoff-run-a1 signoff-run-b0 signoff-run-c0
 
 signoff-run: $(FINAL).gds
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 \
@@ -229,12 +234,23 @@ signoff-run-b0:
 	    || { cat build/signoff/$(DESIGN)_b0.log; exit 1; }
 	@cat build/signoff/$(DESIGN)_b0.log
 
+# C0 is built by make c0-gds beforehand; this target only judges it.
+signoff-run-c0:
+	@test -f $(C0_BUILD)/6_final.gds || { echo "signoff-run-c0: C0 is not built (make c0-gds)"; exit 1; }
+	signoff run $(C0_CONFIG) --out build/signoff/$(DESIGN)_c0 $(SIGNOFF_C0_ARGS) > build/signoff/$(DESIGN)_c0.log 2>&1 \
+	    || { cat build/signoff/$(DESIGN)_c0.log; exit 1; }
+	@cat build/signoff/$(DESIGN)_c0.log
+
 scan-check-a1:
 	$(PYTHON) scripts/scan_check.py --netlist $(A1_FLOW)/6_final.v --work build/scancheck_a1 --sim "$(SIM_CHECK)"
 
 scan-check-b0:
 	$(PYTHON) scripts/scan_check.py --netlist $(B0_BUILD)/6_final.v --netlist $(B0_BUILD)/3_2_stitch.v \
 	    --work build/scancheck_b0 --sim "$(SIM_CHECK)"
+
+scan-check-c0:
+	$(PYTHON) scripts/scan_check.py --netlist $(C0_BUILD)/6_final.v --netlist $(C0_BUILD)/3_2_stitch.v \
+	    --work build/scancheck_c0 --sim "$(SIM_CHECK)"
 
 xcheck-a1:
 	$(PYTHON) tests/xcheck/run.py --work build/xcheck_a1 --sim "$(SIM_CHECK)" --netlist $(A1_FLOW)/6_final.v \
@@ -244,7 +260,28 @@ xcheck-b0:
 	$(PYTHON) tests/xcheck/run.py --work build/xcheck_b0 --sim "$(SIM_CHECK)" --netlist $(B0_BUILD)/6_final.v \
 	    $$(ls $(B0_SOURCES)/rtl/*.sv | sort)
 
-# The release bars run only where all three revisions ended SIGNOFF PASS.
+xcheck-c0:
+	$(PYTHON) tests/xcheck/run.py --work build/xcheck_c0 --sim "$(SIM_CHECK)" --netlist $(C0_BUILD)/6_final.v \
+	    $$(ls $(C0_SOURCES)/rtl/*.sv | sort)
+
+# C0's flow and its sign-off agree within 0.03 ns on the sign-off's 200
+# worst endpoints of setup and of hold (specification, section 9.5).
+slack-agreement-c0:
+	$(PYTHON) scripts/slack_agreement.py --flow $(C0_BUILD)/reports/6_final_endpoints.tsv \
+	    --signoff build/signoff/$(DESIGN)_c0/timing/func --count 200 --tolerance 0.03
+
+test-slack-agreement:
+	$(PYTHON) tests/slack_agreement/run.py --flow $(C0_BUILD)/reports/6_final_endpoints.tsv \
+	    --signoff build/signoff/$(DESIGN)_c0/timing/func --work build/slack_agreement
+
+# C0's LEF pins and outline equal B0's (section 9.1).
+pins-c0:
+	$(PYTHON) scripts/compare_pins.py $(HANDOFF)/b0/hdc.lef $(HANDOFF)/c0/hdc.lef
+
+test-pins:
+	$(PYTHON) tests/compare_pins/run.py --lef $(HANDOFF)/b0/hdc.lef --work build/compare_pins
+
+# The release bars run only where all four revisions ended SIGNOFF PASS.
 release:
 	@for name in $(REVISION_NAMES); do \
 	    tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS' \
@@ -268,24 +305,28 @@ power-sources: $(FINAL).odb
 # ---- Hand-off views -------------------------------------------------------
 
 HANDOFF      := build/handoff
-REVISIONS    := a0 $(if $(wildcard build/a1/flow/6_final.odb),a1) $(if $(wildcard $(B0_BUILD)/6_final.odb),b0)
+REVISIONS    := a0 $(if $(wildcard build/a1/flow/6_final.odb),a1) $(if $(wildcard $(B0_BUILD)/6_final.odb),b0) \
+                $(if $(wildcard $(C0_BUILD)/6_final.odb),c0)
 VIEW_CORNERS := slow typ fast
 
-.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-check-a0 handoff-check-a1 \
-        handoff-check-b0 clock-report base-layers test-base-layers
+.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-check-a0 handoff-check-a1 \
+        handoff-check-b0 handoff-check-c0 clock-report base-layers test-base-layers
 
 handoff-a0 handoff-check-a0: REVISION_FLOW = $(BUILD)
 handoff-a1 handoff-check-a1: REVISION_FLOW = build/a1/flow
 handoff-b0 handoff-check-b0: REVISION_FLOW = $(B0_BUILD)
-handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-check-a0 handoff-check-a1 handoff-check-b0 \
-clock-report clock-report-a0 clock-report-b0 base-layers test-base-layers: THREADS = 4
+handoff-c0 handoff-check-c0: REVISION_FLOW = $(C0_BUILD)
+handoff-c0 handoff-check-c0 clock-report-c0: export FLOW_SETTINGS = $(C0_SETTINGS)
+handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-check-a0 handoff-check-a1 \
+handoff-check-b0 handoff-check-c0 clock-report clock-report-a0 clock-report-b0 clock-report-c0 \
+base-layers test-base-layers: THREADS = 4
 
 handoff: $(addprefix handoff-,$(REVISIONS))
 handoff-check: $(addprefix handoff-check-,$(REVISIONS))
 
 # The views come from a copy of the revision's final database, so that a
 # flow run meanwhile cannot mix two layouts in them.
-handoff-a0 handoff-a1 handoff-b0: handoff-%:
+handoff-a0 handoff-a1 handoff-b0 handoff-c0: handoff-%:
 	@for file in 6_final.odb 6_final.v 6_final.gds; do \
 	    test -f $(REVISION_FLOW)/$$file || { echo "handoff-$*: $(REVISION_FLOW)/$$file is missing"; exit 1; }; \
 	done
@@ -326,7 +367,7 @@ check_line    = printf '%-9s %-15s %-7s %-5s %s\n' $(1) >> $(HANDOFF)/$*/check.t
 check_session = $(2) > $(HANDOFF)/$*/work/logs/$(1).log 2>&1 \
                 || { failed=1; $(call check_line,session $(1) - fail "see work/logs/$(1).log"); };
 
-handoff-check-a0 handoff-check-a1 handoff-check-b0: handoff-check-%:
+handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0: handoff-check-%:
 	@for view in $(HANDOFF_VIEWS) $(if $(filter a1,$*),eco/README.rst); do \
 	    test -f $(HANDOFF)/$*/$$view \
 	        || { echo "handoff-check-$*: $(HANDOFF)/$*/$$view is missing (make handoff)"; exit 1; }; \
@@ -352,10 +393,10 @@ handoff-check-a0 handoff-check-a1 handoff-check-b0: handoff-check-%:
 
 # The report reads a revision's hand-off folder as make handoff left it:
 # clock-report for A0, clock-report-b0 for B0 (A1 has A0's trees).
-.PHONY: clock-report-a0 clock-report-b0
+.PHONY: clock-report-a0 clock-report-b0 clock-report-c0
 clock-report: clock-report-a0
 
-clock-report-a0 clock-report-b0: clock-report-%:
+clock-report-a0 clock-report-b0 clock-report-c0: clock-report-%:
 	@test -f $(HANDOFF)/$*/work/6_final.odb -a -f $(HANDOFF)/$*/hdc_slow.spef \
 	    || { echo "clock-report-$*: $(HANDOFF)/$* is not built (make handoff-$*)"; exit 1; }
 	rm -f $(HANDOFF)/$*/work/clock_insertion.txt
@@ -379,10 +420,10 @@ test-base-layers:
 # The kit's antenna deck with diodes counted only by size, on the three
 # revisions' merged GDS side by side (scripts/antenna_strict.py gives the
 # reason).
-.PHONY: antenna-strict antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 test-antenna-strict
+.PHONY: antenna-strict antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 antenna-strict-c0 test-antenna-strict
 
 antenna-strict:
-	@$(MAKE) --no-print-directory -j 3 antenna-strict-a0 antenna-strict-a1 antenna-strict-b0
+	@$(MAKE) --no-print-directory -j 4 antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 antenna-strict-c0
 
 antenna-strict-a0:
 	$(PYTHON) scripts/antenna_strict.py $(FINAL).gds --work build/antenna_strict/a0 --threads 4
@@ -393,16 +434,23 @@ antenna-strict-a1:
 antenna-strict-b0:
 	$(PYTHON) scripts/antenna_strict.py $(B0_BUILD)/6_final.gds --work build/antenna_strict/b0 --threads 4
 
+antenna-strict-c0:
+	$(PYTHON) scripts/antenna_strict.py $(C0_BUILD)/6_final.gds --work build/antenna_strict/c0 --threads 4
+
 test-antenna-strict:
 	$(PYTHON) tests/antenna_strict/run.py --gds $(FINAL).gds --work build/antenna_strict/test --threads 4
 
 # ---- Metal fill over the block --------------------------------------------
 
 # The final database is filled in a copy, and both are extracted and timed
-# by the same method (scripts/fill_analysis.sh): c0-fill-timing for C0.
+# by the same method (scripts/fill_analysis.sh): c0-fill-timing for C0. The
+# platform's rules leave Metal2 to Metal5 under the kit's density floor of
+# 35%, and the project's denser rules (flow/fill_dense.json) reach it.
 .PHONY: fill-timing
 fill-timing: $(FINAL).odb
-	FILL_PNR="$(PNR) -exit -no_init" bash scripts/fill_analysis.sh $(dir $(BUILD))fill $(FINAL).odb
+	FILL_PNR="$(PNR) -exit -no_init" bash scripts/fill_analysis.sh $(dir $(BUILD))fill/platform $(FINAL).odb
+	FILL_RULES=flow/fill_dense.json FILL_PNR="$(PNR) -exit -no_init" \
+	    bash scripts/fill_analysis.sh $(dir $(BUILD))fill/dense $(FINAL).odb
 
 # ---- Size tables ----------------------------------------------------------
 
@@ -465,7 +513,8 @@ check-tools:
 ci-flow: $(REPORTS)/place_summary.txt check-floorplan
 
 ci:
-	@$(PYTHON) scripts/run_steps.py bench ci-flow equivalence early b0-ci-flow b0-equivalence b0-early
+	@$(PYTHON) scripts/run_steps.py bench ci-flow equivalence early b0-ci-flow b0-equivalence b0-early \
+	    c0-ci-flow c0-equivalence c0-early
 
 clean:
 	rm -rf $(BUILD)
