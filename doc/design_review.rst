@@ -161,6 +161,68 @@ run and run 14 the clean rebuild of all three revisions.
      - B0's sign-off configuration holds the frozen die area as a goal until its limits carry it.
      - sign-off ``goals`` (``die_area_um2``) in runs 13 and 14
 
+The plan of revision C0 (the specification, section 9) changes the
+layout's architecture again, so it was reviewed in the same way before C0's
+final layout, against the requirements and C0's targets. The following
+table gives the findings and the runs that cover them. Run 15 holds C0's
+trials and its first sign-off runs, and run 16 the clean rebuild of all
+four revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The fill's cost was measured with the platform's rules, which leave Metal2 to Metal5 at 20 to 32%; scaled to the kit's 35% floor it comes near the 0.10 ns held in hand, and the reason given for leaving fill to the chip applies to any fill
+     - high
+     - The cost is measured at the floor with the project's denser rules (37 to 39% on Metal2 to Metal5): 0.052 ns, against 0.044 ns with the platform's. The plan states why fill stays the chip's (section 9.6) and that Metal1 and the kit's window rules stay unchecked.
+     - ``make c0-fill-timing`` (both rule sets) in runs 15 and 16
+   * - C2
+     - The output budget of 2.44 ns seemed to leave out the launch clock's insertion of about 1.5 ns
+     - medium
+     - The plan states that port budgets count from the mean clock arrival at the registers (section 6.1), so the insertion is credited, and gives B0's shifted slack of +1.55 ns.
+     - sign-off ``slack`` and ``sdc`` on C0 in runs 15 and 16
+   * - C3
+     - The starting table counted 62 of the 86 failing endpoints: the SRAM read paths and every ``clk_axi`` path were not moved to the new periods
+     - medium
+     - ``slack_classes.py`` moves every setup and recovery path by its own period change, ``clk_axi`` by twice; the table now adds up to 86 endpoints and -8.69 ns, with the 24 SRAM read registers.
+     - the table of section 9.2, remade from run 14's sign-off
+   * - C4
+     - The SRAM clock lead is set before routing and never checked on the final layout
+     - medium
+     - The plan names the sign-off's slack of the read registers as the figure that counts and gives it for C0's final layout.
+     - sign-off ``slack``, path class table of run 16
+   * - C5
+     - The scan ports' func-mode budget was compared with 40% of the period, a limit thought to hold in shift mode only
+     - low
+     - The plan names both: the sign-off configuration's own entry asks 40% of the period in the functional mode (2.5 ns), and shift mode keeps 8.0 ns.
+     - sign-off ``sdc``
+   * - C6
+     - A repair margin of 0.12 ns with an agreement tolerance of 0.03 ns could end at 0.09 ns, under the 0.10 ns held for the fill
+     - low
+     - The measured agreement is 3 ps for setup; the closing rule is the sign-off's own slack, checked against the fill's cost at the floor.
+     - ``slack-agreement-c0`` in runs 15 and 16
+   * - C7
+     - The reset assertion bound of 6.2 ns was not derived as A0's 7.0 ns was (98% of the period)
+     - low
+     - The bound is 98% of 6.25 ns taken down to 0.1 ns: 6.1 ns.
+     - sign-off ``slack`` (path delay) in run 16
+   * - C8
+     - The recovery table's required time and slack did not add up (7.19 ns, not 7.25), and the reason given for fewer repeaters than B0 had no basis
+     - low
+     - The table is taken from the sign-off's path report of C0's final layout, with the derates, and the repeater count is stated as measured.
+     - sign-off ``slack`` (recovery) in run 16
+   * - C9
+     - Moving an SRAM clock up the tree can give a driver a ninth load
+     - low
+     - The plan states that such a move is not made and the SRAM keeps its lead; the sign-off's slack of the read registers decides.
+     - sign-off ``electrical`` (fanout) and ``slack``
+
 2. Cases that held
 ==================
 

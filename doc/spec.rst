@@ -1220,3 +1220,282 @@ mW, the sign-off's limit of 150 ps of slew at the registers at the typical
 corner, and the registers on port paths within the sign-off's window of
 their mean arrival. ``clk_axi`` is split under buffers of at most 8 loads
 and balanced to ``clk_core`` with a chain of ``buf_4`` at its root, as in A0.
+
+9. Revision C0
+==============
+
+9.1 Aims
+--------
+
+Revision C0 is the block of the modem's faster grade. It has the function
+of revision A1 and is judged on A1's testbench, run at its own clocks. It
+is a full-layer revision, laid out afresh from A1's RTL on B0's layout
+architecture (section 8): the spare clusters, tie groups, reset trees,
+inferred clock gates and clock tree settings of B0, with the settings of
+this section where the faster clock needs them. It fits B0's place in the
+chip, with B0's outline (section 8.3), B0's SRAM rows and every pin at
+B0's position and layer.
+
+The following table gives the clocks and the goals of C0 against B0. All
+other targets of sections 1 to 7 stand, among them the port budgets, the
+uncertainties, the 5% derates, hold at both corners, and the latency of
+exactly 1,900 cycles (11.875 us at 160 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - B0
+     - C0
+     - Change
+   * - ``clk_core`` period
+     - 7.142 ns (140 MHz)
+     - 6.25 ns (160 MHz)
+     - -12.5%
+   * - ``clk_axi`` period, synchronous 2:1
+     - 14.285 ns
+     - 12.5 ns
+     - -12.5%
+   * - Scan shift period
+     - 20.0 ns
+     - 20.0 ns
+     - none
+   * - Die area
+     - 2,823,177 um2
+     - 2,823,177 to 2,823,178 um2
+     - none
+   * - Standard-cell area of the final layout, fill left out
+     - 987,567 um2 (goal 1,000,000)
+     - at most 1,000,000 um2
+     - at most +12,433 um2
+   * - Power with the workload's activity, typical corner
+     - 43.04 mW at 140 MHz (goal 47.0)
+     - at most 53.7 mW at 160 MHz
+     - B0's goal per sample
+
+C0's functional constraints are those of section 6 with each figure that
+follows from the period derived again: the two clock periods, and the bound
+on the reset inputs' assertion, which is 98% of a ``clk_core`` period taken
+down to 0.1 ns (7.0 ns in A0, 6.1 ns in C0). In the functional mode the
+scan ports keep the sample inputs' 2.9 ns, against the least of 40% of the
+period (2.5 ns) that the sign-off configuration asks of them. Shift mode
+does not change, with 8.0 ns on every port, 40% of 20 ns.
+
+9.2 Where C0 starts
+-------------------
+
+The sign-off's timing of B0's routed layout, taken at the slow corner and
+moved to 6.25 ns by taking 0.892 ns off each path's required time (1.784 ns
+where both ends are on ``clk_axi``), misses setup at 86 endpoints by -0.321
+ns at worst and -8.69 ns in all. None of them is a port. The following
+table gives the path classes (``scripts/slack_classes.py --shift 0.892`` on
+the sign-off of run 14, setup at the slow corner and hold at the fast one).
+
+=================================  =========  ========  =======  ======  =======
+Path class                         Endpoints  Setup ns  Failing  TNS ns  Hold ns
+=================================  =========  ========  =======  ======  =======
+SRAM read registers                704        -0.159    24       -1.49   +0.143
+SRAM inputs                        429        +0.449    0        0.00    +0.051
+Decision sums and values           1292       -0.321    33       -4.26   +0.143
+Transform                          896        -0.222    12       -1.00   +0.144
+Loop products                      192        -0.209    14       -1.85   +0.152
+Derotator and arctangent           665        -0.035    3        -0.09   +0.152
+Sample inputs                      18         +1.701    0        0.00    +0.191
+Symbol and header outputs          41         +1.547    0        0.00    +0.181
+AXI and interrupt ports            107        +1.871    0        0.00    +0.133
+Scan ports                         11         +0.397    0        0.00    +0.175
+Reset release (recovery, removal)  1048       +1.653    0        0.00    +0.379
+Other clk_axi paths                83         +11.004   0        0.00    +0.163
+Other clk_core paths               12298      +0.000    0        0.00    +0.133
+clk_axi to clk_core                4          +3.863    0        0.00    +0.269
+clk_core to clk_axi                4          +4.942    0        0.00    +0.148
+=================================  =========  ========  =======  ======  =======
+
+The SRAM read registers keep the SRAM's full clock-to-read-data, so at
+6.25 ns their budget is as follows, at the slow corner with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item of the 256x48 SRAMs' read path
+     - ns
+     - Left of 6.25 ns
+   * - Uncertainty
+     - 0.21
+     - 6.04
+   * - Clock to read data, 5.32 ns derated by 5%
+     - 5.59
+     - 0.45
+   * - Setup of the read register (``sdfrbpq_1``), by slews
+     - 0.13 to 0.34
+     - 0.11 to 0.32
+   * - Clock skew, derate of unshared branches, wire
+     - the rest
+     - 
+
+As little as 0.11 ns is left for the skew between the SRAM's clock and its
+read register's. The 256x32 SRAMs leave 0.14 ns more and the 256x64 ones
+0.11 ns more. In A0 the SRAM clocks arrived 0.215 ns after their read
+registers', and in the first C0 trial of run 15 (B0's settings at 6.25 ns)
+``u_sum1``'s read registers kept +0.026 ns at the sign-off with the SRAM's
+clock 0.13 ns after theirs, which leaves nothing for the fill of section
+9.6.
+
+The flow's final timing did not agree with the sign-off's either. On B0's
+layout the flow's extraction was 0.27 ns optimistic on the worst decision
+path. Run 15 found the causes: the flow's database holds the platform's
+estimates in place of the tech LEF's resistances (Metal2 at five times the
+LEF's, the vias at a tenth), the flow read nominal capacitance at both
+corners where the sign-off spreads it to 1.12 at the slow corner and 0.88 at
+the fast one, and the layout tool's extraction gives 5% more capacitance
+than the sign-off's extraction tool on the same DEF.
+
+9.3 Budgets at 6.25 ns
+----------------------
+
+The following table gives the budget of each path class at 6.25 ns at the
+slow corner and what C0 does for it. The logic budget is the period less
+the uncertainty, a clock-to-output of about 0.45 ns and a setup of about
+0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Path class
+     - Budget
+     - Fix
+   * - SRAM read registers
+     - 0.11 to 0.25 ns for skew and wire
+     - Each SRAM's clock leads the mean of its read registers by at least 0.25 ns (section 9.4). Placement keeps every read register within 70 um (Manhattan) of its read-data pin.
+   * - SRAM inputs
+     - 6.04 ns less the SRAM's setup (up to 0.97 ns on ``A_MEN``) and the lead
+     - None. They kept +0.45 ns at 6.25 ns in B0's layout, whose SRAM clocks already led their read registers, and about 1 ns in the first C0 trial.
+   * - Decision sums and values, transform, loop products, derotator and arctangent
+     - 5.3 ns of logic and wire
+     - Synthesis maps for 6.25 ns, and repair runs once more on the extracted routes with a margin of 0.12 ns (section 9.5).
+   * - Sample inputs against 2.9 ns
+     - 6.25 - 2.9 - 0.21 = 3.14 ns to the first register, less its setup
+     - None; B0's layout kept +1.70 ns at 6.25 ns.
+   * - Symbol and header outputs against 3.6 ns
+     - 2.44 ns from the mean clock arrival at the registers, from which port budgets count (section 6.1)
+     - None; B0's layout kept +1.55 ns at 6.25 ns.
+   * - ``clk_core`` to ``clk_axi`` and back
+     - one ``clk_core`` period, 6.25 ns, since every ``clk_axi`` edge is a ``clk_core`` edge
+     - None; B0's layout kept +3.86 ns at 6.25 ns.
+   * - AXI ports against 7.1 ns, and paths within ``clk_axi``
+     - 12.5 - 7.1 - 0.21 = 5.19 ns at the ports
+     - None; B0's layout kept +1.87 ns at 12.5 ns.
+   * - Reset release (recovery)
+     - 6.25 ns less uncertainty and recovery, plus the capture clock's insertion
+     - None beyond B0's trees (section 9.7).
+
+9.4 Clock trees
+---------------
+
+The tree builder keeps B0's settings: sink clusters of up to 8 sinks
+within 120 um, a 150 ps slew aim at the slow corner, and ``clk_axi``
+balanced to ``clk_core`` by a ``buf_4`` chain at its root. The mean
+insertion is about 1.54 ns at the slow corner and 0.66 ns at the fast one.
+
+Once the tree is built, each SRAM's clock pin is taken up the tree, a level
+at a time, until its arrival leads the mean arrival of its read registers
+(the flops that its read data reaches) by at least 0.25 ns at the slow
+corner. A leaf buffer that is left with no load goes, and no driver is given
+more than the fanout limit of 8: a move that would give a driver a ninth
+load is not made, and the SRAM keeps the lead that it has. The flow writes
+each SRAM's lead after the tree (``4_cts_sram_clocks.txt``), and the
+sign-off's slack of the read registers is the figure that counts. An earlier SRAM clock is paid for at the
+SRAM's inputs, which keep about 1 ns (section 9.3), and it eases hold into
+the SRAM.
+
+9.5 Synthesis, placement and repair
+-----------------------------------
+
+C0 changes the flow of B0 in four places, each in C0's own settings over
+B0's (``flow/setup_c0.tcl``) and C0's own constraints.
+
+- Synthesis maps A1's RTL against the 6.25 ns constraints, with B0's
+  clock gates.
+- The clock tree leads the SRAM clocks (section 9.4).
+- Extraction follows the sign-off's method. The routed DEF is extracted
+  with the tech LEF's resistances by the sign-off's extraction tool, in a
+  session of its own, and the slow and fast corners read the nominal
+  capacitance spread to 1.12 and 0.88.
+- A stage after detailed routing (``5_3_eco``) repairs setup with a margin
+  of 0.12 ns and hold with 0.05 ns on those parasitics, routes only the
+  nets that changed, and extracts again.
+
+Placement density (0.72), repair before routing (slew limit 1.5 ns, setup
+margin 0.05 ns, hold margin 0.15 ns), spares, ties, resets and the
+``scan_en`` tree are B0's.
+
+The flow's final timing must agree with the sign-off's within 0.03 ns on
+each of the sign-off's 200 worst endpoints, for setup at the slow corner
+and for hold at the fast one. ``scripts/slack_agreement.py`` compares the
+flow's endpoint slacks (``6_final_endpoints.tsv``) with a sign-off run.
+With the method above the trial layouts of run 15 agree within 3 ps for
+setup and 10 ps for hold. The repair margin of 0.12 ns is therefore the
+fill's cost (section 9.6) with room, and not a cover for the extraction.
+
+The faster clock is expected to cost little area. Repair at 6.25 ns adds
+about 7,000 um2 to B0's cells, within the 12,433 um2 that the area goal
+leaves. Power scales with the clock, to about 49.2 mW from B0's 43.04 mW,
+with a further 1 to 2 mW for the repair, under the goal of 53.7 mW.
+
+9.6 Metal fill
+--------------
+
+The chip fills the metal layers over the block, and no revision's
+extraction sees that fill. The sign-off's extraction tool reads no fill
+shapes, so fill carried in C0's layout would still go unseen by its
+sign-off timing, and the chip's density windows straddle the block's edges
+and are filled with the die. C0 therefore leaves the fill to the chip and
+is closed with the fill's cost in hand.
+
+``make c0-fill-timing`` measures that cost. It fills a copy of C0's final
+database on Metal2 to TopMetal1, once with the platform's fill rules and
+once with the project's denser rules (``flow/fill_dense.json``), and
+extracts and times the filled and unfilled copies by the same method: the
+tech LEF's resistances, capacitance spread to 1.12 and 0.88, and one corner
+a session. The layout tool's extraction does this, since it sees the fill
+as grounded capacitance, and it reads about 4% more capacitance than the
+sign-off's, so only the change between the two copies is taken. The
+platform's rules leave Metal2 to Metal5 at 20 to 32%, under the kit's
+floor of 35%, and the denser rules reach 37 to 39%. Metal1 cannot be filled
+between the rails and stays at the cells' 25%.
+
+C0 is closed with at least 0.10 ns of setup slack at the sign-off, about
+twice the cost at the floor. Hold gains from the fill. The integration
+notes give the figures of C0's final layout.
+
+9.7 Spares, outline and resets
+------------------------------
+
+The spare mix and grid are B0's (section 8.4), 4.7% of the final area, and
+the outline is B0's, whose planned utilization was 52.2%. C0's final
+layout takes 55.2% of the core with cells and SRAMs, against 54.9% for B0.
+
+The reset synchronizers ``u_rst_core`` and ``u_rst_axi`` stand at the
+reset pins on the north edge, as in B0, so that the asynchronous inputs
+reach their first flops within the 6.2 ns bound. From each synchronizer's
+bypass multiplexer, repair buffers the wire to the top of its tree.
+The following table gives the budget of the core reset's recovery path at
+the slow corner, as in the first C0 trial of run 15.
+
+==========================================================  ======
+Item                                                        ns
+==========================================================  ======
+Clock to the synchronizer's second flop                     1.56
+Clock to output of the flop, bypass multiplexer             0.58
+Repeaters on the wire to the tree's top (8)                 1.48
+Tree, three levels                                          1.11
+Data arrival at the farthest flop                           4.74
+Required: 6.25 + capture clock 1.45 - 0.21 - recovery 0.30  7.25
+Slack                                                       2.51
+==========================================================  ======
+
+The repeaters on the wire stay in this budget. They are fewer than in B0
+(15 and 2.3 ns), because the wire is repaired for a 1.5 ns slew.
