@@ -2,9 +2,9 @@
 .. checks.rst  Own checks of floorplan, scan shift and unknown outputs
 .. ==========================================================================
 
-==================================================
-Juterbog-HDC own checks, revisions A0, A1 and B0
-==================================================
+======================================================
+Juterbog-HDC own checks, revisions A0, A1, B0 and C0
+======================================================
 
 1. Design
 =========
@@ -194,3 +194,37 @@ Each run took 4 threads. The run 8 files were checked beside the sign-off
 runs of run 10, run 11 ran A0 and A1 side by side after its sign-off runs,
 and run 14 ran the three revisions side by side.
 
+
+4. Checks of revision C0
+========================
+
+C0 carries three checks of its own beside the checks above, which it passes
+as B0 does (``make c0-check-floorplan``, ``scan-check-c0``, ``xcheck-c0``
+and ``antenna-strict-c0``). Each exits 1 on a difference and 2 on an input
+that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Target
+     - Check
+     - Result in run 15
+   * - ``slack-agreement-c0``
+     - the flow's final slack of each of the sign-off's 200 worst endpoints, setup at the slow corner and hold at the fast one, within 0.03 ns of the sign-off's (the specification, section 9.5)
+     - pass: setup within 3 ps (mean -1 ps), hold within 10 ps
+   * - ``pins-c0``
+     - the outline and every pin's name, direction, use, layer and rectangle in C0's LEF abstract equal B0's
+     - pass: 196 pins with 473 shapes
+   * - ``c0-fill-timing``
+     - metal fill on a copy of the final database with two rule sets, filled and unfilled copies extracted and timed alike, table of the change (integration notes, section 12.4)
+     - written: -0.039 ns of setup with the denser rules
+
+``test-slack-agreement`` runs the agreement on copies of the flow's slacks
+with every setup slack 0.05 ns better (must fail), with the slow corner's
+endpoints left out and with a slack that is no number (both must fail as
+unable to run). ``test-pins`` runs the pin compare on copies of B0's LEF
+with one pin moved 0.48 um north, one pin moved to TopMetal1 and the
+outline 0.42 um taller (each must fail), and on a LEF cut off before its
+pins (unable to run). The fill table's script was seen to fail on a
+truncated worst-path file and on a missing group file.

@@ -382,7 +382,9 @@ high was not timed, and no test patterns were generated.
 
 Metal fill and the density checks are left to the chip. The rows of A0 are
 filled with 90,505 filler cells, as in run 8, but the layout carries no
-metal fill, and density was not checked in runs 8, 10 and 11.
+metal fill, and density was not checked in runs 8, 10 and 11. Section 12.4
+gives the timing cost of the chip's fill over C0, with the densities that
+two sets of fill rules reach.
 
 8. Spares
 =========
@@ -753,7 +755,8 @@ not checked.
 =========
 
 ``make handoff`` builds the views of each revision that is built into
-``build/handoff/a0``, ``build/handoff/a1`` and ``build/handoff/b0``. They
+``build/handoff/a0``, ``build/handoff/a1``, ``build/handoff/b0`` and
+``build/handoff/c0``. They
 are not committed.
 
 The following table gives the views of each revision.
@@ -782,32 +785,37 @@ The following table gives the views of each revision.
 ``make handoff-check`` reads every view back in a session of its own and
 writes ``check.txt`` beside the views; ``make signoff`` runs it after
 ``make handoff``. The following table gives the tool that read each view
-and what it held the view to, with the results of run 11 for A0 and A1 and
-of run 13 for B0.
+and what it held the view to, with the results of run 11 for A0 and A1, of
+run 13 for B0 and of run 15 for C0. C0's views are timed at 160 MHz, and
+its SPEF comes from the sign-off's extraction method.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 12 37 18 18
+   :widths: 13 11 31 15 15 15
 
    * - View
      - Read by
      - Check
      - A0 and A1, run 11
      - B0, run 13
+     - C0, run 15
    * - LEF abstract
      - the router
      - outline, the 194 signal pins against the Liberty model, VDD and VSS
        on TopMetal1, obstructions by layer
      - pass
      - pass, 2,363.52 x 1,194.48 um
+     - pass, equal to B0's (section 12.1)
    * - Verilog netlist
      - OpenSTA
      - links with the cell and SRAM views at each corner
      - pass, 158,016 instances, 194 ports
      - pass, 147,158 instances, 194 ports
+     - pass, 148,330 instances, 194 ports
    * - SPEF
      - OpenSTA
      - every loaded net of the netlist annotated, at each corner
+     - pass
      - pass
      - pass
    * - Liberty
@@ -817,20 +825,24 @@ of run 13 for B0.
        5 ps over the flat netlist's, on the same plain constraints
      - pass, 308 port slacks a corner, from 11 ps under to 1 ps over
      - pass, 308 port slacks a corner, from 11.5 ps under to 2.7 ps over
+     - pass, 308 port slacks a corner, from 7.1 ps under to 0.6 ps over
    * - SDC
      - OpenSTA
      - each mode's constraints read on the netlist and parasitics at each
        corner with no warning, and met
      - pass
      - pass
+     - pass, setup +0.156 ns (slow), hold +0.103 ns (fast)
    * - GDS
      - KLayout
      - top cell, outline equal to the LEF's, the seven SRAMs placed as in
        the netlist and drawn down to the base layers
      - pass
      - pass
+     - pass
    * - ECO record
      - not read by a tool
+     - \-
      - \-
      - \-
      - \-
@@ -849,3 +861,231 @@ its own side. On A0 and A1 it is at most 60 ps of hold, at
 ``s_axi_wstrb[2]``, and the models of B0 were not compared with that
 default. The chip's own flat timing with the netlist and SPEF is not
 affected.
+
+12. Revision C0
+===============
+
+C0 is the block of the 160 MHz grade: ``clk_core`` at 6.25 ns and
+``clk_axi`` at 12.5 ns, still from one root and synchronous 2:1, with scan
+shift at 50 MHz. It behaves as A1 in the items of section 9 and takes B0's
+place in the chip. Its figures below come from the final DEF, views and
+clock report of C0's build of run 15, whose final DEF has the hash
+736007ba968dadea..., and from that run's sign-off checks of the layout.
+
+12.1 Outline, pins and supply
+-----------------------------
+
+The outline, core, SRAM rows, pins and supply straps of C0 are those of B0
+in sections 10.1 and 10.2. The pins are placed from B0's final DEF, and
+``make pins-c0`` compares C0's LEF abstract with B0's: the outline
+(2,363.52 x 1,194.48 um) and all 196 pins, with their 473 shapes, are
+equal in name, direction, layer and rectangle. The same check fails on a
+pin moved by 0.48 um, on a pin moved to another layer and on a taller
+outline (``make test-pins``). C0's feed points are B0's
+(``signoff/hdc_c0_power.toml``).
+
+12.2 Clocks
+-----------
+
+The port budgets of section 4.2 hold for C0 in ns: 2.9 ns on the samples,
+3.6 ns on the symbols and header, and 7.1 ns on AXI and the interrupt,
+counted from the mean arrivals below. Against the shorter periods they
+leave the chip's side less time than at 140 MHz, which the chip's own
+budgets must allow for. Each SRAM's clock is taken up the tree so that it
+leads its read registers by at least 0.25 ns (the specification, section
+9.4), so the SRAMs are clocked earlier than in B0.
+
+The following table gives the insertion delay of C0's trees, from ``make
+clock-report-c0`` on the views of section 11, each corner timed in a
+session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 16 16 16
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Least (ns)
+     - Mean (ns)
+     - Greatest (ns)
+   * - slow
+     - ``clk_core``
+     - 73 port registers
+     - 1.405
+     - 1.479
+     - 1.514
+   * - slow
+     - ``clk_core``
+     - 7 SRAMs
+     - 1.104
+     - 1.157
+     - 1.198
+   * - slow
+     - ``clk_axi``
+     - 75 port sinks
+     - 1.291
+     - 1.508
+     - 1.554
+   * - typical
+     - ``clk_core``
+     - 73 port registers
+     - 0.902
+     - 0.953
+     - 0.985
+   * - typical
+     - ``clk_axi``
+     - 75 port sinks
+     - 0.803
+     - 0.937
+     - 0.969
+   * - fast
+     - ``clk_core``
+     - 73 port registers
+     - 0.606
+     - 0.655
+     - 0.685
+   * - fast
+     - ``clk_axi``
+     - 75 port sinks
+     - 0.544
+     - 0.632
+     - 0.657
+
+The ``clk_axi`` port may lag the ``clk_core`` port by 0.398 ns (slow),
+0.249 ns (typical) and 0.142 ns (fast), and lead it by 0.807, 0.431 and
+0.227 ns, before a crossing fails.
+
+12.3 Timing
+-----------
+
+The following table gives C0's sign-off slack by path class in its build of
+run 15 (``scripts/slack_classes.py``), setup at the slow corner and hold at
+the fast one.
+
+=================================  =========  ========  =======
+Path class                         Endpoints  Setup ns  Hold ns
+=================================  =========  ========  =======
+SRAM read registers                704        +0.304    +0.118
+SRAM inputs                        429        +0.853    +0.103
+Decision sums and values           1292       +0.165    +0.134
+Transform                          896        +0.156    +0.122
+Loop products                      192        +0.170    +0.142
+Derotator and arctangent           665        +0.380    +0.156
+Sample inputs                      18         +1.946    +0.124
+Symbol and header outputs          41         +1.507    +0.200
+AXI and interrupt ports            107        +2.119    +0.153
+Scan ports                         11         +1.663    +0.142
+Reset release (recovery, removal)  1048       +1.772    +0.376
+Other clk_axi paths                83         +11.048   +0.153
+Other clk_core paths               12298      +0.236    +0.128
+clk_axi to clk_core                4          +4.219    +0.228
+clk_core to clk_axi                4          +4.831    +0.225
+=================================  =========  ========  =======
+
+12.4 Metal fill
+---------------
+
+No revision carries metal fill, and no extraction of the block sees the
+chip's fill (section 7). ``make c0-fill-timing`` fills a copy of C0's final
+database on Metal2 to TopMetal1, with the platform's rules and with the
+project's denser rules, and times each filled copy against the unfilled one
+by the same extraction (the specification, section 9.6). The following
+table gives the density over the core, less the SRAMs' obstructions, from
+that analysis on C0's build of run 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - Without fill
+     - Platform's rules
+     - Denser rules
+     - Kit's floor
+   * - Metal1
+     - 24.8%
+     - 24.8%
+     - 24.8%
+     - 35%
+   * - Metal2
+     - 6.4%
+     - 19.8%
+     - 36.6%
+     - 35%
+   * - Metal3
+     - 9.2%
+     - 24.0%
+     - 37.1%
+     - 35%
+   * - Metal4
+     - 13.7%
+     - 32.2%
+     - 38.5%
+     - 35%
+   * - Metal5
+     - 12.3%
+     - 32.2%
+     - 38.4%
+     - 35%
+   * - TopMetal1
+     - 8.7%
+     - 30.2%
+     - 30.2%
+     - 25%
+
+The following table gives the change of the worst slack by path group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Check
+     - Group
+     - Unfilled (ns)
+     - Platform's rules
+     - Denser rules
+   * - setup, slow
+     - ``clk_core``
+     - 0.077
+     - -0.036
+     - -0.039
+   * - setup, slow
+     - ``clk_axi``
+     - 2.087
+     - -0.003
+     - -0.003
+   * - recovery, slow
+     - resets
+     - 1.750
+     - -0.089
+     - -0.121
+   * - hold, fast
+     - ``clk_core``
+     - 0.105
+     - +0.005
+     - +0.007
+
+The unfilled slack of this analysis reads lower than the sign-off's
+(+0.156 ns), because the layout tool's extraction, which sees the fill,
+gives about 4% more capacitance than the sign-off's. Only the change is
+taken from it. With the denser fill the worst setup endpoints are in the
+loop's decision sums, transform and products, and none of the ten worst
+loses more than 0.056 ns (``u_loop.product_q[1][22]``). C0's sign-off
+setup slack of +0.156 ns holds that cost with about 0.1 ns to spare, and
+hold gains from the fill.
+
+Metal1 cannot be filled between the cell rails and stays at the cells'
+24.8%, under the kit's floor, and the kit's window rules (25 to 75% in
+every 800 um window) and its 60% ceiling were not checked. The chip's fill
+and density checks must cover both.
+
+12.5 Resets, scan and spares
+----------------------------
+
+The resets, scan chains and spares of C0 are built as B0's (sections 10.4
+and 10.5), on C0's own netlist. The chains hold 1,143 or 1,144 flops each on
+``clk_core`` and 82 on ``clk_axi``, under a ``scan_en`` tree of 1,157
+buffers, and the 367 spare clusters take 4.9% of the cell area at placement
+(floorplan check of run 15). ``make scan-check-c0`` traces and shifts the
+chains as for B0.

@@ -1436,14 +1436,16 @@ The flow's final timing must agree with the sign-off's within 0.03 ns on
 each of the sign-off's 200 worst endpoints, for setup at the slow corner
 and for hold at the fast one. ``scripts/slack_agreement.py`` compares the
 flow's endpoint slacks (``6_final_endpoints.tsv``) with a sign-off run.
-With the method above the trial layouts of run 15 agree within 3 ps for
-setup and 10 ps for hold. The repair margin of 0.12 ns is therefore the
-fill's cost (section 9.6) with room, and not a cover for the extraction.
+With the method above C0's layouts of run 15 agree within 3 ps for setup
+and 10 ps for hold. The repair margin of 0.12 ns therefore holds the
+fill's cost (section 9.6) with room, and is not a cover for the extraction.
 
-The faster clock is expected to cost little area. Repair at 6.25 ns adds
-about 7,000 um2 to B0's cells, within the 12,433 um2 that the area goal
-leaves. Power scales with the clock, to about 49.2 mW from B0's 43.04 mW,
-with a further 1 to 2 mW for the repair, under the goal of 53.7 mW.
+The faster clock was expected to cost little area. Repair at 6.25 ns was
+to add about 7,000 um2 to B0's cells, within the 12,433 um2 that the area
+goal leaves, and power to scale with the clock, to about 49.2 mW from B0's
+43.04 mW, with up to 2 mW more for the repair, under the goal of 53.7 mW.
+C0's final layout has 994,716 um2 of cells (+7,149 um2) and 48.98 mW at
+the sign-off (run 15).
 
 9.6 Metal fill
 --------------
@@ -1467,35 +1469,40 @@ platform's rules leave Metal2 to Metal5 at 20 to 32%, under the kit's
 floor of 35%, and the denser rules reach 37 to 39%. Metal1 cannot be filled
 between the rails and stays at the cells' 25%.
 
-C0 is closed with at least 0.10 ns of setup slack at the sign-off, about
-twice the cost at the floor. Hold gains from the fill. The integration
-notes give the figures of C0's final layout.
+On C0's final layout (run 15) the fill at the floor costs 0.039 ns of the
+worst setup slack at the slow corner, and no endpoint among the ten worst
+loses more than 0.056 ns. The platform's rules cost 0.036 ns. Hold gains 7
+ps at the fast corner. C0 is closed with at least 0.10 ns of setup slack
+at the sign-off, about twice the cost at the floor, and its sign-off gives
++0.156 ns. The integration notes give the tables.
 
 9.7 Spares, outline and resets
 ------------------------------
 
-The spare mix and grid are B0's (section 8.4), 4.7% of the final area, and
-the outline is B0's, whose planned utilization was 52.2%. C0's final
+The spare mix and grid are B0's (section 8.4), 4.9% of the cell area at
+placement, and the outline is B0's, whose planned utilization was 52.2%. C0's final
 layout takes 55.2% of the core with cells and SRAMs, against 54.9% for B0.
 
 The reset synchronizers ``u_rst_core`` and ``u_rst_axi`` stand at the
 reset pins on the north edge, as in B0, so that the asynchronous inputs
-reach their first flops within the 6.2 ns bound. From each synchronizer's
-bypass multiplexer, repair buffers the wire to the top of its tree.
-The following table gives the budget of the core reset's recovery path at
-the slow corner, as in the first C0 trial of run 15.
+reach their first flops within the 6.1 ns bound. From each synchronizer's
+bypass multiplexer, repair buffers the wire to the top of its tree, which
+stands near the middle of its loads. The following table gives the core
+reset's worst recovery path at the slow corner in C0's final layout, as
+the sign-off times it with the derates (run 15).
 
 ==========================================================  ======
 Item                                                        ns
 ==========================================================  ======
-Clock to the synchronizer's second flop                     1.56
-Clock to output of the flop, bypass multiplexer             0.58
-Repeaters on the wire to the tree's top (8)                 1.48
-Tree, three levels                                          1.11
-Data arrival at the farthest flop                           4.74
-Required: 6.25 + capture clock 1.45 - 0.21 - recovery 0.30  7.25
-Slack                                                       2.51
+Clock to the synchronizer's second flop                     1.556
+Clock to output of the flop, bypass multiplexer             0.628
+Repeaters on the wire to the tree's top (16)                2.207
+Tree, three levels                                          1.032
+Data arrival at the farthest flop                           5.423
+Capture: 6.25 + clock 1.392 - 0.21 + 0.039 pessimism        7.471
+Required, after the flop's recovery time of 0.275           7.196
+Slack                                                       1.772
 ==========================================================  ======
 
-The repeaters on the wire stay in this budget. They are fewer than in B0
-(15 and 2.3 ns), because the wire is repaired for a 1.5 ns slew.
+The repeaters on the wire take 2.2 ns, as in B0 (15 repeaters and 2.3 ns),
+and stay in this budget with 1.77 ns to spare.

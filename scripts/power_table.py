@@ -2,12 +2,13 @@
 # ==========================================================================
 # power_table.py  Power by kind of cell from sign-off reports
 # ==========================================================================
-"""Usage: power_table.py LABEL=INSTANCES.tsv [LABEL=INSTANCES.tsv ...]
+"""Usage: power_table.py [--lef LEF ...] LABEL=INSTANCES.tsv [LABEL=INSTANCES.tsv ...]
 
 Each INSTANCES.tsv is the per-instance table of a sign-off run's power
 check (power/instances.tsv). Cells are sorted into kinds by their master
 and by the names that the layout scripts and repair give them, and the
-table is written as reStructuredText, one pair of columns a run.
+table is written as reStructuredText, one pair of columns a run. With the
+cells' LEF files, each run also gets a column of area.
 """
 
 import csv
@@ -29,8 +30,21 @@ KINDS = [
 ]
 
 
-def read_run(path):
-    totals = {label: [0, 0.0] for label, _ in KINDS}
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif name and words[:1] == ["SIZE"]:
+                sizes[name] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def read_run(path, sizes):
+    totals = {label: [0, 0.0, 0.0] for label, _ in KINDS}
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             name = row["instance"].split("/")[-1].lstrip("\\")
@@ -41,22 +55,31 @@ def read_run(path):
                 if fits(name, cell):
                     totals[label][0] += 1
                     totals[label][1] += float(row["total_w"]) * 1e3
+                    if sizes:
+                        if cell not in sizes:
+                            raise SystemExit(f"power_table: no LEF size for {cell}")
+                        totals[label][2] += sizes[cell]
                     break
     return totals
 
 
 def main(args):
+    lefs = []
+    while args[:1] == ["--lef"] and len(args) > 1:
+        lefs.append(args[1])
+        args = args[2:]
     if not args or any("=" not in arg for arg in args):
         raise SystemExit(__doc__)
-    runs = [(arg.split("=", 1)[0], read_run(arg.split("=", 1)[1])) for arg in args]
-    header = ["Kind"] + [f"{label} {what}" for label, _ in runs for what in ("cells", "mW")]
+    sizes = read_sizes(lefs)
+    runs = [(arg.split("=", 1)[0], read_run(arg.split("=", 1)[1], sizes)) for arg in args]
+    columns = [("cells", 0, "{:,}"), ("um2", 2, "{:,.0f}"), ("mW", 1, "{:.1f}")] if sizes else \
+              [("cells", 0, "{:,}"), ("mW", 1, "{:.1f}")]
+    header = ["Kind"] + [f"{label} {what}" for label, _ in runs for what, _, _ in columns]
     rows = []
     for kind, _ in KINDS:
-        rows.append([kind] + [value for _, totals in runs
-                              for value in (f"{totals[kind][0]:,}", f"{totals[kind][1]:.1f}")])
-    rows.append(["Total"] + [value for _, totals in runs
-                             for value in (f"{sum(v[0] for v in totals.values()):,}",
-                                           f"{sum(v[1] for v in totals.values()):.1f}")])
+        rows.append([kind] + [form.format(totals[kind][index]) for _, totals in runs for _, index, form in columns])
+    rows.append(["Total"] + [form.format(sum(value[index] for value in totals.values()))
+                             for _, totals in runs for _, index, form in columns])
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
