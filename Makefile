@@ -512,9 +512,23 @@ check-tools:
 
 ci-flow: $(REPORTS)/place_summary.txt check-floorplan
 
+# A target called with another revision's settings must stop before it
+# writes: A0's settings on B0's and C0's folders, and B0's on A0's.
+.PHONY: test-revision-guard
+test-revision-guard:
+	@for call in "BUILD=$(B0_BUILD) place" "BUILD=$(C0_BUILD) picture" \
+	             "BUILD=build/flow REVISION=b0 place"; do \
+	    if $(MAKE) --no-print-directory -n $$call > build/revision_guard.log 2>&1; then \
+	        echo "test-revision-guard: make $$call was not stopped"; exit 1; \
+	    fi; \
+	    grep -q "settings" build/revision_guard.log \
+	        || { echo "test-revision-guard: make $$call stopped for another reason"; cat build/revision_guard.log; exit 1; }; \
+	    echo "stopped: make $$call"; \
+	done
+
 ci:
 	@$(PYTHON) scripts/run_steps.py bench ci-flow equivalence early b0-ci-flow b0-equivalence b0-early \
-	    c0-ci-flow c0-equivalence c0-early
+	    c0-ci-flow c0-equivalence c0-early test-revision-guard
 
 clean:
 	rm -rf $(BUILD)

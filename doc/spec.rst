@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==================================================================
-Juterbog-HDC VL-SNR header combiner, revisions A0, A1 and B0
+Juterbog-HDC VL-SNR header combiner, revisions A0, A1, B0 and C0
 ==================================================================
 
 1. Design
