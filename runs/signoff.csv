@@ -53,3 +53,21 @@ hdc_b0,setup_slack_ns,0.570692
 hdc_b0,synth_cells,44874
 hdc_b0,timed_endpoints,35586
 hdc_b0,wire_length_um,2.66462e+06
+hdc_c0,bench_fill_max,36
+hdc_c0,bench_iterations_min,3
+hdc_c0,bench_latency_max,1900
+hdc_c0,bench_latency_min,1900
+hdc_c0,bench_samples_per_cycle,1
+hdc_c0,cell_area_um2,994716
+hdc_c0,core_area_um2,2.74595e+06
+hdc_c0,die_area_um2,2.82318e+06
+hdc_c0,excepted_endpoints,2306
+hdc_c0,exceptions,8
+hdc_c0,hold_slack_ns,0.103184
+hdc_c0,max_delays_ns,16.1
+hdc_c0,period_ns,6.25
+hdc_c0,power_mw,48.9821
+hdc_c0,setup_slack_ns,0.155704
+hdc_c0,synth_cells,45608
+hdc_c0,timed_endpoints,35586
+hdc_c0,wire_length_um,2.74719e+06
