@@ -209,16 +209,16 @@ that it cannot read.
 
    * - Target
      - Check
-     - Result in run 15
+     - Results in runs 15 and 16
    * - ``slack-agreement-c0``
      - the flow's final slack of each of the sign-off's 200 worst endpoints, setup at the slow corner and hold at the fast one, within 0.03 ns of the sign-off's (the specification, section 9.5)
-     - pass: setup within 3 ps (mean -1 ps), hold within 10 ps
+     - pass in run 15: setup within 3 ps (mean -1 ps), hold within 10 ps; pass in run 16: setup within 7 ps (mean -1 ps), hold within 7 ps
    * - ``pins-c0``
      - the outline and every pin's name, direction, use, layer and rectangle in C0's LEF abstract equal B0's
-     - pass: 196 pins with 473 shapes
+     - pass in both: 196 pins with 473 shapes
    * - ``c0-fill-timing``
      - metal fill on a copy of the final database with two rule sets, filled and unfilled copies extracted and timed alike, table of the change (integration notes, section 12.4)
-     - written: -0.039 ns of setup with the denser rules
+     - written in both: -0.039 ns of setup with the denser rules, -0.036 ns with the platform's
 
 ``test-slack-agreement`` runs the agreement on copies of the flow's slacks
 with every setup slack 0.05 ns better (must fail), with the slow corner's

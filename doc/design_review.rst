@@ -180,7 +180,7 @@ four revisions.
    * - C1
      - The fill's cost was measured with the platform's rules, which leave Metal2 to Metal5 at 20 to 32%; scaled to the kit's 35% floor it comes near the 0.10 ns held in hand, and the reason given for leaving fill to the chip applies to any fill
      - high
-     - The cost is measured at the floor with the project's denser rules (37 to 39% on Metal2 to Metal5): 0.052 ns, against 0.044 ns with the platform's. The plan states why fill stays the chip's (section 9.6) and that Metal1 and the kit's window rules stay unchecked.
+     - The cost is measured at the floor with the project's denser rules (37 to 39% on Metal2 to Metal5): 0.039 ns on C0's final layout in run 15, against 0.036 ns with the platform's. The plan states why fill stays the chip's (section 9.6) and that Metal1 and the kit's window rules stay unchecked.
      - ``make c0-fill-timing`` (both rule sets) in runs 15 and 16
    * - C2
      - The output budget of 2.44 ns seemed to leave out the launch clock's insertion of about 1.5 ns

@@ -786,8 +786,10 @@ The following table gives the views of each revision.
 writes ``check.txt`` beside the views; ``make signoff`` runs it after
 ``make handoff``. The following table gives the tool that read each view
 and what it held the view to, with the results of run 11 for A0 and A1, of
-run 13 for B0 and of run 15 for C0. C0's views are timed at 160 MHz, and
-its SPEF comes from the sign-off's extraction method.
+run 13 for B0 and of run 15 for C0. Run 16, a clean rebuild of the four
+revisions, read every view back again with the same results. C0's views
+are timed at 160 MHz, and its SPEF comes from the sign-off's extraction
+method.
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +800,7 @@ its SPEF comes from the sign-off's extraction method.
      - Check
      - A0 and A1, run 11
      - B0, run 13
-     - C0, run 15
+     - C0, runs 15 and 16
    * - LEF abstract
      - the router
      - outline, the 194 signal pins against the Liberty model, VDD and VSS
