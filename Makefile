@@ -198,6 +198,7 @@ C0_CONFIG       := signoff/$(DESIGN)_c0.toml
 SIGNOFF_A1_ARGS ?=
 SIGNOFF_B0_ARGS ?=
 SIGNOFF_C0_ARGS ?=
+SIGNOFF_C1_ARGS ?=
 RECORDING       := $(words $(filter --record,$(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) $(SIGNOFF_B0_ARGS) $(SIGNOFF_C0_ARGS)))
 SIGNOFF_JOBS    := $(if $(filter 0 1,$(RECORDING)),2,1)
 REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0 $(DESIGN)_c0
@@ -502,6 +503,106 @@ $(eval $(call revision_sources,c0,$(C0_SOURCES),$(A1_PATCHES) $(C0_PATCHES),\
 .PHONY: c0-%
 c0-%: c0-bench
 	@$(MAKE) --no-print-directory $(C0_VARS) RTL="$$(ls $(C0_SOURCES)/rtl/*.sv | sort | tr "\n" " ")" $*
+
+# ---- Revision C1 ----------------------------------------------------------
+
+# C1 is a metal-only change on C0's final layout. Its RTL is C0's with C1's
+# patches, its bench A1's with C1's patches, and its layout the ECO script on
+# a copy of C0's final database, followed by C0's final step.
+C1_BUILD         := build/c1
+C1_FLOW          := build/c1/flow
+C1_PATCHES       ?= eco/c1_pls_changed.patch eco/c1_irq_enable.patch
+C1_BENCH_PATCHES ?= eco/c1_bench.patch eco/c1_model.patch
+C1_CONFIG        := signoff/$(DESIGN)_c1.toml
+C1_SCRIPTS       := eco/c1_eco.tcl flow/setup.tcl $(B0_SETTINGS) $(C0_SETTINGS) flow/final.tcl flow/extract.tcl \
+                    constraints/hdc_c0_func.sdc
+
+$(eval $(call revision_sources,c1,$(C1_BUILD),$(A1_PATCHES) $(C0_PATCHES) $(C1_PATCHES),\
+    --clock clk_core=6.25 --clock clk_axi=12.5 --sdc constraints/hdc_c0_func.sdc,\
+    $(C1_BENCH_PATCHES),eco/c1_cases.py,eco/c1_design.py))
+
+.PHONY: c1-synth c1-eco c1-gds c1-equivalence c1-timing c1-all signoff-run-c1 scan-check-c1 xcheck-c1 \
+        pins-c1 base-layers-c1 c1-bench-check
+
+$(C1_BUILD)/1_synth.sum: c1-rtl FORCE
+	@$(STAMP) $@ $$(ls $(C1_BUILD)/rtl/*.sv | sort) tools/synth.tcl constraints/hdc_c0_func.sdc \
+	    -- "$(SYNTH)" sg13g2_slgcp_1
+
+$(C1_BUILD)/1_synth.v: CLOCK_GATE_CELL = sg13g2_slgcp_1
+$(C1_BUILD)/1_synth.v: $(C1_BUILD)/1_synth.sum
+	rm -rf $(C1_BUILD)/synth_stages
+	mkdir -p $(C1_BUILD)/reports
+	$(SYNTH_RUN) $@ $(C1_BUILD)/synth_stages $(C1_BUILD)/reports $(THREADS) \
+	    constraints/hdc_c0_func.sdc $$(ls $(C1_BUILD)/rtl/*.sv | sort) \
+	    > $(C1_BUILD)/1_synth.log 2>&1 || { tail -30 $(C1_BUILD)/1_synth.log; exit 1; }
+	@cat $(C1_BUILD)/reports/synth_summary.txt
+
+c1-synth: $(C1_BUILD)/1_synth.v
+
+# The change takes the place of C0's fill stage, and C0's final step then
+# writes C1's database, netlist and extraction from it.
+$(C1_FLOW)/6_final.sum: $(C0_BUILD)/6_final.odb $(C1_SCRIPTS) FORCE
+	@$(STAMP) $@ $(C0_BUILD)/6_final.odb $(C1_SCRIPTS) -- "$(PNR)"
+
+$(C1_FLOW)/6_final.odb: $(C1_FLOW)/6_final.sum
+	rm -rf $(C1_FLOW)/*.odb $(C1_FLOW)/*.def $(C1_FLOW)/*.v $(C1_FLOW)/*.spef $(C1_FLOW)/*.gds \
+	    $(C1_FLOW)/reports $(C1_FLOW)/logs
+	mkdir -p $(C1_FLOW)/logs
+	echo c1 > $(C1_FLOW)/.revision
+	FLOW_BUILD=$(C1_FLOW) FLOW_SETTINGS=$(C0_SETTINGS) ECO_START=$(C0_BUILD)/6_final.odb $(PNR_RUN) eco/c1_eco.tcl \
+	    > $(C1_FLOW)/logs/6_1_eco.log 2>&1 || { tail -30 $(C1_FLOW)/logs/6_1_eco.log; exit 1; }
+	FLOW_BUILD=$(C1_FLOW) FLOW_SETTINGS=$(C0_SETTINGS) $(PNR_RUN) flow/final.tcl \
+	    > $(C1_FLOW)/logs/6_final.log 2>&1 || { tail -30 $(C1_FLOW)/logs/6_final.log; exit 1; }
+	@cat $(C1_FLOW)/reports/6_final_summary.txt
+
+$(C1_FLOW)/6_final.gds: $(C1_FLOW)/6_final.odb flow/gds.py
+	$(STREAM_RUN) flow/gds.py -rd def_file=$(C1_FLOW)/6_final.def -rd top_name=hdc -rd gds_file=$@ \
+	    > $(C1_FLOW)/logs/6_gds.log 2>&1 || { tail -20 $(C1_FLOW)/logs/6_gds.log; exit 1; }
+
+c1-eco: $(C1_FLOW)/6_final.odb
+c1-gds: $(C1_FLOW)/6_final.gds
+c1-all: c1-bench c1-synth c1-gds
+
+c1-equivalence: c1-synth $(C1_FLOW)/6_final.odb
+	$(EQUIV_RUN) $(C1_FLOW)/6_final.v $(C1_BUILD)/synth_stages $(C1_BUILD)/equivalence $(THREADS) \
+	    $$(ls $(C1_BUILD)/rtl/*.sv | sort)
+
+# Slack of the changed paths on the flow's parasitics of C1's final layout
+c1-timing: $(C1_FLOW)/6_final.odb
+	@printf '%-34s %-5s %9s %9s  %s\n' group corner setup_ns hold_ns "worst setup path" > $(C1_FLOW)/reports/c1_paths.txt
+	@for corner in slow fast; do \
+	    log=$(C1_FLOW)/logs/c1_timing_$$corner.log; \
+	    FLOW_BUILD=$(C1_FLOW) FLOW_SETTINGS=$(C0_SETTINGS) ECO_CORNER=$$corner $(PNR_RUN) eco/c1_timing.tcl \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    cat $(C1_FLOW)/reports/c1_paths_$$corner.txt >> $(C1_FLOW)/reports/c1_paths.txt; \
+	done
+	@cat $(C1_FLOW)/reports/c1_paths.txt
+
+signoff-run-c1:
+	@test -f $(C1_FLOW)/6_final.gds || { echo "signoff-run-c1: C1 is not built (make c1-all)"; exit 1; }
+	signoff run $(C1_CONFIG) --out build/signoff/$(DESIGN)_c1 $(SIGNOFF_C1_ARGS) > build/signoff/$(DESIGN)_c1.log 2>&1 \
+	    || { cat build/signoff/$(DESIGN)_c1.log; exit 1; }
+	@cat build/signoff/$(DESIGN)_c1.log
+
+scan-check-c1:
+	$(PYTHON) scripts/scan_check.py --netlist $(C1_FLOW)/6_final.v --work build/scancheck_c1 --sim "$(SIM_CHECK)"
+
+xcheck-c1:
+	$(PYTHON) tests/xcheck/run.py --work build/xcheck_c1 --sim "$(SIM_CHECK)" --netlist $(C1_FLOW)/6_final.v \
+	    $$(ls $(C1_BUILD)/rtl/*.sv | sort)
+
+# C1's LEF pins and outline equal C0's.
+pins-c1:
+	$(PYTHON) scripts/compare_pins.py $(HANDOFF)/c0/hdc.lef $(HANDOFF)/c1/hdc.lef
+
+# Nothing below Metal1 differs from C0.
+base-layers-c1: THREADS = 4
+base-layers-c1:
+	$(PYTHON) scripts/compare_base_layers.py --threads $(THREADS) $(C0_BUILD)/6_final.gds $(C1_FLOW)/6_final.gds
+
+# C1's bench alone, as CI runs it
+c1-bench-check: c1-bench
+	signoff run $(C1_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN)_c1.bench
 
 # ---- CI -------------------------------------------------------------------
 

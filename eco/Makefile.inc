@@ -16,9 +16,11 @@ A1_BENCH_PATCHES ?= eco/a1_bench.patch eco/a1_model.patch
 
 # ---- Patched copies of the RTL, bench and model ---------------------------
 
-# $(call revision_sources,NAME,FOLDER,RTL PATCHES,DESIGN OPTIONS) makes
-# NAME-rtl and NAME-bench, which copy and patch the RTL, the bench and the
-# model into FOLDER. The copy is made anew on every call, so that a patch
+# $(call revision_sources,NAME,FOLDER,RTL PATCHES,DESIGN OPTIONS,BENCH
+# PATCHES,CASES SCRIPT,DESIGN SCRIPT) makes NAME-rtl and NAME-bench, which
+# copy and patch the RTL, the bench and the model into FOLDER. A later
+# revision's bench patches go over A1's, its cases script rewrites A1's
+# cases in place, and its design script edits A1's design.json. The copy is made anew on every call, so that a patch
 # that no longer applies to the current rtl/ stops the build. It is made
 # beside the folder and synced into it by content, so that a file whose
 # content stays the same is never rewritten under a run that reads it. The
@@ -40,13 +42,15 @@ $(1)-bench: $(1)-rtl
 	mkdir -p $(2).next/tb $(2).next/model
 	cp tb/hdc_tb.sv $(2).next/tb/
 	cp model/*.py $(2).next/model/
-	for change in $(A1_BENCH_PATCHES); do \
+	for change in $(A1_BENCH_PATCHES) $(5); do \
 	    patch -d $(2).next -p1 --batch --forward --no-backup-if-mismatch < $$$$change || exit 1; \
 	done
 	$(PYTHON) eco/a1_cases.py --model $(2).next/model --cases tests/cases --out $(2).next/cases
+	$(if $(6),$(PYTHON) $(6) --model $(2).next/model --cases $(2).next/cases)
 	$(PYTHON) $(2).next/model/hdc_model.py --cases $(2).next/cases \
 	    --check $$$$(ls $(2).next/cases | sed -n 's/\.in\.hex$$$$//p')
 	$(PYTHON) eco/a1_design.py design.json $(2) $(2).next/design.json $(4)
+	$(if $(7),$(PYTHON) $(7) $(2).next/design.json)
 	for part in tb model cases; do rsync -rc --delete $(2).next/$$$$part/ $(2)/$$$$part/ || exit 1; done
 	cmp -s $(2).next/design.json $(2)/design.json || cp $(2).next/design.json $(2)/design.json
 	rm -rf $(2).next
