@@ -212,7 +212,7 @@ that it cannot read.
      - Results in runs 15 and 16
    * - ``slack-agreement-c0``
      - the flow's final slack of each of the sign-off's 200 worst endpoints, setup at the slow corner and hold at the fast one, within 0.03 ns of the sign-off's (the specification, section 9.5)
-     - pass in run 15: setup within 3 ps (mean -1 ps), hold within 10 ps; pass in run 16: setup within 7 ps (mean -1 ps), hold within 7 ps
+     - pass in run 15 on build 1, a trial layout: setup within 3 ps (mean -1 ps), hold within 10 ps. Pass in run 16 on the final layout: setup within 7 ps (mean -1 ps), hold within 7 ps, the same in run 17
    * - ``pins-c0``
      - the outline and every pin's name, direction, use, layer and rectangle in C0's LEF abstract equal B0's
      - pass in both: 196 pins with 473 shapes
@@ -221,9 +221,10 @@ that it cannot read.
      - written in both: -0.039 ns of setup with the denser rules, -0.036 ns with the platform's
 
 ``test-slack-agreement`` runs the agreement on copies of the flow's slacks
-with every setup slack 0.05 ns better (must fail), with the slow corner's
-endpoints left out and with a slack that is no number (both must fail as
-unable to run). ``test-pins`` runs the pin compare on copies of B0's LEF
+with every setup slack 0.05 ns better (must fail), and with the slow
+corner's endpoints left out, a slack that is no number, the worst setup
+slack given as nan, the setup slacks labelled with the fast corner and
+an endpoint given twice (each must fail as unable to run). ``test-pins`` runs the pin compare on copies of B0's LEF
 with one pin moved 0.48 um north, one pin moved to TopMetal1 and the
 outline 0.42 um taller (each must fail), and on a LEF cut off before its
 pins (unable to run). The fill table's script was seen to fail on a

@@ -205,7 +205,7 @@ four revisions.
    * - C6
      - A repair margin of 0.12 ns with an agreement tolerance of 0.03 ns could end at 0.09 ns, under the 0.10 ns held for the fill
      - low
-     - The measured agreement is 3 ps for setup; the closing rule is the sign-off's own slack, checked against the fill's cost at the floor.
+     - The measured agreement on the final layout is 7 ps for setup (3 ps on build 1 of run 15). The closing rule is the sign-off's own slack, checked against the fill's cost at the floor.
      - ``slack-agreement-c0`` in runs 15 and 16
    * - C7
      - The reset assertion bound of 6.2 ns was not derived as A0's 7.0 ns was (98% of the period)

@@ -1436,10 +1436,11 @@ The flow's final timing must agree with the sign-off's within 0.03 ns on
 each of the sign-off's 200 worst endpoints, for setup at the slow corner
 and for hold at the fast one. ``scripts/slack_agreement.py`` compares the
 flow's endpoint slacks (``6_final_endpoints.tsv``) with a sign-off run.
-With the method above C0's layouts of run 15 agree within 3 ps for setup
-and 10 ps for hold, and the final layout, rebuilt in run 16 and judged by
-that run's sign-off, within 7 ps for both. The repair margin of 0.12 ns therefore holds the
-fill's cost (section 9.6) with room, and is not a cover for the extraction.
+With the method above build 1 of run 15, a trial layout, agrees within
+3 ps for setup and 10 ps for hold. The final layout agrees within 7 ps
+for both, in run 16 and again in run 17. The repair margin of 0.12 ns
+therefore holds the fill's cost (section 9.6) with room, and is not a
+cover for the extraction.
 
 The faster clock was expected to cost little area. Repair at 6.25 ns was
 to add about 7,000 um2 to B0's cells, within the 12,433 um2 that the area

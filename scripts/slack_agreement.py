@@ -9,6 +9,7 @@ setup at the slow corner and hold at the fast one, in the main mode. Exits
 or cannot be read."""
 
 import argparse
+import math
 import pathlib
 import sys
 
@@ -20,6 +21,18 @@ def fail(message):
     sys.exit(2)
 
 
+# A nan slack drops out of every comparison and would pass unseen, so only
+# finite numbers are taken.
+def read_slack(text, where, line):
+    try:
+        slack = float(text)
+    except ValueError:
+        fail(f"{where}: no number in '{line}'")
+    if not math.isfinite(slack):
+        fail(f"{where}: no finite slack in '{line}'")
+    return slack
+
+
 def read_flow(path):
     slacks = {}
     lines = path.read_text().splitlines() if path.is_file() else fail(f"{path} is missing")
@@ -29,10 +42,12 @@ def read_flow(path):
         fields = line.split("\t")
         if len(fields) != 4 or fields[1] not in CORNERS:
             fail(f"{path}:{number}: cannot read '{line}'")
-        try:
-            slacks[(fields[1], fields[2])] = float(fields[3])
-        except ValueError:
-            fail(f"{path}:{number}: no number in '{line}'")
+        corner, _ = CORNERS[fields[1]]
+        if fields[0] != corner:
+            fail(f"{path}:{number}: {fields[1]} slack at the {fields[0]} corner, not the {corner} one")
+        if (fields[1], fields[2]) in slacks:
+            fail(f"{path}:{number}: a second {fields[1]} slack for {fields[2]}")
+        slacks[(fields[1], fields[2])] = read_slack(fields[3], f"{path}:{number}", line)
     return slacks
 
 
@@ -44,14 +59,13 @@ def read_signoff(folder, delay):
     slacks = {}
     for number, line in enumerate(found[0].read_text().splitlines(), 1):
         fields = line.split("\t")
-        if fields[0] != "slack" or fields[1] != delay:
+        if fields[0] != "slack":
             continue
         if len(fields) < 6:
             fail(f"{found[0]}:{number}: cannot read '{line}'")
-        try:
-            slack = float(fields[4])
-        except ValueError:
-            fail(f"{found[0]}:{number}: no number in '{line}'")
+        if fields[1] != delay:
+            continue
+        slack = read_slack(fields[4], f"{found[0]}:{number}", line)
         endpoint = fields[5]
         slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
     if not slacks:
@@ -74,6 +88,8 @@ def main():
     for delay, (corner, check) in CORNERS.items():
         signoff = read_signoff(args.signoff, delay)
         ranked = sorted(signoff.items(), key=lambda item: item[1])[: args.count]
+        if len(ranked) < args.count:
+            fail(f"{check}: the sign-off has {len(ranked)} endpoints, fewer than {args.count}")
         differences = []
         for endpoint, slack in ranked:
             if (delay, endpoint) not in flow:

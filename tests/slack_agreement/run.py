@@ -33,11 +33,21 @@ shifted = [lines[0]] + [
 no_setup = [line for line in lines if not line.startswith("slow\t")]
 garbled = lines[:5] + ["slow\tmax\tu_x/D\tnan-ish"] + lines[5:]
 
+# The flow's worst setup slack as nan, the setup lines labelled with the
+# fast corner, and that endpoint given a second time
+worst = min((line for line in lines[1:] if line.split("\t")[1] == "max"), key=lambda line: float(line.split("\t")[3]))
+not_finite = [line.rsplit("\t", 1)[0] + "\tnan" if line == worst else line for line in lines]
+fast_labels = [lines[0]] + ["fast" + line[4:] if line.startswith("slow\t") else line for line in lines[1:]]
+twice = lines + [worst]
+
 cases = [
     ("copy of the flow's slacks", lines, 0, ["PASS"]),
     ("setup 0.05 ns better", shifted, 1, ["FAIL"]),
     ("setup endpoints left out", no_setup, 2, ["is not in"]),
     ("a slack that is no number", garbled, 2, ["no number"]),
+    ("worst setup slack nan", not_finite, 2, ["no finite slack"]),
+    ("setup slacks at the fast corner", fast_labels, 2, ["not the slow one"]),
+    ("an endpoint given twice", twice, 2, ["a second max slack"]),
 ]
 
 # ---- Cases ----------------------------------------------------------------
