@@ -11,7 +11,7 @@ Juterbog-HDC design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it, and a second time later by reading the plan
-and the requirements. Each finding below has a failing case that was worked
+and the requirements. Each later revision's plan had a review of its own. Each finding below has a failing case that was worked
 through the plan. The testbench runs are named by their plusarg
 (``+test=NAME``) and the sign-off checks by their name.
 
@@ -222,6 +222,81 @@ four revisions.
      - low
      - The plan states that such a move is not made and the SRAM keeps its lead; the sign-off's slack of the read registers decides.
      - sign-off ``electrical`` (fanout) and ``slack``
+
+The following table gives the findings of the review of revision C1's plan
+(the specification, section 10), which worked cases through the function,
+the gate map and the path budgets from the requirements, the interface
+document and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - The address NAND4 named none of its inputs, so under the plan's own rule two of them would stay on tie-low and the pair would never be decoded
+     - medium
+     - Every gate row names its inputs, and each MUX2 that serves as an AND names its tied input.
+     - ``make c1-equivalence`` and the sign-off's ``equiv`` and ``rtl`` on C1 in run 17
+   * - D2
+     - ``clear_stats`` was not identified; if the two-cycle AXI command bit were taken, a PLS change in the first cycle would be cleared in the second
+     - medium
+     - The plan names the core register ``u_regs.clear_stats``, the one-cycle pulse that clears ``DEC_CHANGED``, and budgets its path.
+     - the C1 bench's ``CLEAR_STATS`` cases, equivalence in run 17
+   * - D3
+     - The core reset's input to ``PLS_CHANGED`` had no budget, and the farthest leaf leaves only 1.75 ns
+     - medium
+     - A row for the reset and one for ``clear_stats``, with the registers' places; the leaf taken is the one at ``u_regs.core_ready``.
+     - ``make c1-timing`` (+3.136 ns for every input of the flop) and the sign-off's ``slack`` in run 17
+   * - D4
+     - The AXI reset leaf of the enables was ambiguous: a leaf of the inverted tree holds them in reset, and both on one leaf give it 9 loads
+     - medium
+     - The leaves are those of the tree at ``IRQ_EN[0]``'s reset pin, same polarity, one load each, and recovery and removal have a row.
+     - equivalence, ``make c1-timing`` (recovery +10.630 ns, removal +0.429 ns), the sign-off's ``electrical`` in run 17
+   * - D5
+     - The hold row gave no figure, no tap point and no crossing margin; the path from ``s_axi_wdata`` through one MUX2 may come within 0.1 ns of zero
+     - medium
+     - The plan names the taps (after the input buffers, ahead of C0's hold buffers) and gives the hold slack of each group from the routed layout; a hold miss takes a spare ``dlygate4sd3_1`` in its change.
+     - ``make c1-timing`` (+0.215 ns at the fast corner on the write path), the sign-off's ``slack``, the clock report in run 17
+   * - D6
+     - The interface document had no C1 section, still said that ``irq`` covers bits 3 to 0 and that ``DEC_CHANGED`` has no enable, and the plan left out the combined-sums caveat and what A0 to C0 read
+     - medium
+     - The interface document gains C1's table, its caveats and the new cases of the table of requests that meet.
+     - the interface document, the C1 bench
+   * - D7
+     - The budget table miscounted the gates on four paths and cited the port budget rule in the wrong place
+     - low
+     - The counts and the citation are corrected.
+     - the specification, section 10.4
+   * - D8
+     - The spare types per cluster were never checked; the eight MUX2 near the AXI registers reach clusters 200 um away
+     - low
+     - The plan gives the distance, and the ECO record lists the cluster of every gate.
+     - the ECO record of run 17
+   * - D9
+     - Positions and spare names named no run, the ``clk_core`` spare was not named, and the spares seemed confirmed only by the script
+     - low
+     - The spares and places are counted in C0's final DEF of run 16, before the mapping.
+     - the specification, section 10.3
+   * - D10
+     - ``irq`` read as an OR of two vectors, and its cycle was not given
+     - low
+     - ``irq`` is the registered OR of the bitwise AND, and rises at the first ``clk_axi`` edge after the bit or enable sets.
+     - the C1 bench's ``irq`` cases
+   * - D11
+     - Change (b) uses four gates of change (a) that it does not count
+     - low
+     - The ECO record counts them in (a) and gives (b) alone as 13 gates, under 30.
+     - the ECO record
+   * - D12
+     - The clock gate's enable gains a load with no budget row
+     - low
+     - The plan states the added MUX2 input and its distance; the sign-off's gating check times the gate.
+     - the sign-off's ``slack`` (gating) in run 17
 
 2. Cases that held
 ==================

@@ -179,3 +179,67 @@ core domain and is cleared only by ``CLEAR_STATS`` and by a core reset, so a
 write to ``STATUS`` and an AXI reset leave it. It has no interrupt enable. A
 decision change and ``CLEAR_STATS`` in one cycle leave the bit set. In
 revision A0 the bit reads 0.
+
+6. Revision C1
+==============
+
+Revisions B0 and C0 have the ports and registers of A1. Revision C1 adds a
+PLS change status and two interrupt enables, and changes nothing else at
+the ports.
+
+The following table gives the registers that change in C1.
+
+=======  ==============  ====  ======  ==================================================================
+Offset   Register        Type  Reset   Fields in revision C1
+=======  ==============  ====  ======  ==================================================================
+0x030    ``STATUS``      W1C   0       [3:0] as in A0, [4] ``DEC_CHANGED`` (RO), [5] ``PLS_CHANGED`` (RO),
+                                       [8] ``COMMIT_PENDING`` (RO), [9] ``CORE_READY`` (RO)
+0x034    ``IRQ_EN``      RW    0       [5:0] enables for ``STATUS`` [5:0]
+=======  ==============  ====  ======  ==================================================================
+
+``PLS_CHANGED`` is set when a frame's header is taken and its PLS field
+differs from that of the previous header, which ``HEADER`` still holds. A
+header is compared only while ``HEADER`` ``VALID`` is set, so the first
+header after a core reset never sets the bit. The VL-SNR field and the
+confidence are not compared, and a loop that aborts gives no header and no
+compare. The bit is set in the cycle in which ``hdr_valid`` is high, and a
+``STATUS`` read whose ``s_axi_arready`` cycle ends after that cycle returns
+it.
+
+The header is decided from the combined sums. After the transmitted PLS
+code changes, the bit therefore sets only once the new code's frames
+outweigh the old sums, and a decision error at low SNR sets it too. A host
+that follows the mode can clear the sums with ``CLEAR_SUMS`` when the bit
+sets.
+
+``PLS_CHANGED`` is held like ``DEC_CHANGED``: in the core domain, cleared only
+by ``CLEAR_STATS`` and by a core reset. A write to ``STATUS`` and an AXI
+reset leave it.
+
+``IRQ_EN`` bits 5 and 4 are written with bits 3 to 0, under byte strobe 0,
+and reset by the AXI reset. ``irq`` is the registered OR, over bits 0 to 5,
+of ``STATUS`` AND ``IRQ_EN``. It rises one ``clk_axi`` cycle after a bit or
+its enable sets. Bits 4 and 5 are not cleared by a write to ``STATUS``, so
+an interrupt from them stays high until ``CLEAR_STATS``, a core reset or a
+write that clears the enable.
+
+In revisions A0 to C0, ``STATUS`` bit 5 and ``IRQ_EN`` bits 5 and 4 read 0,
+a write to them has no effect, and ``irq`` covers ``STATUS`` [3:0] alone.
+
+The following table gives the cases of C1 that add to the table of
+section 4.
+
+======================================================  ===========================================================
+Case                                                    Outcome in revision C1
+======================================================  ===========================================================
+PLS change and ``CLEAR_STATS`` in one cycle             ``PLS_CHANGED`` stays set
+Decision change and ``CLEAR_STATS`` in one cycle        ``DEC_CHANGED`` stays set, as in A1
+``STATUS`` written with bit 5 (or 4) at 1               no effect on the bit
+AXI reset alone                                         ``PLS_CHANGED`` and ``DEC_CHANGED`` stay, ``IRQ_EN`` [5:0]
+                                                        clear, ``irq`` falls
+Core reset alone                                        ``PLS_CHANGED`` and ``DEC_CHANGED`` clear, ``IRQ_EN`` stays,
+                                                        the first header after the reset is not compared
+``IRQ_EN`` written with ``s_axi_wstrb[0]`` low          ``IRQ_EN`` [5:0] keep their value
+``IRQ_EN`` write and read valid in the same cycle       write first, the read returns bits 5 to 0 as written
+Header after an aborted loop                            compared with the last header taken
+======================================================  ===========================================================

@@ -1508,3 +1508,281 @@ Slack                                                       1.772
 
 The repeaters on the wire take 2.2 ns, as in B0 (15 repeaters and 2.3 ns),
 and stay in this budget with 1.77 ns to spare.
+
+10. Revision C1
+===============
+
+10.1 Aims
+---------
+
+Revision C1 is a metal-only respin of C0 for the 160 MHz grade. It adds a
+PLS change status and interrupt enables for ``STATUS`` bits 5 and 4, and
+changes nothing else. Both changes are built from C0's spare clusters
+(section 8.4), with the rules of revision A1:
+
+- each change takes fewer than 30 gates, repeaters included, with flops and
+  tie cells counted apart,
+- no instance is added, removed, moved or resized, and no layer below
+  Metal1 differs from C0's GDS,
+- C0's pins, outline and clock tree stay, and a spare flop keeps the clock
+  and the chain position that C0 gave it,
+- every target of C0, its goals included, holds at 6.25 and 12.5 ns.
+
+C0's RTL, scripts and layout stay as released. C1's RTL is C0's with two
+patches of its own (``eco/c1_pls_changed.patch`` and
+``eco/c1_irq_enable.patch``), applied to a copy, and its layout is a script on
+C0's final database (``eco/c1_eco.tcl``). Juterbog-HDC revision C1 metal-only
+changes, the ECO record, gives the result.
+
+10.2 Function
+-------------
+
+When a frame's header is taken, in the cycle after the last iteration's
+decision load (``take`` in ``hdc_header_out``), the decision register
+already holds the new decision, while the header port and ``HEADER`` still
+hold the previous header. In that cycle the new PLS field (7 bits) is
+compared with ``HEADER``'s PLS field. The compare counts only while
+``HEADER`` ``VALID`` is set, so the first header after a core reset never
+counts. The VL-SNR field and the confidence are not compared, and an
+aborted loop gives no header and no compare.
+
+A difference sets ``PLS_CHANGED``, a sticky flop in the core domain that
+reads as ``STATUS`` bit 5. The compare is not registered (section 10.5), so
+the bit sets at the ``clk_core`` edge that ends the take cycle, the edge at
+which ``hdr_valid`` rises. A ``STATUS`` read returns it when the read's
+``s_axi_arready`` cycle ends at a later ``clk_axi`` edge. The core's
+one-cycle ``CLEAR_STATS`` pulse (the register ``u_regs.clear_stats``, which
+also clears ``DEC_CHANGED``) and a core reset clear it, and a set wins over a
+clear in the same cycle. A write to ``STATUS`` and an AXI reset leave it. The
+core reset enters through D, since the AXI domain reads the flop.
+
+``IRQ_EN`` bits 5 and 4 are read-write, reset to 0 by the AXI reset, and
+written under byte strobe 0 with bits 3 to 0. ``irq`` is the registered OR
+of the bitwise AND of ``STATUS`` [5:0] and ``IRQ_EN`` [5:0]. It rises at the
+first ``clk_axi`` edge after the edge at which the bit or its enable sets.
+Since bits 4 and 5 clear only by ``CLEAR_STATS`` or a core reset, ``irq``
+stays high until one of these or until the enable is cleared.
+
+10.3 Gate map
+-------------
+
+The spares were counted in C0's final DEF of run 16 before the changes were
+mapped: 103 free ``sdfrbpq_1`` on ``clk_core`` leaves, and two on ``clk_axi``
+leaves, ``spare_25_14_flop`` (``clknet_leaf_3_clk_axi``, at x = 1,986 um) and
+``spare_27_14_flop`` (``clknet_leaf_9_clk_axi``, at x = 2,142 um), both at y =
+1,145 um, 40 to 130 um from the ``IRQ_EN`` flops. Every other type has 183
+or 184 free copies. The registers of change (a) lie within 200 um of each
+other: ``dec_pls`` at x = 2,168 um, ``HEADER``'s flops at 2,108 to 2,137 um,
+``take`` at 2,123 um, ``u_regs.clear_stats`` at 2,033 um and
+``u_regs.core_ready`` at 2,004 um, all at y = 937 to 1,100 um.
+
+The following table gives change (a), gate by gate. ``HEADER``'s PLS field
+is ``u_header_out.hdr_status[6:0]`` and its ``VALID`` is
+``u_header_out.hdr_status_valid``. Every input that the table does not name
+stays on its cluster's tie-low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Gates
+     - Cell
+     - Inputs and function
+   * - 7
+     - ``xor2_1``
+     - A ``dec_pls[i]``, B ``hdr_status[i]``, i = 0 to 6: bit i differs
+   * - 2
+     - ``nor4_1``
+     - the differences of bits 0 to 3, and of bits 4 to 6 on A to C: the bits are equal
+   * - 1
+     - ``nand2_1``
+     - the two NOR4 outputs: a PLS bit differs
+   * - 1
+     - ``nand4_1``
+     - A the difference, B ``take``, C and D ``VALID``: complement of the event
+   * - 1
+     - ``inv_2``
+     - ``clear_stats``: its complement
+   * - 1
+     - ``inv_2``
+     - the reset tree leaf at the D input of ``u_regs.core_ready``: the core reset active
+   * - 1
+     - ``nand2_1``
+     - the complement of ``clear_stats`` and ``PLS_CHANGED``
+   * - 1
+     - ``a21oi_1``
+     - A1 the event's complement, A2 the NAND2, B1 the reset: D of the flop, ``~reset & (event | ~clear_stats & PLS_CHANGED)``
+   * - 2
+     - ``nor4_1``
+     - ``s_axi_araddr`` bits 3, 6, 7 and 8, and bits 9, 10 and 11 on A to C: the bits are low
+   * - 1
+     - ``nand4_1``
+     - A and B the two NOR4 outputs, C ``s_axi_araddr[4]``, D ``s_axi_araddr[5]``: the word is neither ``STATUS`` (0x00C) nor ``IRQ_EN`` (0x00D), which differ in bit 2 alone
+   * - 1
+     - ``mux2_1``
+     - S the NAND4, A0 ``s_axi_arready``, A1 tie-low: the pair is read
+   * - 1
+     - ``mux2_1``
+     - S ``s_axi_araddr[2]``, A0 the pair read, A1 tie-low: ``STATUS`` is read
+   * - 1
+     - ``mux2_1``
+     - S the ``STATUS`` read, A0 C0's D input of ``u_axi.s_axi_rdata[5]``, A1 ``PLS_CHANGED``
+   * - 21, and 1 flop
+     - 
+     - a ``clk_core`` ``sdfrbpq_1`` spare, its reset pin left on its tie-high
+
+The following table gives change (b). It reads the pair read of change (a),
+whose four gates are counted in change (a). Alone, change (b) would take 13
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Gates
+     - Cell
+     - Inputs and function
+   * - 1
+     - ``mux2_1``
+     - S the select of C0's ``IRQ_EN`` D inputs, A1 the enable of their clock gate, A0 tie-low: the write of ``IRQ_EN`` is accepted with ``s_axi_wstrb[0]``
+   * - 2
+     - ``mux2_1``
+     - S the accepted write, A0 the flop's own output, A1 ``s_axi_wdata[4]`` or ``[5]``: D of the enable flops
+   * - 1
+     - ``mux2_1``
+     - S ``s_axi_araddr[2]``, A0 tie-low, A1 the pair read: ``IRQ_EN`` is read
+   * - 2
+     - ``mux2_1``
+     - S the ``IRQ_EN`` read, A0 the D input before, A1 the enable: D of ``u_axi.s_axi_rdata[4]`` and ``[5]``
+   * - 1
+     - ``a21oi_1``
+     - A1 ``IRQ_EN[4]``, A2 ``DEC_CHANGED``, B1 C0's D input of ``u_axi.irq``
+   * - 1
+     - ``nand2_1``
+     - ``IRQ_EN[5]`` and ``PLS_CHANGED``
+   * - 1
+     - ``nand2_1``
+     - the two above: D of ``u_axi.irq``
+   * - 9, and 2 flops
+     - 
+     - the two ``clk_axi`` ``sdfrbpq_1`` spares, each reset pin moved from its tie-high to a leaf of the AXI reset tree
+
+C0's synthesis splits the load of ``IRQ_EN`` [3:0] in two. An inferred clock
+gate is enabled by the address and ``s_axi_wstrb[0]``, and the select in
+front of each D takes ``s_axi_wdata`` when the write is accepted. The spare
+flops sit on ``clk_axi`` leaves, so the first MUX2 ANDs the two. The script
+checks that this gate clocks exactly the four ``IRQ_EN`` flops and that the
+select is the AND partner of ``s_axi_wdata[0]`` in the ``a22oi_1`` of
+``IRQ_EN[0]``. The enable flops' reset pins take leaves of the tree that
+resets ``IRQ_EN`` [3:0], with the polarity of that tree's leaf at
+``IRQ_EN[0]``. Every leaf keeps room for one load (section 8.5), so the
+first enable takes that leaf, with 8 loads, and the second another leaf of
+the same tree.
+
+A ``clk_core`` spare cannot stand in for an enable. It would capture the
+AXI write data one ``clk_core`` period after the ``clk_axi`` edge, against an
+input delay of 7.1 ns.
+
+The address and write data are taken after their input buffers, and
+``s_axi_wdata`` ahead of any hold buffer of C0. No repeater is planned,
+because the longest new wire runs about 200 um: the eight MUX2 gates near
+the AXI registers come from control clusters up to 200 um away. A spare
+``buf_2`` or ``buf_4`` on a long wire, or a spare ``dlygate4sd3_1`` for a hold
+miss, would count in its change.
+
+10.4 Path budgets at 6.25 ns
+----------------------------
+
+The following table gives each new path's budget at the slow corner. A
+register's clock-to-output is about 0.45 ns and its setup about 0.3 ns. Port
+budgets count from the mean clock arrival (Juterbog-HDC integration notes,
+section 4.2), and a path between the clocks has one ``clk_core`` period,
+since every ``clk_axi`` edge is a ``clk_core`` edge (section 9.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Path
+     - Budget
+     - Logic on it
+   * - ``dec_pls``, ``HEADER``, ``take`` and ``VALID`` to ``PLS_CHANGED``
+     - 6.25 - 0.21 - 0.45 - 0.3 = 5.29 ns
+     - five gates and up to 400 um of wire
+   * - ``clear_stats`` to ``PLS_CHANGED``
+     - 5.29 ns
+     - three gates
+   * - Core reset leaf to ``PLS_CHANGED``
+     - 6.25 + 1.392 - 0.21 + 0.039 - 0.3 = 7.171 ns less the leaf's arrival, 5.423 ns at the farthest flop (section 9.7), so 1.75 ns
+     - two gates
+   * - ``PLS_CHANGED`` to ``s_axi_rdata[5]``
+     - 5.29 ns, ``clk_core`` to ``clk_axi``
+     - two MUX2
+   * - ``DEC_CHANGED`` or ``PLS_CHANGED`` to ``irq``
+     - 5.29 ns, ``clk_core`` to ``clk_axi``
+     - two gates
+   * - ``s_axi_araddr`` to ``s_axi_rdata[4]`` and ``[5]``
+     - 12.5 - 7.1 - 0.21 - 0.3 = 4.89 ns from the port
+     - an input buffer and up to six gates
+   * - ``s_axi_awaddr``, ``s_axi_wdata`` and ``s_axi_wstrb`` to the enables
+     - 4.89 ns from the port
+     - C0's write decode and two MUX2
+   * - Enables to ``s_axi_rdata`` and to ``irq``
+     - 12.5 - 0.21 - 0.45 - 0.3 = 11.54 ns
+     - one MUX2, or two gates
+   * - AXI reset to the enables (recovery, removal)
+     - as for ``IRQ_EN`` [3:0], on the same tree
+     - none
+   * - Hold at the fast corner
+     - the capture flop's hold plus 0.05 ns, against the launch and capture clocks' difference
+     - the shortest are one MUX2 after ``s_axi_wdata``'s input buffer, and two gates from ``take``
+
+The clock gate's enable gains one MUX2 input, 40 to 130 um from the gate,
+and keeps its own path to the gate. C0's worst ``clk_core`` setup slack is
++0.156 ns, in the loop's decision sums and transform, which the change does
+not touch, and C0's crossing margins (integration notes, section 12.2) are
+taken again on C1's layout by the clock report.
+
+The flow's timing of C1's final layout, with the sign-off's extraction
+method (section 9.5), checks these budgets. The following table gives the
+worst slack of each group of new paths in run 17 (``make c1-timing``). C1
+needed no repeater, no hold delay and no resizing.
+
+========================================  =========  =========  =========  =========
+Paths                                     Setup      Hold       Setup      Hold
+                                          slow (ns)  slow (ns)  fast (ns)  fast (ns)
+========================================  =========  =========  =========  =========
+(a) to ``PLS_CHANGED``, reset included    +3.136     +0.919     +5.004     +0.330
+(a) ``STATUS`` read, read data 5          +1.264     +1.523     +3.707     +0.552
+(b) ``IRQ_EN`` [5:4] write                +1.434     +0.674     +3.737     +0.215
+(b) ``IRQ_EN`` read, read data 4 and 5    +1.264     +1.238     +3.707     +0.428
+(b) ``irq``                               +4.327     +0.854     +5.381     +0.334
+(b) AXI reset of ``IRQ_EN`` [5:4]         +10.630    +1.167     +11.643    +0.429
+========================================  =========  =========  =========  =========
+
+10.5 Registering the compare
+----------------------------
+
+A spare flop on ``clk_core`` could register the compare before the sticky
+bit, which would then set one cycle later. With the registers of change (a)
+within 200 um and five gates against 5.29 ns, the compare fits unregistered,
+so no flop is spent on it and the bit sets with ``hdr_valid``.
+
+10.6 Layout change and sign-off
+-------------------------------
+
+``eco/c1_eco.tcl`` finds the nets of both changes in C0's final database by
+the register names that synthesis keeps, takes for each gate the nearest
+free spare of its type, and uses a copy of the same polarity in a buffer
+tree where a net already has 8 loads. It routes only the changed nets, on
+Metal2 to Metal5, holds any C0 wire that the router would move, and stops on
+a wiring, antenna or rule fault, as the script of A1 does (Juterbog-HDC
+revision A1 metal-only changes, section 3). C0's final step then writes C1's
+database, netlist and parasitics.
+
+C1 is signed off by its own configuration, ``hdc_c1``, which includes C0's
+limits. Its frozen table starts from C0's final DEF and keeps placement,
+base layers, pins, pin order, outline and clock tree, and its goals allow no
+cell added, removed, moved or resized. Equivalence is proved between C1's
+final netlist and C0's RTL with C1's patches. C1's GDS is compared with
+C0's below Metal1, and C1's LEF pins and outline with C0's.

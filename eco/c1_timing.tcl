@@ -34,20 +34,23 @@ read_spef $build/6_final_$corner.spef
 
 # ---- Changed paths --------------------------------------------------------
 
-# Each group is named by the new nets that its paths cross.
+# Each group is named by the new nets that its paths cross, or by the pins
+# that they end at.
 set groups {
-    "(a) compare to PLS_CHANGED"      c1_pls_changed_next
-    "(a) STATUS read, read data 5"    c1_read_data_5_status
-    "(b) IRQ_EN [5:4] write"          c1_irq_enable_*_next
-    "(b) IRQ_EN read, read data 4, 5" {c1_read_data_4 c1_read_data_5}
-    "(b) irq"                         c1_irq_next
+    "(a) compare to PLS_CHANGED"      -through c1_pls_changed_next
+    "(a) STATUS read, read data 5"    -through c1_read_data_5_status
+    "(b) IRQ_EN [5:4] write"          -through c1_irq_enable_*_next
+    "(b) IRQ_EN read, read data 4, 5" -through {c1_read_data_4 c1_read_data_5}
+    "(b) irq"                         -through c1_irq_next
+    "(b) AXI reset of IRQ_EN [5:4]"   -to      {spare_25_14_flop/RESET_B spare_27_14_flop/RESET_B}
 }
 
 set report [open $build/reports/c1_paths_$corner.txt w]
-foreach {group nets} $groups {
+foreach {group side names} $groups {
+    set points [expr {$side eq "-to" ? [get_pins $names] : [get_nets $names]}]
     set slacks {}
     foreach delay {max min} {
-        set path [find_timing_paths -through [get_nets $nets] -path_delay $delay]
+        set path [find_timing_paths $side $points -path_delay $delay]
         if {![llength $path]} { error "$group: no $delay path at $corner" }
         lappend slacks [get_property $path slack]
         if {$delay eq "max"} {
