@@ -201,22 +201,24 @@ SIGNOFF_C0_ARGS ?=
 SIGNOFF_C1_ARGS ?=
 RECORDING       := $(words $(filter --record,$(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) $(SIGNOFF_B0_ARGS) $(SIGNOFF_C0_ARGS)))
 SIGNOFF_JOBS    := $(if $(filter 0 1,$(RECORDING)),2,1)
-REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0 $(DESIGN)_c0
+REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0 $(DESIGN)_c0 $(DESIGN)_c1
 
 .PHONY: signoff-runs signoff-run-a1 signoff-run-b0 signoff-run-c0 scan-check-a1 scan-check-b0 scan-check-c0 \
         xcheck-a1 xcheck-b0 xcheck-c0 slack-agreement-c0 pins-c0 test-pins release a1-all
 
 a1-all: a1-bench a1-synth a1-gds
 
-signoff: $(FINAL).gds a1-all b0-gds c0-gds
+signoff: $(FINAL).gds a1-all b0-gds c0-gds c1-all
 	@$(PYTHON) scripts/run_steps.py signoff-runs check-floorplan b0-check-floorplan c0-check-floorplan \
-	    scan-check scan-check-a1 scan-check-b0 scan-check-c0 xcheck xcheck-a1 xcheck-b0 xcheck-c0 \
-	    slack-agreement-c0 test-slack-agreement c0-fill-timing base-layers test-base-layers antenna-strict \
-	    handoff clock-report-a0 clock-report-b0 clock-report-c0 handoff-check pins-c0 test-pins release
+	    scan-check scan-check-a1 scan-check-b0 scan-check-c0 scan-check-c1 xcheck xcheck-a1 xcheck-b0 xcheck-c0 \
+	    xcheck-c1 c1-equivalence c1-timing slack-agreement-c0 test-slack-agreement c0-fill-timing c0-kit-fill \
+	    base-layers test-base-layers base-layers-c1 antenna-strict handoff clock-report-a0 clock-report-b0 \
+	    clock-report-c0 clock-report-c1 handoff-check pins-c0 pins-c1 test-pins release
 
 signoff-runs:
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-run signoff-run-a1 signoff-run-b0 signoff-run-c0
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-run signoff-run-a1 signoff-run-b0 signoff-run-c0 \
+	    signoff-run-c1
 
 signoff-run: $(FINAL).gds
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 \
@@ -307,19 +309,21 @@ power-sources: $(FINAL).odb
 
 HANDOFF      := build/handoff
 REVISIONS    := a0 $(if $(wildcard build/a1/flow/6_final.odb),a1) $(if $(wildcard $(B0_BUILD)/6_final.odb),b0) \
-                $(if $(wildcard $(C0_BUILD)/6_final.odb),c0)
+                $(if $(wildcard $(C0_BUILD)/6_final.odb),c0) $(if $(wildcard $(C1_FLOW)/6_final.odb),c1)
 VIEW_CORNERS := slow typ fast
 
-.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-check-a0 handoff-check-a1 \
-        handoff-check-b0 handoff-check-c0 clock-report base-layers test-base-layers
+.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-check-a0 \
+        handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1 clock-report base-layers test-base-layers
 
 handoff-a0 handoff-check-a0: REVISION_FLOW = $(BUILD)
 handoff-a1 handoff-check-a1: REVISION_FLOW = build/a1/flow
 handoff-b0 handoff-check-b0: REVISION_FLOW = $(B0_BUILD)
 handoff-c0 handoff-check-c0: REVISION_FLOW = $(C0_BUILD)
-handoff-c0 handoff-check-c0 clock-report-c0: export FLOW_SETTINGS = $(C0_SETTINGS)
-handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-check-a0 handoff-check-a1 \
-handoff-check-b0 handoff-check-c0 clock-report clock-report-a0 clock-report-b0 clock-report-c0 \
+handoff-c1 handoff-check-c1: REVISION_FLOW = $(C1_FLOW)
+handoff-c0 handoff-check-c0 clock-report-c0 handoff-c1 handoff-check-c1 clock-report-c1: export FLOW_SETTINGS = $(C0_SETTINGS)
+handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-check-a0 handoff-check-a1 \
+handoff-check-b0 handoff-check-c0 handoff-check-c1 clock-report clock-report-a0 clock-report-b0 clock-report-c0 \
+clock-report-c1 \
 base-layers test-base-layers: THREADS = 4
 
 handoff: $(addprefix handoff-,$(REVISIONS))
@@ -327,7 +331,7 @@ handoff-check: $(addprefix handoff-check-,$(REVISIONS))
 
 # The views come from a copy of the revision's final database, so that a
 # flow run meanwhile cannot mix two layouts in them.
-handoff-a0 handoff-a1 handoff-b0 handoff-c0: handoff-%:
+handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1: handoff-%:
 	@for file in 6_final.odb 6_final.v 6_final.gds; do \
 	    test -f $(REVISION_FLOW)/$$file || { echo "handoff-$*: $(REVISION_FLOW)/$$file is missing"; exit 1; }; \
 	done
@@ -358,6 +362,7 @@ handoff-a0 handoff-a1 handoff-b0 handoff-c0: handoff-%:
 	done
 	$(PYTHON) flow/handoff_gds.py $(HANDOFF)/$* $(HANDOFF)/$*/work/gds.txt
 	$(if $(filter a1,$*),mkdir -p $(HANDOFF)/$*/eco && cp eco/README.rst $(HANDOFF)/$*/eco/README.rst)
+	$(if $(filter c1,$*),mkdir -p $(HANDOFF)/$*/eco && cp eco/c1.rst $(HANDOFF)/$*/eco/c1.rst)
 	@ls -l $(HANDOFF)/$* | tail -n +2
 
 # Every view is read back, and every session runs even after a failure, so
@@ -368,8 +373,8 @@ check_line    = printf '%-9s %-15s %-7s %-5s %s\n' $(1) >> $(HANDOFF)/$*/check.t
 check_session = $(2) > $(HANDOFF)/$*/work/logs/$(1).log 2>&1 \
                 || { failed=1; $(call check_line,session $(1) - fail "see work/logs/$(1).log"); };
 
-handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0: handoff-check-%:
-	@for view in $(HANDOFF_VIEWS) $(if $(filter a1,$*),eco/README.rst); do \
+handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1: handoff-check-%:
+	@for view in $(HANDOFF_VIEWS) $(if $(filter a1,$*),eco/README.rst) $(if $(filter c1,$*),eco/c1.rst); do \
 	    test -f $(HANDOFF)/$*/$$view \
 	        || { echo "handoff-check-$*: $(HANDOFF)/$*/$$view is missing (make handoff)"; exit 1; }; \
 	done
@@ -387,6 +392,7 @@ handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0: handoff-che
 	done; \
 	$(call check_session,check_gds,$(PYTHON) flow/handoff_gds.py $(HANDOFF)/$* $(HANDOFF)/$*/check.txt) \
 	$(if $(filter a1,$*),$(call check_line,eco eco/README.rst - - "not read by a tool");) \
+	$(if $(filter c1,$*),$(call check_line,eco eco/c1.rst - - "not read by a tool");) \
 	cat $(HANDOFF)/$*/check.txt; \
 	exit $$failed
 
@@ -394,10 +400,10 @@ handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0: handoff-che
 
 # The report reads a revision's hand-off folder as make handoff left it:
 # clock-report for A0, clock-report-b0 for B0 (A1 has A0's trees).
-.PHONY: clock-report-a0 clock-report-b0 clock-report-c0
+.PHONY: clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1
 clock-report: clock-report-a0
 
-clock-report-a0 clock-report-b0 clock-report-c0: clock-report-%:
+clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1: clock-report-%:
 	@test -f $(HANDOFF)/$*/work/6_final.odb -a -f $(HANDOFF)/$*/hdc_slow.spef \
 	    || { echo "clock-report-$*: $(HANDOFF)/$* is not built (make handoff-$*)"; exit 1; }
 	rm -f $(HANDOFF)/$*/work/clock_insertion.txt
@@ -421,10 +427,12 @@ test-base-layers:
 # The kit's antenna deck with diodes counted only by size, on the three
 # revisions' merged GDS side by side (scripts/antenna_strict.py gives the
 # reason).
-.PHONY: antenna-strict antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 antenna-strict-c0 test-antenna-strict
+.PHONY: antenna-strict antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 antenna-strict-c0 antenna-strict-c1 \
+        test-antenna-strict
 
 antenna-strict:
-	@$(MAKE) --no-print-directory -j 4 antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 antenna-strict-c0
+	@$(MAKE) --no-print-directory -j 4 antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 antenna-strict-c0 \
+	    antenna-strict-c1
 
 antenna-strict-a0:
 	$(PYTHON) scripts/antenna_strict.py $(FINAL).gds --work build/antenna_strict/a0 --threads 4
@@ -437,6 +445,9 @@ antenna-strict-b0:
 
 antenna-strict-c0:
 	$(PYTHON) scripts/antenna_strict.py $(C0_BUILD)/6_final.gds --work build/antenna_strict/c0 --threads 4
+
+antenna-strict-c1:
+	$(PYTHON) scripts/antenna_strict.py $(C1_FLOW)/6_final.gds --work build/antenna_strict/c1 --threads 4
 
 test-antenna-strict:
 	$(PYTHON) tests/antenna_strict/run.py --gds $(FINAL).gds --work build/antenna_strict/test --threads 4
@@ -629,7 +640,7 @@ test-revision-guard:
 
 ci:
 	@$(PYTHON) scripts/run_steps.py bench ci-flow equivalence early b0-ci-flow b0-equivalence b0-early \
-	    c0-ci-flow c0-equivalence c0-early test-revision-guard
+	    c0-ci-flow c0-equivalence c0-early c1-bench-check test-revision-guard
 
 clean:
 	rm -rf $(BUILD)
