@@ -464,6 +464,25 @@ fill-timing: $(FINAL).odb
 	FILL_RULES=flow/fill_dense.json FILL_PNR="$(PNR) -exit -no_init" \
 	    bash scripts/fill_analysis.sh $(dir $(BUILD))fill/dense $(FINAL).odb
 
+# The kit's own fill macros fill a copy of C0's final GDS on Metal1 to
+# TopMetal1 (scripts/kit_fill.py), the shapes are read into a copy of the
+# final database as fill, and the filled and unfilled copies are timed as in
+# c0-fill-timing. The sign-off then runs its DRC with the kit's density rules
+# on the filled GDS (signoff/hdc_c0_fill.toml). Its verdict is FAIL, because
+# the block draws no TopMetal2 and the kit asks 25% of it: exit 1 is let
+# through and an error (exit 2) stops make.
+KIT_FILL_DIR := $(dir $(C0_BUILD))fill/kit
+
+.PHONY: c0-kit-fill
+c0-kit-fill:
+	@for kind in gds def odb; do \
+	    test -f $(C0_BUILD)/6_final.$$kind || { echo "c0-kit-fill: C0 is not built (make c0-gds)"; exit 1; }; \
+	done
+	FILL_STREAM="$(STREAM_RUN)" FILL_PNR="$(PNR) -exit -no_init" FILL_THREADS=4 PYTHON="$(PYTHON)" \
+	    bash scripts/kit_fill_analysis.sh $(KIT_FILL_DIR) $(C0_BUILD)/6_final
+	signoff run signoff/hdc_c0_fill.toml -D fill_dir=$(KIT_FILL_DIR) --only drc -j 4 \
+	    --out $(KIT_FILL_DIR)/signoff || test $$? -eq 1
+
 # ---- Size tables ----------------------------------------------------------
 
 # The flow's netlists are copied and read as they stand, never rebuilt here.

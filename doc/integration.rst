@@ -383,8 +383,11 @@ high was not timed, and no test patterns were generated.
 Metal fill and the density checks are left to the chip. The rows of A0 are
 filled with 90,505 filler cells, as in run 8, but the layout carries no
 metal fill, and density was not checked in runs 8, 10 and 11. Section 12.4
-gives the timing cost of the chip's fill over C0, with the densities that
-two sets of fill rules reach.
+gives the timing cost of the chip's fill over C0 and the densities that the
+layout tool's fill with two sets of rules and the kit's own fill macros
+reach. It also gives the sign-off's density rules on a copy of C0 filled by
+the kit's macros (run 17), where Metal1 to Metal5, TopMetal1, TopMetal2 and
+Activ stay under the kit's global floors.
 
 8. Spares
 =========
@@ -992,95 +995,219 @@ No revision carries metal fill, and no extraction of the block sees the
 chip's fill (section 7). ``make c0-fill-timing`` fills a copy of C0's final
 database on Metal2 to TopMetal1, with the platform's rules and with the
 project's denser rules, and times each filled copy against the unfilled one
-by the same extraction (the specification, section 9.6). The following
-table gives the density over the core, less the SRAMs' obstructions, from
-that analysis on C0's build of run 15.
+by the same extraction (the specification, section 9.6). ``make
+c0-kit-fill`` fills a copy of C0's final GDS on Metal1 to TopMetal1 with the
+kit's own fill macros, reads the shapes into a copy of the final database
+as fill, and times it the same way. The following table gives the density
+over the core, less the SRAMs' obstructions, from the first analysis on
+C0's build of run 15 and from the kit's macros in run 17. Run 17's
+measurement of the unfilled GDS gives the same figures as the first
+column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 14 14 14 14 14 14
 
    * - Layer
      - Without fill
      - Platform's rules
      - Denser rules
+     - Kit's macros
      - Kit's floor
+     - Fill added by the kit's macros (um2)
    * - Metal1
      - 24.8%
      - 24.8%
      - 24.8%
+     - 24.8%
      - 35%
+     - 18,813
    * - Metal2
      - 6.4%
      - 19.8%
      - 36.6%
+     - 18.4%
      - 35%
+     - 287,234
    * - Metal3
      - 9.2%
      - 24.0%
      - 37.1%
+     - 18.5%
      - 35%
+     - 222,834
    * - Metal4
      - 13.7%
      - 32.2%
      - 38.5%
+     - 24.5%
      - 35%
+     - 288,148
    * - Metal5
      - 12.3%
      - 32.2%
      - 38.4%
+     - 23.0%
      - 35%
+     - 313,854
    * - TopMetal1
      - 8.7%
      - 30.2%
      - 30.2%
+     - 25.3%
      - 25%
+     - 459,000
 
-The following table gives the change of the worst slack by path group.
+The following table gives the change of the worst slack by path group. The
+unfilled slack of run 17 equals run 15's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 20 20 20
+   :widths: 20 16 16 16 16 16
 
    * - Check
      - Group
      - Unfilled (ns)
      - Platform's rules
      - Denser rules
+     - Kit's macros
    * - setup, slow
      - ``clk_core``
      - 0.077
      - -0.036
      - -0.039
+     - -0.018
    * - setup, slow
      - ``clk_axi``
      - 2.087
      - -0.003
      - -0.003
+     - -0.002
    * - recovery, slow
      - resets
      - 1.750
      - -0.089
      - -0.121
+     - -0.032
    * - hold, fast
      - ``clk_core``
      - 0.105
      - +0.005
      - +0.007
+     - +0.001
 
 The unfilled slack of this analysis reads lower than the sign-off's
 (+0.156 ns), because the layout tool's extraction, which sees the fill,
 gives about 4% more capacitance than the sign-off's. Only the change is
 taken from it. With the denser fill the worst setup endpoints are in the
 loop's decision sums, transform and products, and none of the ten worst
-loses more than 0.056 ns (``u_loop.product_q[1][22]``). C0's sign-off
-setup slack of +0.156 ns holds that cost with about 0.1 ns to spare, and
-hold gains from the fill.
+loses more than 0.056 ns (``u_loop.product_q[1][22]``). With the kit's
+fill the ten worst are in the same paths and lose 0.017 to 0.024 ns. C0's
+sign-off setup slack of +0.156 ns holds either cost with about 0.1 ns to
+spare, and hold gains from the fill.
 
-Metal1 cannot be filled between the cell rails and stays at the cells'
-24.8%, under the kit's floor, and the kit's window rules (25 to 75% in
-every 800 um window) and its 60% ceiling were not checked. The chip's fill
-and density checks must cover both.
+The kit's Metal1 macro draws squares of 1 and 3.5 um at 0.42 um from other
+Metal1. In run 17 it placed 5,572 squares. Of these, 1,085, all of 1 um,
+lie in the rows, one more lies in the core, and the other 4,486 lie in the
+margin between the core and the die's edge. Metal1 over the rows, which leave out the SRAMs, rises from 24.9 to
+25.0%, so the kit's own fill leaves Metal1 under its floor as well.
+
+The sign-off's DRC, with the kit's density rules, judged the GDS filled by
+the kit's macros (``signoff run signoff/hdc_c0_fill.toml --only drc``, run
+17). It counts every layer over the die, 2,823,177 um2 with the SRAMs'
+drawn metal, and the window rules over ten windows of 800 um. The main
+rules found no marker at the fill. The following table gives every density
+rule with its figure. The windows that passed were measured on the filled
+GDS outside the sign-off, on the same ten windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 28 20
+
+   * - Rule
+     - Limit
+     - Run 17
+     - Result
+   * - AFil.g, AFil.g1
+     - Activ over the die, 35 to 55%
+     - 31.6% (as drawn)
+     - AFil.g fails
+   * - AFil.g2, AFil.g3
+     - Activ in every window, 25 to 65%
+     - 30.4 to 32.3%
+     - pass
+   * - GFil.g
+     - GatPoly over the die, at least 15%
+     - 21.1% (as drawn)
+     - pass
+   * - M1.j, M1.k
+     - Metal1 over the die, 35 to 60%
+     - 27.4%
+     - M1.j fails
+   * - M2.j, M2.k
+     - Metal2 over the die, 35 to 60%
+     - 22.0%
+     - M2.j fails
+   * - M3.j, M3.k
+     - Metal3 over the die, 35 to 60%
+     - 22.6%
+     - M3.j fails
+   * - M4.j, M4.k
+     - Metal4 over the die, 35 to 60%
+     - 22.4%
+     - M4.j fails
+   * - M5.j, M5.k
+     - Metal5 over the die, 35 to 60%
+     - 23.1%
+     - M5.j fails
+   * - M1Fil.h, M1Fil.k
+     - Metal1 in every window, 25 to 75%
+     - 25.6 to 30.7%
+     - pass
+   * - M2Fil.h, M2Fil.k
+     - Metal2 in every window, 25 to 75%
+     - 19.4 to 23.0%
+     - M2Fil.h fails in all 10
+   * - M3Fil.h, M3Fil.k
+     - Metal3 in every window, 25 to 75%
+     - 21.9 to 24.3%
+     - M3Fil.h fails in all 10
+   * - M4Fil.h, M4Fil.k
+     - Metal4 in every window, 25 to 75%
+     - 20.4 to 23.7%
+     - M4Fil.h fails in all 10
+   * - M5Fil.h, M5Fil.k
+     - Metal5 in every window, 25 to 75%
+     - 21.4 to 23.8%
+     - M5Fil.h fails in all 10
+   * - TM1.c, TM1.d
+     - TopMetal1 over the die, 25 to 70%
+     - 24.9%
+     - TM1.c fails
+   * - TM2.c, TM2.d
+     - TopMetal2 over the die, 25 to 70%
+     - 0.0%
+     - TM2.c fails
+   * - LBE.i
+     - LBE over the die, at most 20%
+     - 0.0%
+     - pass
+   * - Slt.i
+     - slits in metal plates over 35 x 35 um, at least 6%
+     - no marker on any metal
+     - pass
+
+TM2.c fails because the block draws no TopMetal2, which is the chip's.
+The other failures are real shortfalls of the block alone. Activ is 31.6%
+of the die as drawn, since no Activ fill can go into rows full of filler
+cells. Metal1 to Metal5 stay under 35% with the kit's fill, and under 25%
+in every window on Metal2 to Metal5. TopMetal1 misses its floor by 0.1
+point, because the fill keeps 3.0 um from the die's edge. Without that
+keep-out the same macros gave 25.3% over the die in a trial of run 17
+that the sign-off did not judge. The kit's extra rules were not run on the
+filled copy. The chip's fill, over the block and the rest of the die, and
+the chip's density checks must bring every layer but TopMetal2, which the
+chip draws, up to the kit's floors.
 
 12.5 Resets, scan and spares
 ----------------------------

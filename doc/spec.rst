@@ -1468,15 +1468,35 @@ a session. The layout tool's extraction does this, since it sees the fill
 as grounded capacitance, and it reads about 4% more capacitance than the
 sign-off's, so only the change between the two copies is taken. The
 platform's rules leave Metal2 to Metal5 at 20 to 32%, under the kit's
-floor of 35%, and the denser rules reach 37 to 39%. Metal1 cannot be filled
-between the rails and stays at the cells' 25%.
+floor of 35%, and the denser rules reach 37 to 39%. The layout tool's fill
+leaves Metal1 unfilled, at the cells' 25%.
+
+``make c0-kit-fill`` fills a copy of C0's final GDS with the kit's own fill
+macros for Metal1 to TopMetal1. TopMetal2 is left to the chip, and no Activ
+or GatPoly fill is drawn, because the rows are full of filler cells and the
+sign-off refuses a device layer over a cell. The fill is kept out of the
+SRAMs on Metal1 to Metal4, and keeps the kit's distance to metal (0.42 um,
+3.0 um on TopMetal1) from the die's edge and from the SRAMs' outlines. The
+shapes are read into a copy of the final database as fill and timed by the
+method above, and the sign-off's DRC judges the filled GDS with the kit's
+density rules (``signoff/hdc_c0_fill.toml``). The kit's Metal1 macro draws
+squares of 1 and 3.5 um at 0.42 um from other Metal1. In run 17 it placed
+1,085 squares in the rows, all of 1 um, which raise Metal1 over the rows
+from 24.9 to 25.0%. Of its other 4,487 squares, all but one lie in the
+margin between the core and the die's edge. Metal1 therefore stays under the floor of 35% with
+the kit's own fill as well. On Metal2 to TopMetal1 the kit's fill is
+thinner than the platform's rules, and every metal of the die stays under
+its global floor (integration notes, section 12.4).
 
 On C0's final layout (run 15) the fill at the floor costs 0.039 ns of the
 worst setup slack at the slow corner, and no endpoint among the ten worst
 loses more than 0.056 ns. The platform's rules cost 0.036 ns. Hold gains 7
-ps at the fast corner. C0 is closed with at least 0.10 ns of setup slack
-at the sign-off, about twice the cost at the floor, and its sign-off gives
-+0.156 ns. The integration notes give the tables.
+ps at the fast corner. The kit's fill, which adds Metal1 that the other two
+do not, costs 0.018 ns of setup, no more than 0.024 ns on any of the ten
+worst endpoints, and gains 1 ps of hold (run 17). C0 is closed with at
+least 0.10 ns of setup slack at the sign-off, about twice the cost at the
+floor, and its sign-off gives +0.156 ns. The integration notes give the
+tables.
 
 9.7 Spares, outline and resets
 ------------------------------
