@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ======================================================
-Juterbog-HDC own checks, revisions A0, A1, B0 and C0
+Juterbog-HDC own checks, revisions A0 to C1
 ======================================================
 
 1. Design
@@ -219,6 +219,9 @@ that it cannot read.
    * - ``c0-fill-timing``
      - metal fill on a copy of the final database with two rule sets, filled and unfilled copies extracted and timed alike, table of the change (integration notes, section 12.4)
      - written in both: -0.039 ns of setup with the denser rules, -0.036 ns with the platform's
+   * - ``c0-kit-fill``
+     - the kit's fill macros on a copy of the final GDS, the shapes read into a copy of the database as fill and timed as above, and the sign-off's DRC with the kit's density rules on the filled GDS (integration notes, section 12.4)
+     - run 17 only: -0.018 ns of setup; the sign-off's density rules fail on Metal1 to Metal5, TopMetal1, TopMetal2 and Activ, as recorded there
 
 ``test-slack-agreement`` runs the agreement on copies of the flow's slacks
 with every setup slack 0.05 ns better (must fail), and with the slow
@@ -229,3 +232,37 @@ with one pin moved 0.48 um north, one pin moved to TopMetal1 and the
 outline 0.42 um taller (each must fail), and on a LEF cut off before its
 pins (unable to run). The fill table's script was seen to fail on a
 truncated worst-path file and on a missing group file.
+
+5. Checks of revision C1
+========================
+
+C1 passes the checks of C0 that apply to a layout change (``scan-check-c1``,
+``xcheck-c1`` against C1's RTL, and ``antenna-strict-c1``), and three of its
+own. Each exits 1 on a difference and 2 on an input that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Target
+     - Check
+     - Results in run 17
+   * - ``base-layers-c1``
+     - every layer below Metal1 of C1's GDS equals C0's
+     - pass: Activ, GatPoly, Cont, pSD and NWell equal
+   * - ``pins-c1``
+     - the outline and every pin of C1's LEF abstract equal C0's
+     - pass: 196 pins with 473 shapes
+   * - ``c1-timing``
+     - the worst setup and hold slack of each group of new paths on the flow's extraction, at the slow and fast corners (the specification, section 10.4)
+     - written: +1.264 ns of setup and +0.215 ns of hold at worst
+   * - ``scan-check-c1``
+     - the chains of C1's final netlist, the three spare flops among them
+     - 17 passed: chain 7 traced through 82 flops, 0 wrong bits
+   * - ``xcheck-c1``
+     - no control output unknown after reset, on C1's RTL and final netlist
+     - 28 passed
+
+The base-layer compare and the pin compare are A1's and C0's scripts, whose
+tests (``test-base-layers``, ``test-pins``) were seen to fail on a wrong
+input.
