@@ -758,9 +758,8 @@ not checked.
 =========
 
 ``make handoff`` builds the views of each revision that is built into
-``build/handoff/a0``, ``build/handoff/a1``, ``build/handoff/b0`` and
-``build/handoff/c0``. They
-are not committed.
+``build/handoff/a0``, ``build/handoff/a1``, ``build/handoff/b0``,
+``build/handoff/c0`` and ``build/handoff/c1``. They are not committed.
 
 The following table gives the views of each revision.
 
@@ -783,7 +782,7 @@ The following table gives the views of each revision.
    * - SDC
      - functional and shift modes
    * - ECO record
-     - A1 only, the spare cells that the change uses
+     - A1 and C1 only, the spare cells that the change uses
 
 ``make handoff-check`` reads every view back in a session of its own and
 writes ``check.txt`` beside the views; ``make signoff`` runs it after
@@ -1218,3 +1217,33 @@ and 10.5), on C0's own netlist. The chains hold 1,143 or 1,144 flops each on
 buffers, and the 367 spare clusters take 4.9% of the cell area at placement
 (floorplan check of run 15). ``make scan-check-c0`` traces and shifts the
 chains as for B0.
+
+13. Revision C1
+===============
+
+C1 is a metal-only respin of C0 and takes C0's place in the chip. Its
+outline, pins, SRAM rows, supply straps, clock trees and feed points are
+C0's, and ``make pins-c1`` finds C1's LEF abstract equal to C0's in the
+outline and all 196 pins with their 473 shapes (run 17). At the ports it
+adds ``STATUS`` bit 5 (``PLS_CHANGED``) and ``IRQ_EN`` bits 5 and 4, whose
+function the interface document gives (section 6). The figures below come
+from C1's build and sign-off of run 17.
+
+The port budgets and the timing of section 12.2 hold. C1's clock report
+gives C0's insertion delays, and the ``clk_axi`` port may lag the
+``clk_core`` port by 0.143 ns or lead it by 0.229 ns at the fast corner
+before a crossing fails (C0: 0.142 and 0.227 ns). The new paths reach the
+AXI read data and ``irq``, so the worst setup slack of the AXI ports at the
+sign-off goes from +2.119 to +1.286 ns at the slow corner. The chip must
+allow for that in its own budgets of ``s_axi_araddr``.
+
+C1 takes 30 spare gates and three spare flops, among them both spare flops
+on ``clk_axi``, so a later change that needs a ``clk_axi`` register has no
+spare flop left. Every other type keeps at least 174 free copies, and 102
+spare flops on ``clk_core`` stay free. The ECO record gives the cells that
+C1 takes.
+
+``make handoff`` builds C1's views with the ECO record (``eco/c1.rst``), and
+``make handoff-check`` reads them back. In run 17 every view passed, and
+C1's Liberty models gave port slacks within -7.4 to +0.6 ps of the flat
+netlist's at the slow corner.
