@@ -266,3 +266,12 @@ own. Each exits 1 on a difference and 2 on an input that it cannot read.
 The base-layer compare and the pin compare are A1's and C0's scripts, whose
 tests (``test-base-layers``, ``test-pins``) were seen to fail on a wrong
 input.
+
+C1 has no placement of its own, so its floorplan check is C0's
+(``c0-check-floorplan`` on C0's placed and stitched DEF), and the sign-off's
+``frozen`` check holds C1's placement, pins, outline and clock tree to C0's
+final DEF. The floorplan check is not made for a final DEF. Run on C0's and
+C1's in run 17, it failed three of its nine items on both: the utilization,
+which then counts the filler cells, the scan chains, and the spares (C0's
+spare share over a cell area with fillers, and C1's wired spares as
+untied inputs). The cause of the scan chain item was not traced.
