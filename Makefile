@@ -630,6 +630,14 @@ base-layers-c1: THREADS = 4
 base-layers-c1:
 	$(PYTHON) scripts/compare_base_layers.py --threads $(THREADS) $(C0_BUILD)/6_final.gds $(C1_FLOW)/6_final.gds
 
+# C1's new nets over C0's cells, in the north-east corner
+.PHONY: c1-picture
+c1-picture: $(C1_FLOW)/6_final.odb
+	FLOW_BUILD=$(C1_FLOW) FLOW_SETTINGS=$(C0_SETTINGS) FLOW_PICTURE=$(C1_FLOW)/reports/layout_eco.ppm \
+	    $(VIEWER_RUN) -gui eco/c1_picture.tcl > $(C1_FLOW)/logs/picture.log 2>&1 || { tail -20 $(C1_FLOW)/logs/picture.log; exit 1; }
+	$(PYTHON) scripts/shrink_png.py $(C1_FLOW)/reports/layout_eco.ppm doc/layout_c1_eco.png 2
+	@size=$$(stat -c %s doc/layout_c1_eco.png); echo "doc/layout_c1_eco.png: $$size bytes"; test $$size -lt 300000
+
 # C1's bench alone, as CI runs it
 c1-bench-check: c1-bench
 	signoff run $(C1_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN)_c1.bench
