@@ -256,17 +256,19 @@ In run 17 the third round routed clean. The first moved
 3.2 Nets and wire
 -----------------
 
-The change adds 33 nets and renames the Q nets of the three spare flops. No
-net is removed. The script routed 107 nets in all, and C0's nets among them
-went from 4,520 um to 8,866 um of wire, with 4,548 um on the new nets
+The change adds 30 nets, one for each gate, and renames the Q nets of the
+three spare flops, so 33 nets carry the prefix ``c1_``. No net is removed.
+The script routed 107 nets in all. C0's nets among them went from 4,520 um
+to 8,866 um of wire, and the 30 new nets took 4,548 um
 (``build/c1/flow/reports/6_1_eco.txt``). The tie cells ``spare_24_14_tie1``
 (net ``spare_24_14_low1``), ``spare_25_14_high`` and ``spare_27_14_high`` are
 left without a load.
 
 The longest new nets are the two enable flops' outputs (531 and 453 um, to
-their MUX2, the read-back MUX2, ``irq``'s gates and their scan loads) and the
-read enables (467 and 417 um), since the eight MUX2 near the AXI registers
-come from control clusters up to 200 um away.
+their own MUX2, the read-back MUX2, ``irq``'s gates and their scan loads),
+the ``IRQ_EN`` read enable (467 um) and the accepted write (417 um), since
+the nine MUX2 near the AXI registers come from control clusters up to
+200 um away.
 
 3.3 Timing
 ----------
