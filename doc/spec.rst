@@ -1705,10 +1705,12 @@ input delay of 7.1 ns.
 
 The address and write data are taken after their input buffers, and
 ``s_axi_wdata`` ahead of any hold buffer of C0. No repeater is planned,
-because the longest new wire runs about 200 um: the eight MUX2 gates near
-the AXI registers come from control clusters up to 200 um away. A spare
-``buf_2`` or ``buf_4`` on a long wire, or a spare ``dlygate4sd3_1`` for a hold
-miss, would count in its change.
+because every gate comes from a cluster within about 200 um of the
+registers that it joins. In run 17 the longest new nets, the outputs of the
+enable flops with their read-back, ``irq`` and scan loads, ran 453 and
+531 um and met their budgets without a repeater. A spare ``buf_2`` or
+``buf_4`` on a long wire, or a spare ``dlygate4sd3_1`` for a hold miss,
+would count in its change.
 
 10.4 Path budgets at 6.25 ns
 ----------------------------
