@@ -218,8 +218,8 @@ reset leave it.
 
 ``IRQ_EN`` bits 5 and 4 are written with bits 3 to 0, under byte strobe 0,
 and reset by the AXI reset. ``irq`` is the registered OR, over bits 0 to 5,
-of ``STATUS`` AND ``IRQ_EN``. It rises one ``clk_axi`` cycle after a bit or
-its enable sets. Bits 4 and 5 are not cleared by a write to ``STATUS``, so
+of ``STATUS`` AND ``IRQ_EN``. It rises at the first ``clk_axi`` edge after
+the edge at which a bit or its enable sets. Bits 4 and 5 are not cleared by a write to ``STATUS``, so
 an interrupt from them stays high until ``CLEAR_STATS``, a core reset or a
 write that clears the enable.
 
