@@ -290,6 +290,77 @@ Paths                                     Setup      Hold       Setup      Hold
 (b) AXI reset of ``IRQ_EN`` [5:4]         +10.630    +1.167     +11.643    +0.429
 ========================================  =========  =========  =========  =========
 
+The following table gives the flow's slack at the new endpoints against
+the sign-off's own timing of the same layout in run 17 (setup at the slow
+corner, hold at the fast one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Endpoint
+     - Check
+     - Flow (ns)
+     - Sign-off (ns)
+     - Flow minus sign-off
+   * - ``u_axi.s_axi_rdata[5]``, D
+     - setup
+     - +1.2638
+     - +1.2862
+     - -0.0224
+   * - ``u_axi.s_axi_rdata[4]``, D
+     - setup
+     - +1.5855
+     - +1.6077
+     - -0.0222
+   * - ``spare_25_14_flop`` (``IRQ_EN[4]``), D
+     - setup
+     - +1.4341
+     - +1.4559
+     - -0.0218
+   * - ``spare_27_14_flop`` (``IRQ_EN[5]``), D
+     - setup
+     - +1.4526
+     - +1.4744
+     - -0.0218
+   * - ``spare_27_12_flop`` (``PLS_CHANGED``), D
+     - setup
+     - +3.1363
+     - +3.1364
+     - -0.0001
+   * - ``u_axi.irq``, D
+     - setup
+     - +4.3272
+     - +4.3272
+     - -0.0000
+   * - ``spare_27_12_flop`` (``PLS_CHANGED``), D
+     - hold
+     - +0.3300
+     - +0.3712
+     - -0.0412
+   * - ``spare_27_14_flop`` (``IRQ_EN[5]``), D
+     - hold
+     - +0.2154
+     - +0.2116
+     - +0.0038
+   * - ``spare_25_14_flop`` (``IRQ_EN[4]``), D
+     - hold
+     - +0.2254
+     - +0.2216
+     - +0.0038
+   * - ``u_axi.irq``, D
+     - hold
+     - +0.3345
+     - +0.3344
+     - +0.0001
+
+The flow reads the port paths about 22 ps under the sign-off, as it does
+on C0's port paths outside the 200 worst endpoints (the run record of run
+17, section 5). On the hold of ``PLS_CHANGED`` it reads 41 ps under the
+sign-off, beyond the 0.03 ns of the specification's section 9.5, on the
+pessimistic side. The cause was not traced. The sign-off's slack is the
+figure that counts, and both sides leave more than 0.2 ns of hold.
+
 The worst new setup path runs from ``s_axi_araddr[9]`` through the pair
 decode and three MUX2 to ``u_axi.s_axi_rdata[5]``. The flow's worst slack of
 the whole layout stays C0's on ``clk_core`` (+0.156 ns setup at the slow
