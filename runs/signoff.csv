@@ -71,3 +71,21 @@ hdc_c0,setup_slack_ns,0.155704
 hdc_c0,synth_cells,45608
 hdc_c0,timed_endpoints,35586
 hdc_c0,wire_length_um,2.74719e+06
+hdc_c1,bench_fill_max,36
+hdc_c1,bench_iterations_min,3
+hdc_c1,bench_latency_max,1900
+hdc_c1,bench_latency_min,1900
+hdc_c1,bench_samples_per_cycle,1
+hdc_c1,cell_area_um2,994716
+hdc_c1,core_area_um2,2.74595e+06
+hdc_c1,die_area_um2,2.82318e+06
+hdc_c1,excepted_endpoints,2312
+hdc_c1,exceptions,8
+hdc_c1,hold_slack_ns,0.103184
+hdc_c1,max_delays_ns,16.1
+hdc_c1,period_ns,6.25
+hdc_c1,power_mw,48.9848
+hdc_c1,setup_slack_ns,0.155705
+hdc_c1,synth_cells,45442
+hdc_c1,timed_endpoints,35596
+hdc_c1,wire_length_um,2.75607e+06
