@@ -131,7 +131,12 @@ figures into ``runs/signoff.csv``:
 
 Its goals held no cell added, removed, moved or resized, and C0's area and
 power goals (994,716 um2 and 48.98 mW at 160 MHz, against 1,000,000 um2
-and 53.7 mW). The signal wire grew by 8,880 um (0.3%) over C0's. The clock report of C1's hand-off views gives the
+and 53.7 mW). The signal wire grew by 8,880 um (0.3%) over C0's. At the new endpoints the flow reads the port paths about 22 ps under the
+sign-off and the hold of ``PLS_CHANGED`` 41 ps under it, beyond the 0.03 ns
+of C0's agreement rule on the pessimistic side, with every new endpoint
+above +0.2 ns of hold at the sign-off (the ECO record, section 3.3); the
+cause was not traced. On the sign-off's 200 worst endpoints C1's flow
+agrees within 7 ps, as C0's does. The clock report of C1's hand-off views gives the
 crossing margins of C0 within 1 ps (``clk_axi`` may lag by 0.143 ns and
 lead by 0.229 ns at the fast corner).
 
