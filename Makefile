@@ -26,6 +26,10 @@ C0_VARS      = BUILD=$(C0_BUILD) SETUP="$(SETUP) $(B0_SETTINGS) $(C0_SETTINGS)" 
                SDC="constraints/hdc_c0_func.sdc constraints/hdc_shift.sdc" \
                CONFIG=signoff/$(DESIGN)_c0.toml POWER_SOURCES=signoff/$(DESIGN)_c0_power.toml \
                PICTURE=doc/layout_c0_placed.png ROUTED_PICTURE=doc/layout_c0_routed.png
+# Revision C1: a metal-only change on C0's final layout, named here since
+# the hand-off list below reads its folder when make starts
+C1_BUILD    := build/c1
+C1_FLOW     := build/c1/flow
 RTL      := $(if $(wildcard design.json),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv)))
 STAMP    := $(PYTHON) scripts/stamp.py
 
@@ -539,8 +543,6 @@ c0-%: c0-bench
 # C1 is a metal-only change on C0's final layout. Its RTL is C0's with C1's
 # patches, its bench A1's with C1's patches, and its layout the ECO script on
 # a copy of C0's final database, followed by C0's final step.
-C1_BUILD         := build/c1
-C1_FLOW          := build/c1/flow
 C1_PATCHES       ?= eco/c1_pls_changed.patch eco/c1_irq_enable.patch
 C1_BENCH_PATCHES ?= eco/c1_bench.patch eco/c1_model.patch
 C1_CONFIG        := signoff/$(DESIGN)_c1.toml
