@@ -20,7 +20,7 @@ for file in "$@"; do rtl+=("$(realpath "$file")"); done
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-for size in 256x64 256x48 256x32; do
+for size in ${SRAM_SIZES:-256x64 256x48 256x32}; do
     libs+=("$sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib")
 done
 

@@ -10,6 +10,8 @@
 # s_axi_wstrb[2] than the flat netlist gave, where one port reaches two
 # inputs of an a221oi (laypnr's report_dcalc: "Inputs that switch together:
 # delay -0.0527"). The layout stages keep the default, which only adds
-# margin there.
+# margin there. Revision D0's final timing reads this file too, so that its
+# endpoint table pairs with the sign-off's (up to 85 ps apart at a few
+# register endpoints of C0 without it).
 
 set_joint_inputs 0

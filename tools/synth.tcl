@@ -14,8 +14,11 @@ set_thread_count $threads
 
 # ---- Libraries ------------------------------------------------------------
 
+# A revision with other SRAMs names their sizes in SRAM_SIZES.
+set sram_sizes [expr {[info exists env(SRAM_SIZES)] ? $env(SRAM_SIZES) : "256x64 256x48 256x32"}]
+
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach size {256x64 256x48 256x32} {
+foreach size $sram_sizes {
     read_liberty $sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }
 read_lef -tech $platform/lef/sg13g2_tech.lef
