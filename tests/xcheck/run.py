@@ -28,7 +28,7 @@ def run_design(label, sources, args, report, libraries=()):
     work = args.work / label
     work.mkdir(parents=True, exist_ok=True)
     lines = ["+define+FUNCTIONAL"]
-    lines += [f"-v {SRAM / f'RM_IHPSG13_1P_256x{width}_c2_bm_bist.v'}" for width in (64, 48, 32)]
+    lines += [f"-v {SRAM / f'RM_IHPSG13_1P_{size}_c2_bm_bist.v'}" for size in ("256x64", "256x48", "256x32", "512x64", "512x32")]
     lines += [f"-v {SRAM / 'RM_IHPSG13_1P_core_behavioral_bm_bist.v'}"]
     lines += [f"-v {library}" for library in libraries]
     lines += [str(pathlib.Path(source).resolve()) for source in sources]
