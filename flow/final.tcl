@@ -20,12 +20,21 @@ write_verilog $build/6_final.v
 
 # ---- Extracted timing -----------------------------------------------------
 
+# A revision that sets port_budgets to signoff times its output budgets as
+# the sign-off's timer reads them (flow/port_budgets.tcl).
+set signoff_budgets [expr {[info exists port_budgets] && $port_budgets eq "signoff"}]
+if {$signoff_budgets} {
+    source flow/port_budgets.tcl
+    if {[info exists env(FLOW_TIMER_SETTINGS)]} { source $env(FLOW_TIMER_SETTINGS) }
+}
 read_extracted $build/6_final.spef $build/6_final.def
+if {$signoff_budgets} { read_constraints_extracted $build/6_final.spef }
 timing_summary $reports/6_final_summary.txt extracted
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 3 > $reports/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $reports/6_final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+if {$signoff_budgets} { puts "output budgets restated at [restate_output_references] ports" }
 write_endpoint_slacks $reports/6_final_endpoints.tsv
 foreach corner {slow fast} {
     puts [format "mean arrival at %s: clk_core %.3f ns, clk_axi %.3f ns" $corner \

@@ -100,7 +100,9 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
 # ---- SRAMs and pins -------------------------------------------------------
 
-source flow/macros.tcl
+# A revision with SRAMs of other heights names its own row script.
+if {![info exists macro_script]} { set macro_script flow/macros.tcl }
+source $macro_script
 source $pin_script
 
 write_stage 2_1_floorplan

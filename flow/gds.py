@@ -10,7 +10,7 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
-sizes = ["256x64", "256x48", "256x32"]
+sizes = os.environ.get("SRAM_SIZES", "256x64 256x48 256x32").split()
 
 # ---- Reading the DEF ------------------------------------------------------
 

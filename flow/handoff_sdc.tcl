@@ -24,7 +24,11 @@ foreach corner $corners { read_spef -corner $corner $folder/hdc_$corner.spef }
 # The port budgets take the register nearest the mean clock arrival at all
 # three corners as their reference pin, so the written file stands alone.
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $sdc_func : "constraints/hdc_$mode.sdc"}]
+if {$mode eq "func"} {
+    read_sdc $sdc_func
+} else {
+    read_sdc [expr {[info exists sdc_shift] ? $sdc_shift : "constraints/hdc_$mode.sdc"}]
+}
 write_sdc -digits 4 $folder/work/hdc_$mode.sdc
 
 # The writer names the first corner's library in every driving cell, which

@@ -41,6 +41,54 @@ proc driver {net} {
     return NULL
 }
 
+# ---- SRAM read registers --------------------------------------------------
+
+# Where a revision sets sram_capture_at_pins, each SRAM's read registers go
+# to its pin edge, just past the pin channel, and the buffers that placement
+# put between them and the SRAM go. Detailed placement then makes them legal.
+proc capture_loads {net} {
+    set loads {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            set next [[$inst findITerm X] getNet]
+            lappend loads {*}[capture_loads $next]
+            foreach far [$next getITerms] { $far disconnect }
+            $load disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $next
+            incr ::removed_buffers
+        } else {
+            lappend loads $load
+        }
+    }
+    return $loads
+}
+
+if {[info exists sram_capture_at_pins] && $sram_capture_at_pins} {
+    set moved_registers 0
+    set removed_buffers 0
+    foreach sram [sram_instances] {
+        set box [$sram getBBox]
+        set facing_south [expr {[$sram getOrient] eq "R0"}]
+        set y [expr {$facing_south ? [$box yMin] - [um $channel] - [um 3.78] : [$box yMax] + [um $channel]}]
+        foreach iterm [$sram getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            lassign [$iterm getAvgXY] found x
+            foreach load [capture_loads $net] {
+                if {[$load getNet] eq "NULL"} { $load connect $net }
+                set inst [$load getInst]
+                if {[$inst findITerm CLK] eq "NULL"} continue
+                $inst setLocation $x $y
+                incr moved_registers
+            }
+        }
+    }
+    puts "SRAM read registers: $moved_registers at their SRAMs' pins, $removed_buffers buffers removed"
+}
+
 # ---- Clock domains --------------------------------------------------------
 
 # A flop's clock is followed back through buffers, inverters and clock
@@ -107,10 +155,13 @@ foreach spare [$block getInsts] {
     lappend nearest [list [expr {hypot($sx - [lindex $axi_center 0], $sy - [lindex $axi_center 1])}] $spare]
 }
 
-# Where the AXI registers mix with core logic, the nearest spare flop to
-# their centre serves them.
-if {![llength $moved] && [llength $nearest]} {
-    set spare [lindex [lsort -real -index 0 $nearest] 0 1]
+# Where the AXI registers mix with core logic, the nearest spare flops to
+# their centre serve them, as many as spare_axi_flops asks.
+if {![info exists spare_axi_flops]} { set spare_axi_flops 1 }
+foreach pair [lsort -real -index 0 $nearest] {
+    if {[llength $moved] >= $spare_axi_flops} break
+    set spare [lindex $pair 1]
+    if {[$spare getName] in $moved} continue
     $spare setDoNotTouch 0
     [$spare findITerm CLK] connect $clk_axi
     $spare setDoNotTouch 1
@@ -482,6 +533,58 @@ proc rebuild_reset {net prefix} {
     return $count
 }
 
+# Where a revision sets reset_wire_step, the tree's top buffer stands at
+# the centre of the tree's first level, and the wire to it from the bypass
+# multiplexer gets a buffer every reset_wire_step um, so that no repair lays
+# out the reset's longest wire.
+proc reset_wire {bypass prefix} {
+    global block db reset_trunk reset_wire_step
+    set root [[$bypass findITerm X] getNet]
+    set sinks [lmap iterm [$root getITerms] { if {[$iterm isInputSignal]} { sink_at $iterm } else continue }]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
+    lassign [clear_spot $x $y] top_x top_y
+    lassign [center $bypass] from_x from_y
+
+    # Buffers along the wire, up or down first and then across, from one
+    # beside the multiplexer to the top
+    set length [expr {abs($top_x - $from_x) + abs($top_y - $from_y)}]
+    set count [expr {max(1, int(ceil($length / double([um $reset_wire_step]))))}]
+    set points {}
+    for {set index 0} {$index <= $count} {incr index} {
+        set walked [expr {$length * $index / $count}]
+        set rise [expr {abs($top_y - $from_y)}]
+        if {$walked <= $rise} {
+            set px $from_x
+            set py [expr {$from_y + ($top_y > $from_y ? $walked : -$walked)}]
+        } else {
+            set px [expr {$from_x + ($top_x > $from_x ? 1 : -1) * ($walked - $rise)}]
+            set py $top_y
+        }
+        lappend points [clear_spot [expr {round($px)}] [expr {round($py)}]]
+    }
+
+    set loads [lmap sink $sinks { lindex $sink 0 }]
+    foreach iterm $loads { $iterm disconnect }
+    set net $root
+    set stage 0
+    foreach point $points {
+        set buffer [odb::dbInst_create $block [$db findMaster $reset_trunk] ${prefix}_buffer_$stage]
+        set next [odb::dbNet_create $block ${prefix}_$stage]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $next
+        $buffer setLocation {*}$point
+        $buffer setPlacementStatus PLACED
+        lappend ::tree_cells $buffer $next
+        set net $next
+        incr stage
+    }
+    foreach iterm $loads { $iterm connect $net }
+    $root setDoNotTouch 1
+    puts [format "reset wire %s: %.0f um, %d buffers" $prefix [expr {$length / double([[ord::get_db] getDbuPerMicron])}] \
+              [expr {$count + 1}]]
+}
+
 if {$reset_fanout > 0} {
     foreach sync $synchronizers {
         set last [lmap inst [$block getInsts] {
@@ -495,6 +598,9 @@ if {$reset_fanout > 0} {
         if {$bypass eq ""} { error "$sync: no bypass mux" }
         set buffers [rebuild_reset [[$bypass findITerm X] getNet] [string range $sync 2 end]_tree]
         puts "$sync: reset tree of $buffers buffers"
+        if {[info exists reset_wire_step] && $reset_wire_step > 0} {
+            reset_wire $bypass [string range $sync 2 end]_wire
+        }
     }
 
     # Repair would rebuffer the tree's nets one by one and string its levels

@@ -135,9 +135,17 @@ def port_edges(path):
     raise SystemExit(f"no port table in {path}")
 
 
-def sram_rows(path):
+def sram_rows(path, heading=None):
     lines = open(path).read().splitlines()
+    first = 0
+    if heading:
+        found = [number for number, line in enumerate(lines) if line.strip() == heading]
+        if len(found) != 1:
+            raise SystemExit(f"{len(found)} headings '{heading}' in {path}")
+        first = found[0]
     for number, line in enumerate(lines):
+        if number < first:
+            continue
         if line.startswith("====") and number + 1 < len(lines) and lines[number + 1].startswith("Row "):
             rows = []
             for row in read_table(lines, number):
@@ -180,6 +188,7 @@ def main():
     parser.add_argument("--spec", required=True)
     parser.add_argument("--interface", required=True)
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--rows-heading", help="the specification's heading above the revision's SRAM row table")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -187,12 +196,12 @@ def main():
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
         sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
         lefs = [os.path.join(platform, "sg13g2_stdcell.lef")] + [
-            os.path.join(sram, f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef") for size in ("256x64", "256x48", "256x32")]
+            os.path.join(sram, f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef") for size in ("256x64", "256x48", "256x32", "512x64", "512x32")]
     masters = read_lef(lefs)
     design = read_def(args.def_file)
     settings = read_setup(args.setup)
     edges = port_edges(args.interface)
-    rows = sram_rows(args.spec)
+    rows = sram_rows(args.spec, args.rows_heading)
     report = Report()
     dbu = design["dbu"]
     um = lambda value: value / dbu
@@ -246,7 +255,8 @@ def main():
             boxes.append((instance,) + box_of(design, masters, name))
         if [b[0] for b in sorted(boxes, key=lambda b: b[1])] != [b[0] for b in boxes]:
             problems.append(f"{row['row']} row not in order west to east")
-        if len({b[2] for b in boxes}) > 1:
+        # Macros of one height share both edges, and of mixed heights one
+        if len({b[2] for b in boxes}) > 1 and len({b[4] for b in boxes}) > 1:
             problems.append(f"{row['row']} row not aligned")
         row_boxes[row["row"]] = boxes
     if row_boxes.get("north") and any(b[4] != core[3] for b in row_boxes["north"]):

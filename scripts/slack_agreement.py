@@ -78,7 +78,7 @@ def main():
     parser.add_argument("--flow", required=True, type=pathlib.Path, help="the flow's 6_final_endpoints.tsv")
     parser.add_argument("--signoff", required=True, type=pathlib.Path,
                         help="a sign-off run's timing folder of the main mode (OUT/timing/func)")
-    parser.add_argument("--count", type=int, default=200, help="worst sign-off endpoints compared, per check")
+    parser.add_argument("--count", type=int, default=200, help="worst sign-off endpoints compared, per check; 0 for all")
     parser.add_argument("--tolerance", type=float, default=0.03, help="largest difference allowed, ns")
     args = parser.parse_args()
 
@@ -87,7 +87,7 @@ def main():
     print(f"{'check':<7} {'endpoints':>9} {'mean_ns':>8} {'worst_ns':>8}  worst endpoint (flow minus sign-off)")
     for delay, (corner, check) in CORNERS.items():
         signoff = read_signoff(args.signoff, delay)
-        ranked = sorted(signoff.items(), key=lambda item: item[1])[: args.count]
+        ranked = sorted(signoff.items(), key=lambda item: item[1])[: args.count or len(signoff)]
         if len(ranked) < args.count:
             fail(f"{check}: the sign-off has {len(ranked)} endpoints, fewer than {args.count}")
         differences = []
