@@ -39,7 +39,7 @@ export FLOW_ROUTED := $(ROUTED)
 # A revision's layout folder is written only with that revision's settings
 # (b0-TARGET, c0-TARGET), and any other folder only with the settings that
 # first wrote it, so that a target called without them stops here.
-REVISION_FOLDERS := a0:build/flow b0:$(B0_BUILD) c0:$(C0_BUILD)
+REVISION_FOLDERS := a0:build/flow b0:$(B0_BUILD) c0:$(C0_BUILD) d0:build/d0/flow
 $(foreach pair,$(REVISION_FOLDERS),$(if $(filter $(abspath $(lastword $(subst :, ,$(pair)))),$(abspath $(BUILD))),\
     $(if $(filter $(firstword $(subst :, ,$(pair))),$(REVISION)),,\
         $(error $(BUILD) is revision $(firstword $(subst :, ,$(pair)))'s folder, and these are $(REVISION)'s settings))))
@@ -67,7 +67,7 @@ $(BUILD)/.stamp:
 # Every stage keeps a hash of what it reads and runs again only when that
 # hash changes, whatever the files' times.
 $(BUILD)/1_synth.sum: $(RTL) FORCE | $(BUILD)/.stamp
-	@$(STAMP) $@ $(RTL) tools/synth.tcl $(FUNC_SDC) -- "$(SYNTH)" $(CLOCK_GATE_CELL)
+	@$(STAMP) $@ $(RTL) tools/synth.tcl $(FUNC_SDC) -- "$(SYNTH)" $(CLOCK_GATE_CELL) $(SRAM_SIZES)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
@@ -94,8 +94,8 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	echo "$(1) $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" >> $(LOGS)/times.txt
 endef
 
-$(eval $(call layout,2_1_floorplan,$(BUILD)/1_synth.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-    flow/pins_c0.tcl))
+FLOORPLAN_SCRIPTS ?= flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_c0.tcl
+$(eval $(call layout,2_1_floorplan,$(BUILD)/1_synth.v,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call layout,2_2_scan_swap,$(BUILD)/2_1_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call layout,2_3_pdn,$(BUILD)/2_2_scan_swap.odb,flow/pdn.tcl))
 $(eval $(call layout,2_4_spares,$(BUILD)/2_3_pdn.odb,flow/spares.tcl))
@@ -120,7 +120,8 @@ $(eval $(call layout,5_1_grt,$(BUILD)/4_cts.odb,flow/global_route.tcl))
 $(eval $(call layout,5_2_route,$(BUILD)/5_1_grt.odb,flow/route.tcl))
 $(eval $(call layout,5_3_eco,$(BUILD)/5_2_route.odb,flow/route_eco.tcl))
 $(eval $(call layout,6_1_fill,$(BUILD)/$(ROUTED).odb,flow/fill.tcl))
-$(eval $(call layout,6_final,$(BUILD)/6_1_fill.odb,flow/final.tcl))
+FINAL_SCRIPTS ?= flow/final.tcl
+$(eval $(call layout,6_final,$(BUILD)/6_1_fill.odb,$(FINAL_SCRIPTS)))
 
 $(FINAL).gds: $(FINAL).odb flow/gds.py
 	@start=$$(date +%s%N); \
@@ -152,7 +153,7 @@ picture-routed: $(FINAL).odb
 
 check-floorplan: $(REPORTS)/place_summary.txt test-check-floorplan
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --setup $(SETUP) \
-	    --spec doc/spec.rst --interface doc/interface.rst
+	    --spec doc/spec.rst --interface doc/interface.rst $(if $(FLOORPLAN_HEADING),--rows-heading "$(FLOORPLAN_HEADING)")
 
 test-check-floorplan:
 	$(PYTHON) tests/check_floorplan/run.py
@@ -185,17 +186,16 @@ bench:
 
 # ---- Sign-off of the three revisions --------------------------------------
 
-# make signoff builds A0, A1, B0 and C0 from the RTL, runs the sign-off on
-# the four configurations, the own checks on every netlist, C0's slack
-# agreement and metal fill analysis, the base-layer compare of A0 and A1 and
-# the strict antenna check, builds every revision's hand-off views, the
-# clock reports, their read-back and C0's pin compare against B0, and,
-# where all four sign-off runs pass, the release runs. At most two sign-off
-# or release runs go side by side, since one takes up to 15 GB in drc.
+# make signoff builds the six revisions from the RTL, runs the sign-off on
+# each, the own checks on every netlist, the slack agreements, C0's metal
+# fill analyses, the base-layer compares and the strict antenna check,
+# builds every revision's hand-off views, the clock reports, their read-back
+# and the pin compares, and, where all six sign-off runs pass, the release
+# runs. Each step starts once the steps that it reads have passed and its
+# cores and memory fit beside the running ones (SIGNOFF_STEPS below).
 # SIGNOFF_ARGS=--record renews A0's rows of runs/signoff.csv, and
-# SIGNOFF_A1_ARGS, SIGNOFF_B0_ARGS and SIGNOFF_C0_ARGS those of A1, B0 and
-# C0. The runs go one after the other where more than one records: two
-# runs must not write one file at once.
+# SIGNOFF_A1_ARGS to SIGNOFF_D0_ARGS those of A1 to D0. Runs that record
+# never go side by side: two runs must not write one file at once.
 A1_CONFIG       := signoff/$(DESIGN)_a1.toml
 B0_CONFIG       := signoff/$(DESIGN)_b0.toml
 C0_CONFIG       := signoff/$(DESIGN)_c0.toml
@@ -203,26 +203,135 @@ SIGNOFF_A1_ARGS ?=
 SIGNOFF_B0_ARGS ?=
 SIGNOFF_C0_ARGS ?=
 SIGNOFF_C1_ARGS ?=
-RECORDING       := $(words $(filter --record,$(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) $(SIGNOFF_B0_ARGS) $(SIGNOFF_C0_ARGS)))
+RECORDING       := $(words $(filter --record,$(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) $(SIGNOFF_B0_ARGS) $(SIGNOFF_C0_ARGS) \
+                       $(SIGNOFF_C1_ARGS) $(SIGNOFF_D0_ARGS)))
 SIGNOFF_JOBS    := $(if $(filter 0 1,$(RECORDING)),2,1)
-REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0 $(DESIGN)_c0 $(DESIGN)_c1
+REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0 $(DESIGN)_c0 $(DESIGN)_c1 $(DESIGN)_d0
 
 .PHONY: signoff-runs signoff-run-a1 signoff-run-b0 signoff-run-c0 scan-check-a1 scan-check-b0 scan-check-c0 \
         xcheck-a1 xcheck-b0 xcheck-c0 slack-agreement-c0 pins-c0 test-pins release a1-all
 
 a1-all: a1-bench a1-synth a1-gds
 
-signoff: $(FINAL).gds a1-all b0-gds c0-gds c1-all
-	@$(PYTHON) scripts/run_steps.py signoff-runs check-floorplan b0-check-floorplan c0-check-floorplan \
-	    scan-check scan-check-a1 scan-check-b0 scan-check-c0 scan-check-c1 xcheck xcheck-a1 xcheck-b0 xcheck-c0 \
-	    xcheck-c1 c1-equivalence c1-timing slack-agreement-c0 test-slack-agreement c0-fill-timing c0-kit-fill \
-	    base-layers test-base-layers base-layers-c1 antenna-strict handoff clock-report-a0 clock-report-b0 \
-	    clock-report-c0 clock-report-c1 handoff-check pins-c0 pins-c1 test-pins release
+# ---- Schedule of make signoff ---------------------------------------------
+
+# Five words a step: the target, the cores it keeps busy, its peak GB, its
+# locks and the steps that it reads. Ready steps start in the order of
+# SIGNOFF_STEPS, long runs first, while their cores and memory fit within
+# SIGNOFF_CORES and SIGNOFF_MEMORY, and never beside a running step that
+# holds one of their locks. SIGNOFF_PLAN=FILE runs nothing and prints the
+# order and finish that FILE's step times ('TARGET SECONDS' lines) give.
+SIGNOFF_CORES  ?= 15
+SIGNOFF_MEMORY ?= 40
+SIGNOFF_PLAN   ?=
+record          = $(if $(filter --record,$(1)),record,-)
+
+# Sign-off runs
+# A run's drc, two thirds of it, keeps three to six cores busy. The peaks
+# that its KLayout runs logged in run 18 add up to under 10 GB, and 15 GB
+# leaves room for the sign-off's own process and for peaks between log
+# lines, so two runs go side by side.
+SIGNOFF_RUNS = \
+    signoff-run-b0           5  15   $(call record,$(SIGNOFF_B0_ARGS))  b0-gds \
+    signoff-run              5  15   $(call record,$(SIGNOFF_ARGS))     gds    \
+    signoff-run-c0           5  15   $(call record,$(SIGNOFF_C0_ARGS))  c0-gds \
+    signoff-run-d0           5  15   $(call record,$(SIGNOFF_D0_ARGS))  d0-gds \
+    signoff-run-a1           5  15   $(call record,$(SIGNOFF_A1_ARGS))  a1-all \
+    signoff-run-c1           5  15   $(call record,$(SIGNOFF_C1_ARGS))  c1-all
+
+# Release runs
+# A release run leaves out the kit's extra DRC rules and keeps more cores
+# busy for a shorter time, so two go side by side, as in run 18.
+SIGNOFF_RUN_LIST = signoff-run,signoff-run-a1,signoff-run-b0,signoff-run-c0,signoff-run-c1,signoff-run-d0
+SIGNOFF_RELEASES = \
+    release-ready            0  0    -  $(SIGNOFF_RUN_LIST)               \
+    $(foreach name,$(REVISION_NAMES),release-$(name) 7 8 - release-ready)
+
+# Flows
+# A tool given eight threads keeps about five busy (cpu over wall time in
+# the flows' logs). Every b0-, c0- and d0- target remakes its revision's
+# sources through one scratch folder, so those of one revision take turns.
+SIGNOFF_FLOWS = \
+    gds                      5  2    -         -      \
+    b0-gds                   5  2    b0-bench  -      \
+    c0-gds                   5  2    c0-bench  -      \
+    d0-gds                   5  2    d0-bench  -      \
+    a1-all                   5  2    -         gds    \
+    c1-all                   5  2    -         c0-gds
+
+# Long checks
+SIGNOFF_LONG = \
+    c0-kit-fill              4  8    -         c0-gds     \
+    antenna-strict-b0        4  3.5  -         b0-gds     \
+    antenna-strict-a0        4  3.5  -         gds        \
+    antenna-strict-c0        4  3.5  -         c0-gds     \
+    antenna-strict-d0        4  3.5  -         d0-gds     \
+    antenna-strict-a1        4  3.5  -         a1-all     \
+    antenna-strict-c1        4  3.5  -         c1-all     \
+    test-base-layers         4  4    -         gds        \
+    base-layers              4  4    -         gds,a1-all \
+    base-layers-c1           4  4    -         c1-all     \
+    c0-fill-timing           5  2    c0-bench  c0-gds     \
+    c1-equivalence           5  4    -         c1-all
+
+# Hand-off views
+SIGNOFF_VIEWS = \
+    handoff-a0               4  1    -  gds                   \
+    handoff-a1               4  1    -  a1-all                \
+    handoff-b0               4  1    -  b0-gds                \
+    handoff-c0               4  1    -  c0-gds                \
+    handoff-c1               4  1    -  c1-all                \
+    handoff-d0               4  1    -  d0-gds                \
+    handoff-check-a0         4  1    -  handoff-a0            \
+    handoff-check-a1         4  1    -  handoff-a1            \
+    handoff-check-b0         4  1    -  handoff-b0            \
+    handoff-check-c0         4  1    -  handoff-c0            \
+    handoff-check-c1         4  1    -  handoff-c1            \
+    handoff-check-d0         4  1    -  handoff-d0            \
+    clock-report-a0          4  1    -  handoff-a0            \
+    clock-report-b0          4  1    -  handoff-b0            \
+    clock-report-c0          4  1    -  handoff-c0            \
+    clock-report-c1          4  1    -  handoff-c1            \
+    clock-report-d0          4  1    -  handoff-d0            \
+    pins-c0                  1  1    -  handoff-b0,handoff-c0 \
+    pins-c1                  1  1    -  handoff-c0,handoff-c1 \
+    test-pins                1  1    -  handoff-b0
+
+# Short checks
+SIGNOFF_SHORT = \
+    check-floorplan          2  1    -         gds            \
+    b0-check-floorplan       2  1    b0-bench  b0-gds         \
+    c0-check-floorplan       2  1    c0-bench  c0-gds         \
+    d0-check-floorplan       2  1    d0-bench  d0-gds         \
+    d0-assertions            4  2    d0-bench  d0-gds         \
+    scan-check               5  2    -         gds            \
+    scan-check-a1            5  2    -         a1-all         \
+    scan-check-b0            5  2    -         b0-gds         \
+    scan-check-c0            5  2    -         c0-gds         \
+    scan-check-c1            5  2    -         c1-all         \
+    scan-check-d0            5  2    -         d0-gds         \
+    xcheck                   5  2    -         gds            \
+    xcheck-a1                5  2    -         a1-all         \
+    xcheck-b0                5  2    -         b0-gds         \
+    xcheck-c0                5  2    -         c0-gds         \
+    xcheck-c1                5  2    -         c1-all         \
+    xcheck-d0                5  2    -         d0-gds         \
+    c1-timing                4  1    -         c1-all         \
+    slack-agreement-c0       1  1    -         signoff-run-c0 \
+    test-slack-agreement     1  1    -         signoff-run-c0 \
+    slack-agreement-d0       1  1    -         signoff-run-d0
+
+SIGNOFF_STEPS = $(SIGNOFF_RUNS) $(SIGNOFF_RELEASES) $(SIGNOFF_FLOWS) $(SIGNOFF_LONG) $(SIGNOFF_VIEWS) $(SIGNOFF_SHORT)
+
+signoff:
+	@mkdir -p build/signoff
+	@$(PYTHON) scripts/run_steps.py --cores $(SIGNOFF_CORES) --memory $(SIGNOFF_MEMORY) --logs build/steps \
+	    $(if $(SIGNOFF_PLAN),--predict $(SIGNOFF_PLAN)) --table $(SIGNOFF_STEPS)
 
 signoff-runs:
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-run signoff-run-a1 signoff-run-b0 signoff-run-c0 \
-	    signoff-run-c1
+	    signoff-run-c1 signoff-run-d0
 
 signoff-run: $(FINAL).gds
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 \
@@ -288,12 +397,16 @@ pins-c0:
 test-pins:
 	$(PYTHON) tests/compare_pins/run.py --lef $(HANDOFF)/b0/hdc.lef --work build/compare_pins
 
-# The release bars run only where all four revisions ended SIGNOFF PASS.
-release:
+# The release bars run only where every revision ended SIGNOFF PASS.
+.PHONY: release-ready
+release-ready:
 	@for name in $(REVISION_NAMES); do \
 	    tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS' \
 	        || { echo "release: $$name is not signed off"; exit 1; }; \
 	done
+	@echo "release: $(REVISION_NAMES) signed off"
+
+release: release-ready
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory -j 2 $(addprefix release-,$(REVISION_NAMES))
 
@@ -313,21 +426,25 @@ power-sources: $(FINAL).odb
 
 HANDOFF      := build/handoff
 REVISIONS    := a0 $(if $(wildcard build/a1/flow/6_final.odb),a1) $(if $(wildcard $(B0_BUILD)/6_final.odb),b0) \
-                $(if $(wildcard $(C0_BUILD)/6_final.odb),c0) $(if $(wildcard $(C1_FLOW)/6_final.odb),c1)
+                $(if $(wildcard $(C0_BUILD)/6_final.odb),c0) $(if $(wildcard $(C1_FLOW)/6_final.odb),c1) \
+                $(if $(wildcard build/d0/flow/6_final.odb),d0)
 VIEW_CORNERS := slow typ fast
 
-.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-check-a0 \
-        handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1 clock-report base-layers test-base-layers
+.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-d0 handoff-check-a0 \
+        handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1 handoff-check-d0 clock-report base-layers \
+        test-base-layers
 
 handoff-a0 handoff-check-a0: REVISION_FLOW = $(BUILD)
 handoff-a1 handoff-check-a1: REVISION_FLOW = build/a1/flow
 handoff-b0 handoff-check-b0: REVISION_FLOW = $(B0_BUILD)
 handoff-c0 handoff-check-c0: REVISION_FLOW = $(C0_BUILD)
 handoff-c1 handoff-check-c1: REVISION_FLOW = $(C1_FLOW)
+handoff-d0 handoff-check-d0: REVISION_FLOW = build/d0/flow
+handoff-d0 handoff-check-d0 clock-report-d0: export FLOW_SETTINGS = flow/setup_d0.tcl
 handoff-c0 handoff-check-c0 clock-report-c0 handoff-c1 handoff-check-c1 clock-report-c1: export FLOW_SETTINGS = $(C0_SETTINGS)
 handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-check-a0 handoff-check-a1 \
 handoff-check-b0 handoff-check-c0 handoff-check-c1 clock-report clock-report-a0 clock-report-b0 clock-report-c0 \
-clock-report-c1 \
+clock-report-c1 handoff-d0 handoff-check-d0 clock-report-d0 \
 base-layers test-base-layers: THREADS = 4
 
 handoff: $(addprefix handoff-,$(REVISIONS))
@@ -335,7 +452,7 @@ handoff-check: $(addprefix handoff-check-,$(REVISIONS))
 
 # The views come from a copy of the revision's final database, so that a
 # flow run meanwhile cannot mix two layouts in them.
-handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1: handoff-%:
+handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-d0: handoff-%:
 	@for file in 6_final.odb 6_final.v 6_final.gds; do \
 	    test -f $(REVISION_FLOW)/$$file || { echo "handoff-$*: $(REVISION_FLOW)/$$file is missing"; exit 1; }; \
 	done
@@ -377,7 +494,7 @@ check_line    = printf '%-9s %-15s %-7s %-5s %s\n' $(1) >> $(HANDOFF)/$*/check.t
 check_session = $(2) > $(HANDOFF)/$*/work/logs/$(1).log 2>&1 \
                 || { failed=1; $(call check_line,session $(1) - fail "see work/logs/$(1).log"); };
 
-handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1: handoff-check-%:
+handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1 handoff-check-d0: handoff-check-%:
 	@for view in $(HANDOFF_VIEWS) $(if $(filter a1,$*),eco/README.rst) $(if $(filter c1,$*),eco/c1.rst); do \
 	    test -f $(HANDOFF)/$*/$$view \
 	        || { echo "handoff-check-$*: $(HANDOFF)/$*/$$view is missing (make handoff)"; exit 1; }; \
@@ -404,10 +521,10 @@ handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-chec
 
 # The report reads a revision's hand-off folder as make handoff left it:
 # clock-report for A0, clock-report-b0 for B0 (A1 has A0's trees).
-.PHONY: clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1
+.PHONY: clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1 clock-report-d0
 clock-report: clock-report-a0
 
-clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1: clock-report-%:
+clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1 clock-report-d0: clock-report-%:
 	@test -f $(HANDOFF)/$*/work/6_final.odb -a -f $(HANDOFF)/$*/hdc_slow.spef \
 	    || { echo "clock-report-$*: $(HANDOFF)/$* is not built (make handoff-$*)"; exit 1; }
 	rm -f $(HANDOFF)/$*/work/clock_insertion.txt
@@ -428,15 +545,15 @@ test-base-layers:
 
 # ---- Strict antenna check -------------------------------------------------
 
-# The kit's antenna deck with diodes counted only by size, on the three
-# revisions' merged GDS side by side (scripts/antenna_strict.py gives the
-# reason).
+# The kit's antenna deck with diodes counted only by size, on every
+# revision's merged GDS, four side by side (scripts/antenna_strict.py gives
+# the reason).
 .PHONY: antenna-strict antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 antenna-strict-c0 antenna-strict-c1 \
-        test-antenna-strict
+        antenna-strict-d0 test-antenna-strict
 
 antenna-strict:
 	@$(MAKE) --no-print-directory -j 4 antenna-strict-a0 antenna-strict-a1 antenna-strict-b0 antenna-strict-c0 \
-	    antenna-strict-c1
+	    antenna-strict-c1 antenna-strict-d0
 
 antenna-strict-a0:
 	$(PYTHON) scripts/antenna_strict.py $(FINAL).gds --work build/antenna_strict/a0 --threads 4
@@ -657,8 +774,8 @@ ci-flow: $(REPORTS)/place_summary.txt check-floorplan
 # writes: A0's settings on B0's and C0's folders, and B0's on A0's.
 .PHONY: test-revision-guard
 test-revision-guard:
-	@for call in "BUILD=$(B0_BUILD) place" "BUILD=$(C0_BUILD) picture" \
-	             "BUILD=build/flow REVISION=b0 place"; do \
+	@for call in "BUILD=$(B0_BUILD) place" "BUILD=$(C0_BUILD) picture" "BUILD=$(D0_BUILD) place" \
+	             "BUILD=build/flow REVISION=b0 place" "BUILD=$(C0_BUILD) REVISION=d0 place"; do \
 	    if $(MAKE) --no-print-directory -n $$call > build/revision_guard.log 2>&1; then \
 	        echo "test-revision-guard: make $$call was not stopped"; exit 1; \
 	    fi; \
@@ -669,9 +786,12 @@ test-revision-guard:
 
 ci:
 	@$(PYTHON) scripts/run_steps.py bench ci-flow equivalence early b0-ci-flow b0-equivalence b0-early \
-	    c0-ci-flow c0-equivalence c0-early c1-bench-check test-revision-guard
+	    c0-ci-flow c0-equivalence c0-early c1-bench-check d0-bench-check d0-ci-flow d0-equivalence d0-early \
+	    d0-assertions test-revision-guard
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include d0/Makefile.inc
