@@ -4,7 +4,8 @@
 
 # D0 lays out C1's function afresh on five SRAMs, so it is judged on C1's
 # bench with D0's own cases.
-include = ["signoff/hdc_d0.limits.toml", "signoff/hdc_common.toml", "signoff/hdc_d0_modes.toml", "signoff/hdc_d0_power.toml"]
+include = ["signoff/hdc_d0.limits.toml", "signoff/hdc_common.toml", "signoff/hdc_d0_modes.toml", "signoff/hdc_d0_power.toml",
+           "signoff/hdc_d0_sram_power.toml"]
 name    = "hdc_d0"
 design  = "build/d0/design.json"
 
