@@ -74,7 +74,7 @@ set sram_clock_lead 0.40
 # ---- Resets ---------------------------------------------------------------
 
 # The wire from each synchronizer to its tree's top gets a buffer every
-# reset_wire_step um (specification, section 11.7).
+# reset_wire_step um (specification, section 11.8).
 set reset_wire_step 250.0
 
 # ---- Read registers -------------------------------------------------------
@@ -91,5 +91,5 @@ set route_eco_hold   0.05
 # ---- Final timing ---------------------------------------------------------
 
 # The final endpoint table times output budgets as the sign-off does
-# (specification, section 11.9).
+# (specification, section 11.10).
 set port_budgets signoff

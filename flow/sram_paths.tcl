@@ -39,6 +39,8 @@ proc worst {paths} {
     list $slack $where
 }
 
+# Placement holds no hold repair yet, so its hold is left out of the gate
+set misses {}
 foreach sram [sram_instances] {
     set name [$sram getName]
     set outputs [get_pins $name/A_DOUT*]
@@ -52,6 +54,10 @@ foreach sram [sram_instances] {
                             -group_path_count 10000 -endpoint_path_count 1]] input_hold
         puts $table [format "%-16s %-7s %-5s %9.3f %9s  %s" $name read $corner $read_setup - $read_end]
         puts $table [format "%-16s %-7s %-5s %9.3f %9.3f  %s" $name input $corner $input_setup $input_hold $input_end]
+        foreach {what slack} [list "read setup" $read_setup "input setup" $input_setup "input hold" $input_hold] {
+            if {$what eq "input hold" && $stage eq "3_2_stitch"} continue
+            if {$slack < 0} { lappend misses [format "%s %s %s %.3f ns" $name $corner $what $slack] }
+        }
     }
 }
 close $table
@@ -59,3 +65,4 @@ close $table
 report_checks -through [get_pins */A_DOUT*] -path_delay max -group_path_count 5 -endpoint_path_count 1 \
     -fields {slew capacitance} -digits 3 > $reports/sram_paths_$stage.rpt
 puts [exec cat $reports/sram_paths_$stage.txt]
+if {[llength $misses]} { error "SRAM paths missed at $stage: [join $misses {, }]" }

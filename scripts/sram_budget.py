@@ -321,7 +321,7 @@ def sources():
 def main():
     parser = argparse.ArgumentParser(description="Prints the SRAM read budget and access power tables")
     parser.add_argument("--loads", type=float, nargs=2, default=None,
-                        help="A_DOUT loads in pF, by default the D pin of sdfrbpq_1 with 10 um of wire, and 0.010")
+                        help="A_DOUT loads in pF, by default the D pin of sdfrbpq_1 with 10 um of wire, and 0.012 as routed")
     args = parser.parse_args()
 
     srams = {corner: {} for corner in CORNERS}
@@ -332,7 +332,7 @@ def main():
     cells = {corner: Library(CELL_LIB.format(cell_corner)) for corner, (_, cell_corner) in CORNERS.items()}
 
     flop_pin = cells["slow"].pin(cells["slow"].cell("sg13g2_sdfrbpq_1"), "D")
-    loads = args.loads or [float(flop_pin["attrs"]["capacitance"]) + 10 * WIRE_CAP, 0.010]
+    loads = args.loads or [float(flop_pin["attrs"]["capacitance"]) + 10 * WIRE_CAP, 0.012]
     text, leads = read_path(srams, cells["slow"], loads)
     texts = [text] + [inputs(srams, cells[corner], corner, leads) for corner in ("slow", "fast")]
     print("\n".join(texts + list(power(srams)) + [sources()]))
