@@ -257,7 +257,7 @@ SIGNOFF_FLOWS = \
     c0-gds                   5  2    c0-bench  -      \
     d0-gds                   5  2    d0-bench  -      \
     a1-all                   5  2    -         gds    \
-    c1-all                   5  2    -         c0-gds
+    c1-all                   5  2    c1-bench  c0-gds
 
 # Long checks
 SIGNOFF_LONG = \
@@ -272,7 +272,7 @@ SIGNOFF_LONG = \
     base-layers              4  4    -         gds,a1-all \
     base-layers-c1           4  4    -         c1-all     \
     c0-fill-timing           5  2    c0-bench  c0-gds     \
-    c1-equivalence           5  4    -         c1-all
+    c1-equivalence           5  4    c1-bench  c1-all
 
 # Hand-off views
 SIGNOFF_VIEWS = \
@@ -304,6 +304,8 @@ SIGNOFF_SHORT = \
     c0-check-floorplan       2  1    c0-bench  c0-gds         \
     d0-check-floorplan       2  1    d0-bench  d0-gds         \
     d0-assertions            4  2    d0-bench  d0-gds         \
+    d0-abort-sweep           4  2    d0-bench,c1-bench  c1-all \
+    d0-sram-paths            4  1    -         d0-gds         \
     scan-check               5  2    -         gds            \
     scan-check-a1            5  2    -         a1-all         \
     scan-check-b0            5  2    -         b0-gds         \
@@ -787,7 +789,7 @@ test-revision-guard:
 ci:
 	@$(PYTHON) scripts/run_steps.py bench ci-flow equivalence early b0-ci-flow b0-equivalence b0-early \
 	    c0-ci-flow c0-equivalence c0-early c1-bench-check d0-bench-check d0-ci-flow d0-equivalence d0-early \
-	    d0-assertions test-revision-guard
+	    d0-assertions d0-abort-sweep test-revision-guard
 
 clean:
 	rm -rf $(BUILD)

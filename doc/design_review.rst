@@ -298,6 +298,101 @@ document and the plan alone.
      - The plan states the added MUX2 input and its distance; the sign-off's gating check times the gate.
      - the sign-off's ``slack`` (gating) in run 17
 
+Revision D0's job was reviewed before the plan was written, and the
+following table gives the faults found in it. The job was changed to avoid
+each of them before the plan was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - C1 writes word k of the delay line in cycle 4k + 3 and reads the word 471 back in the same cycle, on the other bank because 471 is odd. Read "exactly 1,900 cycles later" on one macro, the read meets a write every fourth cycle
+     - high
+     - The fourth slot is held in the gather register and the word is written in phase 0, a cycle after its last slot, while the read stays in phase 3 (the specification, section 11.3). Each one-port wrapper fails a simulation with an error when a read and a write share an edge.
+     - ``make d0-assertions`` (silent on D0's RTL, fires on the delay line written in phase 3), the 12 bench runs with latency 1,900 and D0's gap and phase cases in ``gaps`` and ``framing``
+   * - T2
+     - A read held over two cycles with the enables high starts a second access on the second edge, which a multicycle path would hide at -0.15 ns and which adds about 2.4 mW
+     - high
+     - Both 512-word macros are read in one cycle with a clock lead, no SRAM path has an exception, and ``A_MEN`` and ``A_REN`` are high only in the cycle of a read. The plan estimates the macros' power from the Liberty's access energies.
+     - the sign-off's ``exceptions`` and ``slack`` on every SRAM read path, the specification's section 11.4 (D0's macros 10.68 mW against C1's 9.49 mW)
+   * - T3
+     - Placement times with ideal clocks, so a gate that every SRAM read meets at placement could not pass: without the lead a 512x32 read has -0.12 ns and a 512x64 read -0.15 ns before any wire
+     - medium
+     - Placement reads the planned lead as a latency on the SRAMs' clock pins, in its own constraints only, and the read paths are checked again on the clock tree database.
+     - ``make d0-sram-paths``: at placement +0.222 ns (``u_dly``) and +0.258 ns (``u_raw``), on the tree +0.097 and +0.284 ns
+   * - T4
+     - Spare flops in proportion to each clock's registers put about 790 on ``clk_core`` for 8 on ``clk_axi``, which breaks the cell area, power and die goals
+     - medium
+     - ``clk_core`` spare flops stay at B0's density, and the north-east clusters, where the AXI registers stand, each take a flop, of which the 8 nearest the AXI registers move to ``clk_axi``.
+     - ``make d0-check-floorplan`` (92 spare flops on ``clk_core`` and 8 on ``clk_axi``), the sign-off's ``goals``
+   * - T5
+     - An assertion on the SRAM ports cannot sit in the bench, which reaches no internal signal and whose runs are repeated on the flat netlists
+     - medium
+     - The checks stand in D0's wrapper and accumulator RTL and are seen to fire on copies with a wrong schedule.
+     - ``make d0-assertions``, and the sign-off's bench on a copy with the delay line written in phase 3, which stops every run at the wrapper's error
+
+D0's plan (the specification, section 11, and the interface document,
+section 7) was then reviewed by a reviewer who had no part in it, who
+worked the schedules through in a simulation of D0's and C1's RTL side by
+side, the read budgets through the kit's Liberty and the outline through
+the placed floorplan. The following table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The gate that every SRAM read path is met before routing was only a table: the lead step stops quietly where a driver is full, and a macro left at its own leaf misses by 0.14 to 0.22 ns with nothing stopping the flow before the sign-off
+     - medium
+     - ``flow/sram_paths.tcl`` fails on any read or input setup miss, and on the tree on any input hold miss, and D0's global routing waits for it at placement and on the tree (``make d0-sram-paths``). With the lead set to 0 it fails at placement on ``u_dly`` (-0.178 ns) and ``u_raw`` (-0.142 ns).
+     - ``make d0-sram-paths`` in every D0 build, the sign-off's ``slack``
+   * - E2
+     - The requirements have every SRAM at 256 words, and the plan did not say that D0's two 512-word macros depart from that
+     - medium
+     - The specification, section 11.1, states the departure and that it comes with the lead and the gate of E1.
+     - E1's cover
+   * - E3
+     - The read budget took 10 um of wire and the mean read register; 40 um across the pin channel and the earliest register leave about 0.07 ns of the lead, not 0.1 ns, and the data pins' row took the 256x48's figures
+     - low
+     - Section 11.4 takes the routed load (0.012 pF), gives a least lead of 0.31 ns and the margin, and gives the data pins of each 512-word macro.
+     - ``scripts/sram_budget.py``, the sign-off's ``slack`` (SRAM read registers +0.166 ns in run 19)
+   * - E4
+     - The time line of section 11.3 was a cycle off: the first raw read is at H + 9 and ``header_written`` comes four cycles after the last issue; "start + 38" did not say which start; the phase table named the wrong word for lane 3
+     - low
+     - The table and the text are corrected, with the start of frame's port cycle ``S``.
+     - the review's simulation, ``make d0-abort-sweep``
+   * - E5
+     - No bench case puts a start of frame in the third iteration's last 18 reads or in the fill, since the model refuses them
+     - low
+     - ``make d0-abort-sweep`` drives starts of frame at every cycle from H + 1,560 to H + 1,602 and at the iteration seams on D0's and C1's RTL and compares every port
+     - ``make d0-abort-sweep``
+   * - E6
+     - The band heights of section 11.5 did not match the placed floorplan
+     - low
+     - Corrected to 686, 759 and 832 um.
+     - ``make d0-check-floorplan``
+   * - E7
+     - The reset bound cited the wrong section and D0's settings cited two wrong sections
+     - low
+     - Corrected.
+     - the specification, section 11.8
+   * - E8
+     - The die area was rounded down, the floorplan's spare estimate differed from the sizing's without a word, T3's figures differed from section 11.4's, and the power table was not marked as an estimate
+     - low
+     - Corrected; T3 gives the job's figures before any wire, and section 11.4 those at the routed load.
+     - the specification, sections 11.4 and 11.5
+
 2. Cases that held
 ==================
 

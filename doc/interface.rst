@@ -2,9 +2,9 @@
 .. interface.rst  Juterbog-HDC ports and registers
 .. ==========================================================================
 
-=============================================
-Juterbog-HDC ports and registers, revision A0
-=============================================
+====================================================
+Juterbog-HDC ports and registers, revisions A0 to D0
+====================================================
 
 1. Ports
 ========
@@ -243,3 +243,46 @@ Core reset alone                                        ``PLS_CHANGED`` and ``DE
 ``IRQ_EN`` write and read valid in the same cycle       write first, the read returns bits 5 to 0 as written
 Header after an aborted loop                            compared with the last header taken
 ======================================================  ===========================================================
+
+7. Revision D0
+==============
+
+Revision D0 has C1's ports, registers and behaviour at A0's clocks
+(``clk_core`` 140 MHz, ``clk_axi`` 70 MHz). It keeps the payload delay line
+and the raw header in one single-port SRAM each, which serves one access a
+cycle. The following table gives the accesses that share one SRAM in D0
+and when each is made. ``H`` is the cycle of a frame's last header sample,
+``S`` the cycle of ``smp_sof`` and the phase the delay line's ring phase
+(the specification, section 11.3). C1 read and wrote the delay line in one
+cycle on two banks, and held the raw header's writes off while the loop
+read, as D0 does.
+
+==========================================  ===========================================================
+Accesses                                    Schedule in revision D0
+==========================================  ===========================================================
+Delay line write and read                   write in phase 0, read in phase 3, for any pattern of
+                                            ``smp_valid`` gaps and any ``smp_sof`` position
+Header write and loop read of the raw       writes end at ``H + 4``, reads run from ``H + 9`` to
+header                                      ``H + 1,580`` or to an aborting start of frame at
+                                            ``S + 1``, 38 cycles before the next header's first write
+==========================================  ===========================================================
+
+The following table gives the cases of D0 that add to the table of section
+4. Where two requests to one SRAM would meet, the outcome is given, though
+the schedule above keeps them apart.
+
+======================================================  ===========================================================
+Case                                                    Outcome in revision D0
+======================================================  ===========================================================
+Delay line read and write asked in one cycle            cannot arise; the write would be made and the read lost
+Header word issued while the loop reads                 cannot arise within the limits of use; the raw and sum
+                                                        writes would be dropped, as in C1
+Start of frame during the loop's reads                  the loop aborts at the next edge, as in C1
+``CLEAR_SUMS`` during the loop's reads                  the reads go on; the next header starts fresh, as in C1
+Core reset during the loop's reads                      the loop and the accumulator's queue clear at once, as
+                                                        in C1; no SRAM content is assumed after the reset
+======================================================  ===========================================================
+
+In simulation of the RTL, each single-port wrapper fails the run with an
+error when a read and a write share an edge, and the accumulator does when a header
+word issues while the loop reads.

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==================================================================
-Juterbog-HDC VL-SNR header combiner, revisions A0, A1, B0 and C0
+Juterbog-HDC VL-SNR header combiner, revisions A0 to D0
 ==================================================================
 
 1. Design
@@ -1808,3 +1808,402 @@ base layers, pins, pin order, outline and clock tree, and its goals allow no
 cell added, removed, moved or resized. Equivalence is proved between C1's
 final netlist and C0's RTL with C1's patches. C1's GDS is compared with
 C0's below Metal1, and C1's LEF pins and outline with C0's.
+
+11. Revision D0
+===============
+
+11.1 Aims
+---------
+
+Revision D0 is the block of the modem's derivative with fewer memory
+macros. It has C1's function and register map at A0's clocks (``clk_core``
+7.142 ns, ``clk_axi`` 14.285 ns), on five single-port SRAMs in place of
+seven, and it is laid out on all layers from its own RTL on an outline of
+its own. Its targets are A0's, and its goals are B0's cell area and power
+on a die of at most 2,750,000 um2. The following changes make it:
+
+- the payload delay line is one 512 x 64 macro and the raw header one
+  512 x 32 macro, each behind a one-port wrapper, with the accesses that C1
+  made on two banks in one cycle moved to different cycles,
+- the outline is sized from D0's own area at 52% and 2:1, with two SRAM
+  rows that face one band of logic,
+- every SRAM is clocked ahead of its read registers by a lead that the read
+  budgets of the 512-word macros set (section 11.4),
+- the reset wire from each synchronizer to the top of its tree is buffered
+  as planned rather than by repair (section 11.8),
+- at least 8 spare flops sit on ``clk_axi`` leaves (section 11.9),
+- the flow's final timing reads output budgets as the sign-off does
+  (section 11.10).
+
+The requirements have every SRAM at 256 words. D0 departs from that by its
+own definition: its delay line and raw header are single 512-word macros,
+whose read takes 6.4 ns and needs a clock lead (section 11.4), and A0 to C1
+keep their 256-word macros.
+
+D0's RTL is C1's (A0's with the patches of A1 and C1) with five files of its
+own in ``d0/rtl``: the top level ``hdc``, the delay line ``hdc_delay``, the
+accumulator ``hdc_accum`` and the wrappers ``hdc_sram_line`` and
+``hdc_sram_hdr``. ``hdc_sram_raw`` is not used. The rest of C1's RTL is
+unchanged. A0 to C1 stay as released.
+
+11.2 Memories
+-------------
+
+The following table gives D0's SRAMs. Read data is captured by a register
+at the macro's pins in the cycle after the read, as in section 3.1.
+
+=========  =================================  =============  ==========================================================
+Instance   Macro                              Wrapper        Contents and access
+=========  =================================  =============  ==========================================================
+u_dly      RM_IHPSG13_1P_512x64_c2_bm_bist    hdc_sram_line  payload delay line, 512 words of four 16-bit slots
+u_sum0     RM_IHPSG13_1P_256x48_c2_bm_bist    hdc_sram_sum   header sums, even words, as in section 3.1
+u_sum1     RM_IHPSG13_1P_256x48_c2_bm_bist    hdc_sram_sum   header sums, odd words
+u_raw      RM_IHPSG13_1P_512x32_c2_bm_bist    hdc_sram_hdr   raw header, word ``w`` of section 3.2 at address ``w``
+u_pilot    RM_IHPSG13_1P_256x64_c2_bm_bist    hdc_sram_dly   pilot blocks, as in section 3.1
+=========  =================================  =============  ==========================================================
+
+The five macros take 464,703 um2, against 520,218 um2 for C1's seven. The
+delay line keeps 2,048 slots and the raw header 1,024 symbol addresses. A
+one-port wrapper takes a read request and a write request with one address.
+``A_MEN`` is high only in a cycle with a request, ``A_WEN`` only with a
+write and ``A_REN`` only with a read, so that no edge starts an access that
+the schedule did not ask for.
+
+11.3 One access a cycle
+-----------------------
+
+**Delay line.** The ring counter ``cycle`` of ``hdc_delay`` counts every
+``clk_core`` cycle from the core reset, whatever ``smp_valid`` does, and its
+two low bits are the ring phase. Word ``k`` holds the slots of cycles
+``4k`` to ``4k + 3``. In C1 word ``k`` was written in cycle ``4k + 3``
+together with the read of word ``k - 471`` from the other bank. In D0 the
+fourth slot is held in the gather register like the first three, and the
+word is written in cycle ``4k + 4``. The following table gives the phases.
+
+=====  ===============================================  ==============================
+Phase  Access                                           Output pipeline
+=====  ===============================================  ==============================
+0      write word ``k - 1``, the four gathered slots    lane 3 of the word read 5 cycles before
+1      none                                             lane 0 (read data registered)
+2      none                                             lane 1
+3      read word ``k - 471``                            lane 2
+=====  ===============================================  ==============================
+
+Reads fall only in phase 3 and writes only in phase 0, so no pattern of
+``smp_valid`` gaps and no ``smp_sof`` position can bring them together. The
+read and its output pipeline are C1's, so a slot written in cycle ``t`` is on
+the delay line's output in cycle ``t + 1,890``, and every payload symbol
+leaves ``sym_*`` exactly 1,900 cycles after it entered. Word 511 is written
+with the undefined gather register in the first cycle after a core reset
+and read at cycle 1,883, before the line is primed at cycle 1,889, so it
+never reaches the output.
+
+**Raw header.** The accumulator writes a raw word when it issues the
+word's operation (section 4.2), and the loop reads one word a cycle while
+it reads (section 4.3). The time line of section 4.9, with ``H`` the cycle
+of a frame's last header sample, gives the following, as measured in the
+simulator on C1's and D0's RTL.
+
+==================================================  ==============================================
+Event                                               Cycle
+==================================================  ==============================================
+Last raw write of the header (word 497)             ``H + 4``
+``header_written``, loop start                      ``H + 8``
+Raw reads of the three iterations                   ``H + 9`` to 520, 539 to 1,050, 1,069 to 1,580
+Third iteration's last phase write, loop end        ``H + 1,598``
+Next header's first raw write                       ``S + 39``
+==================================================  ==============================================
+
+``S`` is the cycle in which ``smp_sof`` is driven. The loop starts on
+``header_written``, four cycles after the last word operation issued, so
+its reads begin after the last header write. A start of frame aborts a
+running loop at the next edge, and the loop's last read is in the internal
+start-of-frame cycle ``S + 1``, 38 cycles before the next header's first
+raw write. A start of frame within 15 cycles before the last sum write
+keeps the loop from starting (section 4.9). ``CLEAR_SUMS`` takes effect at
+the next header's first symbol and changes no access. A core reset clears
+the loop and the accumulator's queue at once. While the loop is busy the
+accumulator's raw and sum writes are held off, as in C1, and the schedule
+above keeps any header word from issuing then.
+
+**Checks.** Each one-port wrapper fails the simulation with an error when a
+read and a write share an edge, and the accumulator does when a header word
+issues while the loop is busy. Both stand in the RTL, between
+``translate_off`` and ``translate_on``, since the bench reaches no internal
+signal and its runs are repeated on the flat netlists. ``make
+d0-assertions`` runs D0's RTL without an error, and four copies with a
+wrong schedule, on each of which the checks fire: the delay line written in
+phase 3, a start of frame that no longer aborts the loop, that fault with
+the raw write taken while the loop is busy, and the loop started without
+the 15-cycle guard. The sign-off's bench runner stops on them too.
+
+11.4 Read-path budgets
+----------------------
+
+The read path runs from the macro's clock through ``A_DOUT`` to its read
+register at the pins. The following table gives it at the slow corner with
+ideal clocks, from the kit's Liberty (``scripts/sram_budget.py`` reads the
+tables and writes them). The clock slew is 0.15 ns, the load is the read
+register's D pin with the wire across the 40 um pin channel (0.012 pF, as
+routed in D0), and the read register is an ``sdfrbpq_1``. Slack is 7.142 -
+0.21 - 1.05 x t(CLK-DOUT) - setup.
+
+======  ===============  =============  ======  ===========================
+Macro   CLK-DOUT (ns)    Setup (ns)     Slack   Lead for 1.0 ns of own tree
+======  ===============  =============  ======  ===========================
+512x64  6.502            0.313          -0.208  0.308
+512x32  6.467            0.313          -0.172  0.272
+256x48  5.355            0.313          +0.996  0
+256x64  5.247            0.313          +1.109  0
+======  ===============  =============  ======  ===========================
+
+A 512-word read misses by 0.17 to 0.21 ns before any clock skew, so its
+macro is clocked ahead of its read registers by a lead ``L``. The tree
+branches that the macro and its registers do not share take the 5% derate
+on each side, so ``L`` must cover the deficit and 10% of that insertion
+delay ``D``. With ``D`` up to 1.0 ns, ``L`` is at least 0.31 ns. The lead is
+set against the mean arrival of the read registers, and the earliest of
+them is about 0.02 ns ahead of the mean (``u_dly`` in D0's layout). D0
+plans 0.40 ns for every SRAM, which leaves about 0.07 ns. At the fast corner
+the same tree gives a lead of about 0.21 ns.
+
+The lead makes the macro's inputs due ``L`` earlier. The following table
+gives the checks of the 512-word macros' inputs at the slow corner, the
+worst entry of each table and the value at 0.15 ns slews, and what the lead
+leaves. The 256-word macros have the same figures within 0.17 ns.
+
+========================  ==========  ==========  =========  =========  ============================
+Pin                       Setup       Setup 0.15  Hold       Hold 0.15  With the 0.40 ns lead
+========================  ==========  ==========  =========  =========  ============================
+A_ADDR                    -0.073      -0.593      1.380      0.845      least path 0.495 ns, was 0.895
+A_DIN, A_BM (512x64)      -0.308      -0.702      1.218      0.933      least path 0.583 ns, was 0.983
+A_DIN, A_BM (512x32)      -0.222      -0.621      1.075      0.787      least path 0.437 ns, was 0.837
+A_MEN, A_WEN              0.974       0.446       0.911      0.376      longest path 6.09 ns
+A_REN                     0.646       0.129       0.939      0.403      longest path 6.40 ns
+========================  ==========  ==========  =========  =========  ============================
+
+Setup of ``A_ADDR`` and ``A_DIN`` is negative, and the enables' setup of
+up to 0.97 ns leaves 6.09 ns after the lead, which the enables' few gates
+never use. Hold is larger at the slow corner than at the fast one (at most
+0.64 ns there), so an address or data path from a register needs up to
+0.58 ns of delay at the slow corner even with the lead, and hold repair
+adds it (section 9.5). The 256-word macros take the same lead, which only
+eases their hold.
+
+The kit's model reads the array on every edge with ``A_MEN`` and ``A_REN``
+high, so no read is held over two cycles and no SRAM path has a multicycle
+exception. The following table gives an estimate of the macros' power at
+140 MHz and the typical corner, from the Liberty's energy for a read, a
+write and an idle edge, for the bench workload's frames of 4,878 cycles.
+
+=========  ==============================  ==========  ==========
+Revision   Accesses                         Macros      Power (mW)
+=========  ==============================  ==========  ==========
+C1         two delay banks, 1 in 4 each     7           9.49
+D0         one delay line, 2 in 4           5           10.68
+=========  ==============================  ==========  ==========
+
+The delay line's one macro takes 5.4 mW against 4.8 mW for the two banks,
+since a 512-word access costs more than a 256-word one.
+
+The sign-off weighs each SRAM clock state by the duties of ``A_MEN``,
+``A_WEN`` and ``A_REN`` taken as independent. D0's wrappers raise ``A_MEN``
+exactly with ``A_REN`` or ``A_WEN`` and never both, so the delay line's read
+and write every four cycles count at 1.96 mW instead of 5.22 mW. D0's
+sign-off therefore adds to each macro the difference between its reads and
+writes as the workload makes them and the independent product
+(``scripts/sram_power.py``, ``signoff/hdc_d0_sram_power.toml``): 6.41 mW
+for the five macros from the workload of run 19. With it D0's power is
+48.5 mW against the goal of 47.0 mW (section 11.12). Counted the same way,
+B0 takes 47.9 mW and C1 54.5 mW against their goals of 47.0 and 53.7 mW,
+where their sign-off runs give 43.0 and 49.0 mW.
+
+11.5 Floorplan
+--------------
+
+The SRAMs stand in two rows on the core's north and south edges, with their
+pins facing the one band of logic between them. The loop's memories are in
+the north row, where the loop reads them, and the payload's in the south
+row, beside the front end that writes them and the derotator that reads
+them. The following table gives the rows.
+
+==========  ======================================  ===========  ===============================
+Row         SRAMs, west to east                     Orientation  Pins face
+==========  ======================================  ===========  ===============================
+North edge  ``u_sum0``, ``u_raw``, ``u_sum1``       R0           south, into the band
+South edge  ``u_dly``, ``u_pilot``                  MX           north, into the band
+==========  ======================================  ===========  ===============================
+
+Each row stands on its core edge with equal gaps between its macros. The
+north row keeps 480 um at its east end, where the AXI, interrupt, clock and
+reset pins enter between ``u_sum1`` and the north-east corner. The 512-word
+macros are 191.34 um tall and the others 118.78 um, so the band between
+the channels is 686 um tall between ``u_raw`` and ``u_dly``, 759 um between
+``u_sum0`` and ``u_dly`` and 832 um between ``u_sum1`` and ``u_pilot``. Each macro keeps
+the 40 um pin channel of section 7 in front of its pins. Samples enter on
+the west edge, symbols and the header leave on the east edge and the scan
+ports use the south edge east of ``u_pilot``. The read registers of every
+SRAM are placed at its pins, just past the channel, after global placement.
+
+The outline is sized as in section 7, at 52% utilization and 2:1, from D0's
+own area at the floorplan: 860,336 um2 of cells with their scan twins,
+45,549 um2 of spare clusters with their flops (section 11.9) and 464,703
+um2 of SRAMs. The following table gives it. It is frozen with D0's first
+layout.
+
+=============  =====================  ===============
+Item           Width x height (um)    Area (um2)
+=============  =====================  ===============
+Die            2,314.08 x 1,171.80    2,711,639
+Core           2,293.92 x 1,149.12    2,635,989
+=============  =====================  ===============
+
+The core has 304 rows and the margins of A0 to the die edge. The die is
+111,539 um2 under B0's and 38,361 um2 under the goal of 2,750,000 um2. The
+floorplan stage's own estimate of the spares, from the cluster mix of a
+4 x 4 patch, is 42,935 um2 (51.9%), and the spares stage placed 45,549
+um2, which the sizing takes.
+
+11.6 Power grid
+---------------
+
+The grid is B0's: Metal1 rails, Metal5 straps at 52.92 um and TopMetal1
+straps at 50.4 um, with Metal5 straps every 24 um over each macro across
+its Metal4 supply pins. The 512-word macros are taller, so their VDDARRAY!
+strips are longer and more Metal5 straps cross them. The static drop is
+judged as in section 7, with the chip's TopMetal2 straps taken 300 um
+apart.
+
+11.7 Clock trees
+----------------
+
+The trees are built as in B0 (section 8.6). After the tree is built, each
+SRAM's clock pin is taken up the tree a level at a time until it leads the
+mean arrival of its read registers by 0.40 ns at the slow corner (section
+9.4). Placement times the read paths with that lead as a latency of
+−0.40 ns on the SRAMs' clock pins, in its own constraints only
+(``constraints/hdc_d0_place.sdc``), and the clock tree stage and those after
+it read the functional constraints alone. At both stages every SRAM read
+path at the slow corner must be met, with scan flops, clock gates, OCV and
+uncertainty in, before anything is routed. ``flow/sram_paths.tcl`` times
+every SRAM's read and input paths at both stages and stops on a miss, and
+D0's global routing waits for it (``make d0-sram-paths``).
+
+11.8 Resets
+-----------
+
+The reset synchronizers ``u_rst_core`` and ``u_rst_axi`` stand at the reset
+pins in the north-east corner, as in B0, where global placement puts them,
+so that the asynchronous inputs reach their first flops well within their
+bound. That bound follows the rule of section 9.1 at 7.142 ns and is A0's
+7.0 ns. C0's 6.1 ns was set for 6.25 ns.
+
+Each synchronizer's bypass multiplexer drives a tree built over its loads
+by location (section 8.5). In B0 and C0 the wire from the multiplexer to the
+tree's first level was left to repair, which strung 15 or 16 buffers along
+it (section 9.7). In D0 the tree's top buffer stands at the centre of the
+tree's first level, and the wire to it gets a ``buf_8`` beside the
+multiplexer and one every 250 um after it, placed on the wire's path and
+kept from repair. The core reset's wire is 403 um long and takes 3
+buffers, the AXI reset's 63 um and 2. The following table gives the core
+reset's worst recovery path at the slow corner in D0's final layout, as
+the sign-off times it with the derates (run 19).
+
+==========================================================  ======
+Item                                                        ns
+==========================================================  ======
+Clock to the synchronizer's second flop                     1.449
+Flop's output, its buffer and the bypass multiplexer         0.724
+Buffers on the wire to the tree's top (3)                   0.473
+Tree, three levels                                          1.038
+Data arrival at the flop                                    3.684
+Capture: 7.142 + clock 1.318 - 0.21 + 0.034 pessimism       8.285
+Required, after the flop's recovery time of 0.266           8.019
+Slack                                                       4.335
+==========================================================  ======
+
+The wire takes 0.47 ns, where repair's buffers took 2.2 ns in C0. The
+worst removal slack is 0.422 ns at the fast corner (``u_axi.irq_en``).
+
+11.9 Spares
+-----------
+
+The spare mix and grid are B0's (section 8.4), and ``clk_core`` spare flops
+stay at B0's density of one every 160 um. Every cluster of the grid's two
+northern lines and seven eastern columns, the corner where the AXI
+registers stand, also holds a flop, which adds 11 flops. After global
+placement the 8 spare flops nearest the centre of the AXI registers move to
+``clk_axi`` and join its chain, so that a later change has AXI registers to
+spare. At the floorplan the 361 clusters hold 100 flops and take 45,549
+um2, 5.0% of the cell area, and the added flops are counted in the outline
+(section 11.5) and in the goals.
+
+11.10 Port budgets in the flow
+------------------------------
+
+On C0's final layout 67 output ports differed by more than 0.03 ns between
+the flow's slack and the sign-off's, up to 146 ps at ``scan_out[7]``. The
+extraction, loads, drivers and delays are the same on both sides, and the
+data arrival agrees within 0.4 ps. The two timers read an output delay's
+reference register differently. The sign-off's timer takes that register's
+clock arrival on the data's side, late for setup and early for hold, with
+no reconvergence credit. The router's timer takes it as a capture clock,
+early for setup and late for hold, with credit for the clock path shared
+with the launching register. The flow's figures were therefore pessimistic
+by about 10% of the register's insertion delay. Two smaller causes added up
+to 85 ps at a few register endpoints: the flow picked the reference
+register before the parasitics were read, and the router's timer times
+inputs of one gate that carry one signal as switching together.
+
+D0's final stage reads its constraints again on the extracted parasitics,
+restates each output delay against the clock's edge less its reference
+register's arrival as the sign-off takes it (``flow/port_budgets.tcl``),
+and times each input of a gate on its own, for its endpoint table. On C0's
+final database the same change leaves no endpoint over 0.03 ns (worst 6.8
+ps for setup and 2.4 ps for hold), and without it the stage reproduces
+C0's released DEF, netlist and reports byte for byte. The flow's summary
+and path report still read output budgets the router's way, which only
+adds margin.
+
+11.11 Bench cases
+-----------------
+
+D0 is judged on C1's bench, whose 12 runs are all that the sign-off allows,
+so D0's cases play inside two of them, each part after a core reset. The
+ring phase of a case cycle is fixed by the bench's core reset and the
+two-flop synchronizer, and was confirmed in the simulator. The following
+table gives them.
+
+=========  ============================================================  ========================================
+Run        Part                                                          Ring phases
+=========  ============================================================  ========================================
+gaps       gaps of 1, 2, 3 and 4 cycles inside payload                   each length starting in phases 0 to 3
+framing    starts of frame that abort a loop at H + 800, H + 1,300 and     phases 1, 2 and 1
+           H + 1,562, in its second and third iterations
+framing    four shortest frames that keep a full loop (1,890 + 1,760)     starts of frame in phases 0, 2, 1 and 3
+=========  ============================================================  ========================================
+
+A start of frame in the third iteration's last 18 reads, in the cycle
+after its last raw read (``H + 1,581``) or in the fill is not among them.
+The model allows the loop's end anywhere from ``H + 1,567`` to ``H +
+1,716`` and refuses a start of frame in that window, so the latest case
+stands at ``H + 1,562``. ``make d0-abort-sweep`` covers that window apart
+from the bench: it drives starts of frame at every cycle from ``H + 1,560``
+to ``H + 1,602`` and at the iteration seams on D0's and C1's RTL, and
+compares every output port cycle by cycle.
+
+11.12 Power goal
+----------------
+
+D0's goal is B0's power, at most 47.0 mW with the workload's activity at
+the typical corner and 140 MHz. The sign-off's run 19 gives 42.1 mW, 0.9 mW
+under B0's 43.0 mW, with the macros' clock states weighed as independent.
+With each SRAM's reads and writes counted as the workload makes them
+(section 11.4) D0 takes 48.5 mW, 1.5 mW over the goal, and the goal stands
+open in the pending list with that figure. The SRAM accesses are fixed by
+the architecture, and D0's macros take 1.7 mW more than B0's, since a
+512-word access costs more than a 256-word one. The logic must therefore
+save the difference. Its free-running pipelines are the largest share that
+idles: of the 8,000 flops, 3,318 sit behind no clock gate, 1,233 of them in
+the loop, which works about a third of each frame.
+
