@@ -56,6 +56,19 @@ foreach box $macro_boxes {
     puts [format "macro row %-6s %s at (%.2f, %.2f) to (%.2f, %.2f)" {*}$box]
 }
 
+# ---- Wells beside the 512-word SRAMs ---------------------------------------
+
+# These macros' n-well also reaches their east edge, where the nearest
+# cells' n-wells would stand 1.68 um away, under the 1.8 um of rule NW.b1.
+foreach inst [sram_instances] {
+    if {[lsearch -exact $well_keepout_east [lindex [split [$inst getName] .] 0]] < 0} continue
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    blockage $x1 [expr {$y0 - $well_keepout}] [expr {$x1 + $well_keepout}] [expr {$y1 + $well_keepout}]
+}
+
 # ---- Rows -----------------------------------------------------------------
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

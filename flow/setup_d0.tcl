@@ -35,6 +35,7 @@ set macro_rows {
     south {u_dly u_pilot}       MX
 }
 set macro_reserve {north 480.0}
+set well_keepout_east {u_dly u_raw}   ;# n-well at the east edge too
 
 # ---- Spares ---------------------------------------------------------------
 
