@@ -334,6 +334,7 @@ module hdc #(
   hdc_accum u_accum (
     .clk            (clk_core),
     .rst_n          (rst_core),
+    .test_en        (scan_en),
     .frame_start    (frame_start),
     .hsym_valid     (hsym_valid),
     .hsym_h         (hsym_h),

@@ -5,6 +5,7 @@
 module hdc_accum (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        frame_start,
   input  logic        hsym_valid,
   input  logic [9:0]  hsym_h,
@@ -87,6 +88,7 @@ module hdc_accum (
   logic [8:0]  pend_word;
   logic [15:0] pend_data;
   logic [4:0]  pend_weight;
+  logic        pend_gclk;
   logic        op_new;
   word_op_t    op_in;
 
@@ -122,12 +124,18 @@ module hdc_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hsym_valid & !hsym_h[0]) begin
-      pend_word   <= hsym_word;
-      pend_data   <= {hsym_q, hsym_i};
-      pend_weight <= hdr_weight;
-    end
+  // Pending symbol, clocked by its own load condition
+  hdc_clock_gate u_gate_pend (
+    .clk     (clk),
+    .en      (hsym_valid & !hsym_h[0]),
+    .test_en (test_en),
+    .gclk    (pend_gclk)
+  );
+
+  always_ff @(posedge pend_gclk) begin
+    pend_word   <= hsym_word;
+    pend_data   <= {hsym_q, hsym_i};
+    pend_weight <= hdr_weight;
   end
 
   // ---- Issue queue --------------------------------------------------------
@@ -147,6 +155,7 @@ module hdc_accum (
   logic        head_valid;
   logic        bank_busy;
   logic        issue;
+  logic        queue_gclk;
 
   // Issue on arrival unless older operations wait
   assign head       = queue_valid[0] ? queue[0] : op_in;
@@ -170,7 +179,17 @@ module hdc_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The queue takes an edge only with an operation at its head. An empty
+  // queue keeps its stale entry, which is read only once its valid bit is
+  // set, and that takes a new operation, which opens the gate.
+  hdc_clock_gate u_gate_queue (
+    .clk     (clk),
+    .en      (head_valid),
+    .test_en (test_en),
+    .gclk    (queue_gclk)
+  );
+
+  always_ff @(posedge queue_gclk) begin
     if (!queue_valid[0]) begin
       queue[0] <= op_in;
     end else if (issue) begin
@@ -208,6 +227,8 @@ module hdc_accum (
   logic [4:0]         half_weight [2];
   logic signed [15:0] s3_product [4];
   logic signed [7:0]  s3_x [4];
+  logic [3:1]         stage_load;
+  logic [3:1]         stage_gclk;
 
   assign half_weight[0] = s2.mask[0] ? s2.weight : 5'd16;
   assign half_weight[1] = s2.mask[1] ? s2.weight : 5'd16;
@@ -250,9 +271,29 @@ module hdc_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
-    s1      <= head;
-    s2      <= s1;
+  // Each stage takes an edge only when the stage before it holds an
+  // operation, which happens during a header alone. Nothing reads a stage
+  // without its valid bit, and the valid bits run on the free clock.
+  assign stage_load = {s2_valid, s1_valid, issue};
+
+  for (genvar k = 1; k <= 3; k++) begin : g_gate
+    hdc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_load[k]),
+      .test_en (test_en),
+      .gclk    (stage_gclk[k])
+    );
+  end
+
+  always_ff @(posedge stage_gclk[1]) begin
+    s1 <= head;
+  end
+
+  always_ff @(posedge stage_gclk[2]) begin
+    s2 <= s1;
+  end
+
+  always_ff @(posedge stage_gclk[3]) begin
     s3_word <= s2.word;
     for (int k = 0; k < 4; k++) begin
       s3_product[k] <= $signed({1'b0, half_weight[k / 2]}) * $signed(old_word[12*k +: 12]);
