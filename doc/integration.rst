@@ -2,9 +2,9 @@
 .. integration.rst  Juterbog-HDC notes for the modem's top level
 .. ==========================================================================
 
-=========================================================
-Juterbog-HDC integration notes, revisions A0, A1 and B0
-=========================================================
+==================================================
+Juterbog-HDC integration notes, revisions A0 to D0
+==================================================
 
 1. Block
 ========
@@ -21,6 +21,9 @@ interfaces are those of A0, so the port list, the layers, the port budgets,
 the resets and the changes of A1 hold for B0 as written. Sections 2 to 9
 give the figures of A0, which A1 shares, and section 10 gives those of B0
 where they differ.
+
+Revision D0 is a full-layer revision with C1's function on five SRAMs, laid
+out from its own RTL on an outline of its own. Section 14 gives its figures.
 
 The die of A0 is 2,390.40 x 1,202.04 um with the origin at its south-west
 corner, and the core lies 10.08 um inside the west and east edges and 11.34
@@ -759,7 +762,8 @@ not checked.
 
 ``make handoff`` builds the views of each revision that is built into
 ``build/handoff/a0``, ``build/handoff/a1``, ``build/handoff/b0``,
-``build/handoff/c0`` and ``build/handoff/c1``. They are not committed.
+``build/handoff/c0``, ``build/handoff/c1`` and ``build/handoff/d0``. They
+are not committed.
 
 The following table gives the views of each revision.
 
@@ -1247,3 +1251,546 @@ C1 takes.
 ``make handoff-check`` reads them back. In run 17 every view passed, and
 C1's Liberty models gave port slacks within -7.4 to +0.6 ps of the flat
 netlist's at the slow corner.
+
+14. Revision D0
+===============
+
+D0 is the block of the modem's derivative with fewer memory macros. It has
+C1's function, ports and registers at A0's clocks of 140 and 70 MHz, on
+five single-port SRAMs in place of seven, and it is laid out on all layers
+on an outline of its own (the specification, section 11, and Juterbog-HDC
+ports and registers, section 7). The edge and layer of every pin and all
+interfaces are those of A0, so the layers of section 2.2, the clock
+relation of section 4.1, the port budgets of section 4.2, the resets of
+section 5 and scan as in section 6 hold for D0.
+
+The figures below come from the final DEF, netlist and stage logs of run
+20, whose final DEF has the hash 09b33bbb8533c7cf... and netlist the hash
+fe6b323b63dc7cd7..., and from the views and clock report that run 20 built
+from that layout. D0's first layout, of run 19, failed its sign-off, and
+its pins and clock trees differ from these.
+
+14.1 Outline, pins and macros
+-----------------------------
+
+The die of D0 is 2,314.08 x 1,171.80 um with the origin at its south-west
+corner, 49.44 um narrower and 22.68 um lower than B0's. Its core of
+2,293.92 x 1,149.12 um holds 304 rows and lies 10.08 um inside the west and
+east edges and 11.34 um inside the south and north edges, as in A0
+(floorplan log of run 20).
+
+The five SRAMs stand in two rows on the core's north and south edges, with
+their pins facing the one band of logic between them (the specification,
+section 11.5). Each macro keeps a pin channel 40 um deep in front of its
+pins, which a placement blockage keeps free of cells. The following table
+gives the macros and their channels in the final DEF of run 20, which
+writes R0 as N and MX as FS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 9 17 17 15
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+     - Pin channel, y (um)
+   * - ``u_sum0.u_macro``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - R0
+     - 60.96, 1,041.68
+     - 657.44, 1,160.46
+     - 1,001.68 to 1,041.68
+   * - ``u_raw.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - R0
+     - 708.48, 969.12
+     - 1,125.12, 1,160.46
+     - 929.12 to 969.12
+   * - ``u_sum1.u_macro``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - R0
+     - 1,176.00, 1,041.68
+     - 1,772.48, 1,160.46
+     - 1,001.68 to 1,041.68
+   * - ``u_dly.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - MX
+     - 251.52, 11.34
+     - 1,036.00, 202.68
+     - 202.68 to 242.68
+   * - ``u_pilot.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - MX
+     - 1,277.28, 11.34
+     - 2,061.76, 130.12
+     - 130.12 to 170.12
+
+Further blockages keep a strip 3 um wide free of cells along the west edge
+of every macro and along the north edge of the north row. The n-well of
+the 512-word macros reaches their east edge, so a strip 3 um wide is also
+kept east of each of them, at x = 1,125.12 to 1,128.12 um beside ``u_raw``
+and at x = 1,036.00 to 1,039.00 um beside ``u_dly``. Without it, the PWell
+between that n-well and the cells in the nearest sites was narrower than
+the kit's rule NW.b1 allows (run 19).
+
+Every pin keeps the port, edge, layer and 0.20 x 0.72 um shape that it has
+in A0, and reaches the die edge. The floorplan places the north pins
+between x = 1,777.48 and 2,309.08 um, east of ``u_sum1``, and the south
+pins between x = 2,066.76 and 2,309.08 um, east of ``u_pilot``. The
+following table gives the spans of the pin centres by edge in the final DEF
+of run 20 beside those of B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 33 33
+
+   * - Edge
+     - Layer
+     - Pins
+     - B0, run 13 (um)
+     - D0, run 20 (um)
+   * - North
+     - Metal2
+     - 117
+     - x = 1,975.20 to 2,155.68
+     - x = 1,778.40 to 2,292.96
+   * - East
+     - Metal3
+     - 41
+     - y = 148.26 to 1,009.26
+     - y = 307.02 to 1,000.86
+   * - South
+     - Metal2
+     - 18
+     - x = 2,100.00 to 2,342.88
+     - x = 2,067.36 to 2,292.96
+   * - West
+     - Metal3
+     - 18
+     - y = 294.42 to 449.82
+     - y = 258.30 to 589.26
+
+In D0, ``clk_core`` is at x = 2,186.40 um and ``clk_axi`` at x = 1,828.32
+um, with ``rst_axi_n`` and ``rst_core_n`` between them at x = 1,912.80 and
+1,927.20 um. The LEF abstract of section 14.6 gives every pin, and its 194
+signal pins equal those of the final DEF.
+
+14.2 Supply
+-----------
+
+The supply pins of D0 are vertical TopMetal1 straps, 2.2 um wide, over the
+full die height of 0 to 1,171.80 um, with VDD and VSS alternating 25.2 um
+apart from the offsets of A0 (the specification, section 11.6). The
+following table gives the straps in the final DEF of run 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 36 14 14
+
+   * - Net
+     - Straps
+     - Centres (um)
+     - Pitch (um)
+     - Width (um)
+   * - VDD
+     - 45
+     - x = 48.88 to 2,266.48
+     - 50.4
+     - 2.2
+   * - VSS
+     - 46
+     - x = 23.68 to 2,291.68
+     - 50.4
+     - 2.2
+
+The feed rows of section 3.2, at y = 150, 450, 750 and 1,050 um, cross
+these straps at 180 points on VDD and 184 on VSS
+(``signoff/hdc_d0_power.toml``, written by ``make d0-power-sources``, whose
+points match the straps of run 20). With other rows the points are written
+anew by the same target. The sign-off's static drop check of run 20, on
+these straps and feed points, gave 0.07% on VDD and 0.05% on VSS (0.815
+and 0.656 mV), under the 0.1% of each rail that section 3.2 gives the
+block.
+
+14.3 Clocks
+-----------
+
+D0 has 193 clock gates, all ``sg13g2_slgcp_1``. In the final netlist of run
+20, 138 of them are instantiated in the RTL and 55 were inferred by
+synthesis from register enables. A chain of 11 ``sg13g2_buf_4`` at the root
+of the ``clk_axi`` tree brings its mean arrival close to that of
+``clk_core``.
+
+After the tree is built, each SRAM's clock pin is taken up the tree until
+it leads the mean arrival of its read registers by at least 0.40 ns at the
+slow corner (the specification, section 11.7). The following table gives
+the leads at the clock tree stage of run 20
+(``reports/4_cts_sram_clocks.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 24 20
+
+   * - SRAM
+     - Levels taken up
+     - SRAM clock (ns)
+     - Read registers, mean (ns)
+     - Lead (ns)
+   * - ``u_dly``
+     - 2
+     - 1.311
+     - 1.806
+     - 0.495
+   * - ``u_pilot``
+     - 2
+     - 1.304
+     - 1.759
+     - 0.456
+   * - ``u_raw``
+     - 2
+     - 1.279
+     - 1.782
+     - 0.503
+   * - ``u_sum0``
+     - 2
+     - 1.312
+     - 1.801
+     - 0.489
+   * - ``u_sum1``
+     - 3
+     - 1.348
+     - 1.849
+     - 0.501
+
+The following table gives the insertion delay of each tree in D0, from
+``make clock-report-d0`` in run 20 on the views of section 14.6. Each
+corner is timed in a session of its own on the extracted parasitics. The
+80 port sinks of ``clk_axi`` are 78 port registers and two clock gates of
+synthesis whose enables depend on ``s_axi_wstrb``, and the tree reaches a
+gate before any register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 16 16 16
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Least (ns)
+     - Mean (ns)
+     - Greatest (ns)
+   * - slow
+     - ``clk_core``
+     - 73 port registers
+     - 1.621
+     - 1.693
+     - 1.794
+   * - slow
+     - ``clk_core``
+     - 5 SRAMs
+     - 1.180
+     - 1.200
+     - 1.218
+   * - slow
+     - ``clk_axi``
+     - 80 port sinks
+     - 1.577
+     - 1.784
+     - 1.865
+   * - typical
+     - ``clk_core``
+     - 73 port registers
+     - 1.014
+     - 1.061
+     - 1.124
+   * - typical
+     - ``clk_core``
+     - 5 SRAMs
+     - 0.736
+     - 0.751
+     - 0.766
+   * - typical
+     - ``clk_axi``
+     - 80 port sinks
+     - 0.976
+     - 1.104
+     - 1.156
+   * - fast
+     - ``clk_core``
+     - 73 port registers
+     - 0.663
+     - 0.700
+     - 0.741
+   * - fast
+     - ``clk_core``
+     - 5 SRAMs
+     - 0.481
+     - 0.492
+     - 0.508
+   * - fast
+     - ``clk_axi``
+     - 80 port sinks
+     - 0.661
+     - 0.743
+     - 0.779
+
+The ``clk_axi`` tree reaches its port sinks 0.091 ns (slow), 0.043 ns
+(typical) and 0.044 ns (fast) after the ``clk_core`` tree reaches its own.
+The same report gives the margin for skew that the chip adds between the
+two ports, with the sign-off's derates and uncertainty included. The fast
+corner binds, where the ``clk_axi`` port may lag the ``clk_core`` port by
+at most 0.149 ns and lead it by at most 0.285 ns. The following table
+gives the margin at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``clk_axi`` port late by at most (ns)
+     - ``clk_axi`` port early by at most (ns)
+   * - slow
+     - 0.451
+     - 0.817
+   * - typical
+     - 0.270
+     - 0.460
+   * - fast
+     - 0.149
+     - 0.285
+
+14.4 Resets and scan
+--------------------
+
+The resets are used as in section 5. Each synchronizer's bypass multiplexer
+drives a planned wire of ``sg13g2_buf_8``, the first beside the
+multiplexer, up to the top of a placed tree with ``sg13g2_buf_4`` leaves
+and ``sg13g2_buf_8`` above them (the specification, section 11.8). No
+buffer of a tree drives more than 7 loads, and loads behind an inverter
+have a tree of their own. The following table gives the wires and trees,
+from the stitch log of run 20 and the buffers counted by name in its final
+DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - Reset
+     - Loads
+     - Wire
+     - Tree buffers
+   * - ``rst_core_n``
+     - 1,060, of which 17 behind three inverters
+     - 349 um, 3 ``sg13g2_buf_8``
+     - 177: 4 and 22 ``sg13g2_buf_8`` and 149 ``sg13g2_buf_4`` in three
+       levels, and 2 ``sg13g2_buf_4`` behind the inverter with 8 loads
+   * - ``rst_axi_n``
+     - 83, of which 20 behind an inverter
+     - 70 um, 2 ``sg13g2_buf_8``
+     - 14: 2 ``sg13g2_buf_8`` and 9 ``sg13g2_buf_4`` in two levels, and 3
+       ``sg13g2_buf_4`` behind the inverter
+
+In D0, ``scan_en`` drives the scan enables of all 8,000 flops and the test
+enables of all 193 clock gates, the 55 of synthesis included. The stitch
+built its tree of 1,145 buffers in four levels, and after repair 1,453
+buffers and inverters carry it in the final netlist. The following table
+gives the chains of D0, which ``make scan-check-d0`` traced from port to
+port in the final netlist of run 20 and shifted patterns through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 26 20 20
+
+   * - Chains
+     - Clock
+     - Flops
+     - In
+     - Out
+   * - 0 to 6
+     - ``clk_core``
+     - 1,130 each
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
+   * - 7
+     - ``clk_axi``
+     - 90
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The chains hold the 7,900 flops of the design and the 100 spare flops, and
+the ``clk_axi`` chain holds 82 flops of the design and the 8 spare flops on
+``clk_axi``.
+
+14.5 Spares and fill
+--------------------
+
+The spare cells of D0 stand in 361 fixed clusters on the grid of 80 um, in
+B0's two kinds that alternate like the squares of a chess board, and take
+45,549 um2, 5.0% of the cell area (spares log of run 20). Inputs, resets
+and clocks are tied and connected as in section 8, and every spare is
+free. The following table gives the spare gates by cell, counted in the
+final DEF of run 20 among the instances named ``spare_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cell
+     - Each compare cluster
+     - Each control cluster
+     - In the block
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 1
+     - 361
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 1
+     - 361
+   * - ``sg13g2_nand4_1``
+     - 1
+     - 0
+     - 183
+   * - ``sg13g2_nor4_1``
+     - 1
+     - 0
+     - 183
+   * - ``sg13g2_inv_2``
+     - 1
+     - 0
+     - 183
+   * - ``sg13g2_nand2_1``
+     - 0
+     - 1
+     - 178
+   * - ``sg13g2_nor2_1``
+     - 0
+     - 1
+     - 178
+   * - ``sg13g2_a21oi_1``
+     - 0
+     - 1
+     - 178
+   * - ``sg13g2_o21ai_1``
+     - 0
+     - 1
+     - 178
+   * - ``sg13g2_mux2_1``
+     - 0
+     - 1
+     - 178
+   * - ``sg13g2_buf_2``
+     - 0
+     - 1
+     - 178
+   * - ``sg13g2_buf_4``
+     - 0
+     - 1
+     - 178
+   * - ``sg13g2_dlygate4sd3_1``
+     - 0
+     - 1
+     - 178
+   * - All gates
+     - 5, in 183 clusters
+     - 10, in 178 clusters
+     - 2,695
+
+Spare flops stand at B0's density of one every 160 um, and every cluster of
+the grid's two northern lines and seven eastern columns holds one as well
+(the specification, section 11.9). Each flop's clock net, followed to its
+root in the final netlist of run 20, gives 92 flops on ``clk_core`` and 8
+on ``clk_axi``, the 8 that the stitch moved to ``clk_axi`` after global
+placement. The following table gives the spare flops and their ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Cell
+     - Where
+     - In the block
+   * - ``sg13g2_sdfrbpq_1``
+     - 93 control and 7 compare clusters
+     - 100, of which 92 on ``clk_core`` and 8 on ``clk_axi``
+   * - ``sg13g2_tiehi``, for the flop's reset
+     - 1 with each flop
+     - 100
+   * - ``sg13g2_tielo``
+     - 2 in each compare and 3 in each control cluster
+     - 900
+
+Outside the spares, 966 tie cells (74 ``sg13g2_tielo`` and 892
+``sg13g2_tiehi``) hold 590 low and 7,130 high loads (stitch log and final
+DEF of run 20). The rows of D0 are filled with 94,053 filler cells (fill
+log and final DEF of run 20), of which 64,953 are ``sg13g2_fill_8``, 8,546
+``sg13g2_fill_4``, 9,871 ``sg13g2_fill_2`` and 10,683 ``sg13g2_fill_1``. As
+in A0, the layout carries no metal fill.
+
+14.6 Views
+----------
+
+``make handoff`` builds D0's views in ``build/handoff/d0`` as for the other
+revisions (section 11), without an ECO record, and ``make handoff-check``
+reads them back and writes ``check.txt`` beside them. In run 20 every view
+passed. The following table gives the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - View
+     - Read by
+     - Result, run 20
+   * - LEF abstract
+     - the router
+     - pass, 2,314.08 x 1,171.80 um, the 194 signal pins as the Liberty
+       model's, VDD and VSS on TopMetal1
+   * - Verilog netlist
+     - OpenSTA
+     - pass, 149,989 instances, 194 ports, at each corner
+   * - SPEF
+     - OpenSTA
+     - pass
+   * - Liberty
+     - OpenSTA
+     - pass, 308 port slacks a corner
+   * - SDC
+     - OpenSTA
+     - pass, functional setup +0.124 ns (slow) and hold +0.114 ns (fast),
+       shift hold +0.114 ns (fast)
+   * - GDS
+     - KLayout
+     - pass, the five SRAMs placed as in the netlist and drawn down to the
+       base layers
+
+The Liberty models lie within the window of section 11 at every corner.
+The following table gives the least and greatest difference of model minus
+flat netlist over the 308 port slacks of each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 24 18 24
+
+   * - Corner
+     - Least (ps)
+     - Port
+     - Greatest (ps)
+     - Port
+   * - slow
+     - -8.2
+     - ``s_axi_wstrb[0]``
+     - +1.1
+     - ``scan_in[1]``
+   * - typical
+     - -5.5
+     - ``s_axi_araddr[2]``
+     - +1.1
+     - ``scan_in[2]``
+   * - fast
+     - -4.7
+     - ``s_axi_araddr[2]``
+     - +0.5
+     - ``scan_in[4]``

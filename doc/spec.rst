@@ -1833,18 +1833,22 @@ on a die of at most 2,750,000 um2. The following changes make it:
   as planned rather than by repair (section 11.8),
 - at least 8 spare flops sit on ``clk_axi`` leaves (section 11.9),
 - the flow's final timing reads output budgets as the sign-off does
-  (section 11.10).
+  (section 11.10),
+- idle pipelines of the loop, the CORDIC, the maximum search, the
+  accumulator and the front end take a clock edge only with valid data
+  (section 11.12).
 
 The requirements have every SRAM at 256 words. D0 departs from that by its
 own definition: its delay line and raw header are single 512-word macros,
 whose read takes 6.4 ns and needs a clock lead (section 11.4), and A0 to C1
 keep their 256-word macros.
 
-D0's RTL is C1's (A0's with the patches of A1 and C1) with five files of its
-own in ``d0/rtl``: the top level ``hdc``, the delay line ``hdc_delay``, the
-accumulator ``hdc_accum`` and the wrappers ``hdc_sram_line`` and
-``hdc_sram_hdr``. ``hdc_sram_raw`` is not used. The rest of C1's RTL is
-unchanged. A0 to C1 stay as released.
+D0's RTL is C1's (A0's with the patches of A1 and C1) with nine files of
+its own in ``d0/rtl``: the top level ``hdc``, the delay line ``hdc_delay``,
+the accumulator ``hdc_accum`` and the wrappers ``hdc_sram_line`` and
+``hdc_sram_hdr`` for the memories, and ``hdc_loop``, ``hdc_cordic``,
+``hdc_loop_max`` and ``hdc_frontend`` for the clock enables of section
+11.12. ``hdc_sram_raw`` is not used. The rest of C1's RTL is unchanged. A0 to C1 stay as released.
 
 11.2 Memories
 -------------
@@ -2013,8 +2017,9 @@ and write every four cycles count at 1.96 mW instead of 5.22 mW. D0's
 sign-off therefore adds to each macro the difference between its reads and
 writes as the workload makes them and the independent product
 (``scripts/sram_power.py``, ``signoff/hdc_d0_sram_power.toml``): 6.41 mW
-for the five macros from the workload of run 19. With it D0's power is
-48.5 mW against the goal of 47.0 mW (section 11.12). Counted the same way,
+for the five macros from the workload of run 19. With it D0 took 48.5 mW
+against the goal of 47.0 mW, and takes 38.5 mW with the clock enables of
+section 11.12. Counted the same way,
 B0 takes 47.9 mW and C1 54.5 mW against their goals of 47.0 and 53.7 mW,
 where their sign-off runs give 43.0 and 49.0 mW.
 
@@ -2104,26 +2109,26 @@ tree's first level was left to repair, which strung 15 or 16 buffers along
 it (section 9.7). In D0 the tree's top buffer stands at the centre of the
 tree's first level, and the wire to it gets a ``buf_8`` beside the
 multiplexer and one every 250 um after it, placed on the wire's path and
-kept from repair. The core reset's wire is 403 um long and takes 3
-buffers, the AXI reset's 63 um and 2. The following table gives the core
+kept from repair. The core reset's wire is 349 um long and takes 3
+buffers, the AXI reset's 70 um and 2. The following table gives the core
 reset's worst recovery path at the slow corner in D0's final layout, as
-the sign-off times it with the derates (run 19).
+the sign-off times it with the derates (run 20).
 
 ==========================================================  ======
 Item                                                        ns
 ==========================================================  ======
-Clock to the synchronizer's second flop                     1.449
-Flop's output, its buffer and the bypass multiplexer         0.724
-Buffers on the wire to the tree's top (3)                   0.473
-Tree, three levels                                          1.038
-Data arrival at the flop                                    3.684
-Capture: 7.142 + clock 1.318 - 0.21 + 0.034 pessimism       8.285
-Required, after the flop's recovery time of 0.266           8.019
-Slack                                                       4.335
+Clock to the synchronizer's second flop                     1.735
+Flop's output and the bypass multiplexer                    0.564
+Buffers on the wire to the tree's top (3)                   0.468
+Tree, three levels                                          1.060
+Data arrival at the flop                                    3.827
+Capture: 7.142 + clock 1.586 - 0.21 + 0.082 pessimism       8.600
+Required, after the flop's recovery time of 0.263           8.337
+Slack                                                       4.511
 ==========================================================  ======
 
 The wire takes 0.47 ns, where repair's buffers took 2.2 ns in C0. The
-worst removal slack is 0.422 ns at the fast corner (``u_axi.irq_en``).
+worst removal slack is 0.393 ns at the fast corner (``u_axi.irq_en``).
 
 11.9 Spares
 -----------
@@ -2196,14 +2201,38 @@ compares every output port cycle by cycle.
 ----------------
 
 D0's goal is B0's power, at most 47.0 mW with the workload's activity at
-the typical corner and 140 MHz. The sign-off's run 19 gives 42.1 mW, 0.9 mW
-under B0's 43.0 mW, with the macros' clock states weighed as independent.
-With each SRAM's reads and writes counted as the workload makes them
-(section 11.4) D0 takes 48.5 mW, 1.5 mW over the goal, and the goal stands
-open in the pending list with that figure. The SRAM accesses are fixed by
-the architecture, and D0's macros take 1.7 mW more than B0's, since a
-512-word access costs more than a 256-word one. The logic must therefore
-save the difference. Its free-running pipelines are the largest share that
-idles: of the 8,000 flops, 3,318 sit behind no clock gate, 1,233 of them in
-the loop, which works about a third of each frame.
+the typical corner and 140 MHz. D0's first layout (run 19) took 42.1 mW as
+the sign-off weighs the SRAMs and 48.5 mW with their accesses counted
+(section 11.4). The SRAM accesses are fixed by the architecture, and D0's
+macros take 1.7 mW more than B0's, since a 512-word access costs more than
+a 256-word one, so the logic had to save the difference.
 
+Of D0's 8,000 flops, 3,318 sat behind no clock gate, 1,233 of them in the
+loop, which works about a third of each frame, and most of the rest in the
+accumulator's read-modify-write pipeline, which works only on header
+symbols, and in the CORDIC. Synthesis gates few register enables in the
+full design, since an enable that depends on a register of the synchronized
+reset keeps its multiplexer. D0's own copies of ``hdc_loop``,
+``hdc_cordic``, ``hdc_loop_max`` and ``hdc_accum`` therefore clock each
+idle stage through an instantiated clock gate with the test enable, only
+when the stage before it holds valid data or its unit is busy, and
+``hdc_frontend`` passes the test enable to its CORDIC. Nothing that is read
+without its valid bit changes, and the old and new RTL give the same
+outputs at every edge of the 12 bench runs. The CORDIC's phase registers
+and the maximum search's position bits stay on the free clock, since their
+constant bits would otherwise defeat the sign-off's register compare. The
+following table gives the power in run 20 against run 19, with the SRAM
+accesses counted.
+
+================================  ==========  ==========
+Figure (mW)                       Run 19      Run 20
+================================  ==========  ==========
+Power                             48.52       38.51
+Clock tree                        8.73        6.69
+Sequential cells                  24.82       17.61
+Combinational cells               4.66        4.13
+SRAMs                             10.31       10.08
+================================  ==========  ==========
+
+6,117 flops now sit behind a clock gate. D0 meets the goal with 8.5 mW to
+spare.

@@ -24,7 +24,7 @@ CLASSES = [
     ("Decision sums and values", r"^u_loop\.u_decide\.(vlsnr_sum|value_low|value_high)\[", None),
     ("Transform", r"^u_loop\.transform\[", None),
     ("Loop products", r"^u_loop\.product_[iq]\[", None),
-    ("Derotator and arctangent", r"^(u_payload_derot\.prod_|u_loop\.u_cordic\.stage)", None),
+    ("Derotator and arctangent", r"^(u_payload_derot\.prod_|u_loop\.u_cordic\.(stage|g_stage))", None),
     ("Sample inputs", None, r"^smp_"),
     ("Symbol and header outputs", r"^(sym_|hdr_)", None),
     ("AXI and interrupt ports", r"^(s_axi_|irq)", r"^s_axi_"),
