@@ -2228,9 +2228,9 @@ accesses counted.
 Figure (mW)                       Run 19      Run 20
 ================================  ==========  ==========
 Power                             48.52       38.51
-Clock tree                        8.73        6.69
+Clock tree                        8.73        6.72
 Sequential cells                  24.82       17.61
-Combinational cells               4.66        4.13
+Combinational cells               4.66        4.11
 SRAMs                             10.31       10.08
 ================================  ==========  ==========
 

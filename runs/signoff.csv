@@ -89,3 +89,21 @@ hdc_c1,setup_slack_ns,0.155705
 hdc_c1,synth_cells,45442
 hdc_c1,timed_endpoints,35596
 hdc_c1,wire_length_um,2.75607e+06
+hdc_d0,bench_fill_max,36
+hdc_d0,bench_iterations_min,3
+hdc_d0,bench_latency_max,1900
+hdc_d0,bench_latency_min,1900
+hdc_d0,bench_samples_per_cycle,1
+hdc_d0,cell_area_um2,968369
+hdc_d0,core_area_um2,2.63599e+06
+hdc_d0,die_area_um2,2.71164e+06
+hdc_d0,excepted_endpoints,2310
+hdc_d0,exceptions,8
+hdc_d0,hold_slack_ns,0.11398
+hdc_d0,max_delays_ns,17
+hdc_d0,period_ns,7.142
+hdc_d0,power_mw,38.5126
+hdc_d0,setup_slack_ns,0.124272
+hdc_d0,synth_cells,44609
+hdc_d0,timed_endpoints,35036
+hdc_d0,wire_length_um,2.35102e+06
