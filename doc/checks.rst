@@ -275,3 +275,46 @@ C1's in run 17, it failed three of its nine items on both: the utilization,
 which then counts the filler cells, the scan chains, and the spares (C0's
 spare share over a cell area with fillers, and C1's wired spares as
 untied inputs). The cause of the scan chain item was not traced.
+
+6. Checks of revision D0
+========================
+
+D0 passes the floorplan, scan, four-state and strict antenna checks of
+the other full-layer revisions (``d0-check-floorplan`` with D0's row table
+of the specification, section 11.5, ``scan-check-d0``, ``xcheck-d0``,
+``antenna-strict-d0``) and the following checks of its own, each of which
+exits 1 on a miss. The following table gives them with their results in
+run 20 and the bad input that each was seen to fail on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Target
+     - Check and result in run 20
+     - Seen to fail on
+   * - ``d0-assertions``
+     - the one-port wrappers' and the accumulator's RTL checks: silent on
+       D0's RTL, firing on four copies with a wrong schedule; 6 of 6
+     - D0's RTL with the delay line written in phase 3, and a copy with
+       the checks deleted
+   * - ``d0-abort-sweep``
+     - D0's ports against C1's, cycle by cycle, with starts of frame from
+       H + 1,560 to H + 1,602 and at the iteration seams, ``CLEAR_SUMS``
+       and core resets in the loop's reads; 4 of 4 groups alike
+     - a copy whose start of frame no longer aborts the loop, and one
+       whose delay line is a cycle late
+   * - ``d0-sram-paths``
+     - every SRAM read and input path at placement, with the planned lead,
+       and on the tree; D0's global routing waits for it; met
+     - the planned lead set to 0 (``u_dly`` -0.178 ns, ``u_raw`` -0.142
+       ns at placement)
+   * - ``slack-agreement-d0``
+     - the flow's final slack against the sign-off's on every endpoint;
+       within 4 ps
+     - the bad tables of ``test-slack-agreement``
+   * - ``d0-sram-power``
+     - writes the SRAM access power of D0's sign-off from a D0 sign-off
+       run's enable duties; equal from run 19's and run 20's activity
+     - an activity without one macro's ``A_WEN``, and a macro list short
+       of ``u_sum1``
