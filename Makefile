@@ -178,6 +178,12 @@ test-xcheck:
 equivalence: $(PLACED).odb
 	$(EQUIV_RUN) $(PLACED).v $(BUILD)/synth_stages $(BUILD)/equivalence $(THREADS) $(RTL)
 
+# The final netlist against the RTL, with the synthesis stages as hints.
+# The sign-off's own compare of the two leaves some hundred points to random
+# cycles (run 21, section 4); this proof covers them.
+final-equivalence: $(FINAL).odb
+	$(EQUIV_RUN) $(FINAL).v $(BUILD)/synth_stages $(BUILD)/final_equivalence $(THREADS) $(RTL)
+
 early: $(PLACED).odb
 	signoff run $(CONFIG) --early $(PLACED).def --out build/signoff/$(basename $(notdir $(CONFIG))).early
 
@@ -272,7 +278,12 @@ SIGNOFF_LONG = \
     base-layers              4  4    -         gds,a1-all \
     base-layers-c1           4  4    -         c1-all     \
     c0-fill-timing           5  2    c0-bench  c0-gds     \
-    c1-equivalence           5  4    c1-bench  c1-all
+    c1-equivalence           5  4    c1-bench  c1-all     \
+    final-equivalence        5  4    -         gds        \
+    a1-equivalence           5  4    -         a1-all     \
+    b0-final-equivalence     5  4    b0-bench  b0-gds     \
+    c0-final-equivalence     5  4    c0-bench  c0-gds     \
+    d0-final-equivalence     5  4    d0-bench  d0-gds
 
 # Hand-off views
 SIGNOFF_VIEWS = \

@@ -318,3 +318,53 @@ run 20 and the bad input that each was seen to fail on.
        run's enable duties; equal from run 19's and run 20's activity
      - an activity without one macro's ``A_WEN``, and a macro list short
        of ``u_sum1``
+
+7. Final netlists against the RTL
+=================================
+
+The sign-off's compare of the final netlist with the RTL (``rtl``) passes
+on every revision, but notes that it is not a full proof: in run 21, 238 to
+370 of about 25,000 compare points, registers fed by the multipliers of the
+loop, the payload derotator, the header FIFO's rotation and the
+accumulator, rested on 20,000 random cycles, and the count differed between
+two runs of one netlist (``runs/run_021.rst``, section 4). The project's
+equivalence check therefore proves each final netlist equal to its
+revision's RTL, with the revision's synthesis stages as hints, ``scan_en``
+held at 0 and the scan outputs taken off both designs, as ``a1-equivalence``
+and ``c1-equivalence`` already did for A1 and C1. Each target exits 0 only
+on a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Target
+     - Netlist
+     - Result on run 21's build
+   * - ``final-equivalence``
+     - A0's ``build/flow/6_final.v``
+     - equivalent, certificate accepted
+   * - ``a1-equivalence``
+     - A1's final netlist
+     - equivalent, certificate accepted
+   * - ``b0-final-equivalence``
+     - B0's final netlist
+     - equivalent, certificate accepted
+   * - ``c0-final-equivalence``
+     - C0's final netlist
+     - equivalent, certificate accepted
+   * - ``c1-equivalence``
+     - C1's final netlist
+     - equivalent, certificate accepted (a step of run 21)
+   * - ``d0-final-equivalence``
+     - D0's final netlist
+     - equivalent, certificate accepted
+
+Run 21's ``make signoff`` ran ``c1-equivalence`` as one of its steps. The
+other five targets were run after it, on its build, whose layouts are
+those that commit 6b278a8 builds, and ``make signoff`` runs them as steps from the commit that adds
+them. On a copy of D0's final netlist with one XOR of the payload
+derotator's ``prod_is`` sum made an XNOR, the check gave no proof and exited
+2 (no relation between the registers was found), so the target fails on
+it. As for A1's wrong netlists (``eco/README.rst``), the checker reports no
+proof there rather than a counterexample.
