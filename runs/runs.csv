@@ -19,3 +19,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 18,2026-12-24,ec00292,routed and filled (A0 A1 B0 C0 C1 signed off; C1 an ECO on C0 with goals met; release runs pass; C1 hand-off after the Makefile fix; release 4.0),0.156,0.000,0.103,1,0,994716
 19,2026-12-24,7de9754,routed and filled (D0 first layout; sign-off FAIL on drc NW.b1 beside u_raw and the first record; SRAM access power counted after it),0.096,0.000,0.112,1,27,971315
 20,2026-12-25,c1af4e3,routed and filled (D0 signed off and recorded after the well keep-outs and the clock enables; own checks pass),0.124,0.000,0.114,1,0,968369
+21,2026-12-25,6b278a8,routed and filled (clean make signoff of six revisions: 74 of 74 steps in 174 min; all six signed off and released; release 5.0),0.124,0.000,0.114,1,0,968369
