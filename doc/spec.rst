@@ -2236,3 +2236,26 @@ SRAMs                             10.31       10.08
 
 6,117 flops now sit behind a clock gate. D0 meets the goal with 8.5 mW to
 spare.
+
+11.13 Run time of the sign-off
+------------------------------
+
+``make signoff`` took 244 minutes for five revisions in run 18, with its
+steps one after another, and a sixth revision would have put it past five
+hours. Its bar for six revisions is 4 hours on the project's machine (15
+cores, 47 GB). ``make signoff`` therefore runs its steps side by side
+(``scripts/run_steps.py``): each step names the cores it keeps busy, its
+peak memory, the scratch folders it takes in turn with others, and the
+steps whose results it reads, and starts once those have passed and its
+cores and memory fit within 15 cores and 40 GB beside the running steps,
+longest first. The flows of A0 to C1 keep the thread counts at which their
+released layouts were built, so no released layout changes.
+
+Run 21 ran a clean checkout's ``make signoff`` of the six revisions this
+way: 74 of 74 steps passed in 174 minutes, against 172 predicted from run
+18's step times. The six flows ended within 12 minutes, two sign-off runs at a time
+ran from the second to the 119th minute beside the long checks, and the
+six release runs two at a time for 52 minutes. The least free memory seen
+was 7.3 GB of 47 GB. The final DEF and netlists of A0 to C1 were those of
+runs 16 and 17. The run record (``runs/run_021.rst``) gives the schedule and
+each step's start, end and time.
