@@ -122,8 +122,9 @@ max    = 56
 # ---------------------------------------------------------------------------
 
 [[goal]]
-figure = "die_area_um2"              # at most B0's less 73,177 um2
-max    = 2750000
+figure = "die_area_um2"              # D0's frozen outline, 2,314.08 x 1,171.80 um (the ceiling was 2,750,000)
+min    = 2711638
+max    = 2711639
 
 [[goal]]
 figure = "cell_area_um2"             # standard cells of the final layout, fill left out
