@@ -39,7 +39,7 @@ export FLOW_ROUTED := $(ROUTED)
 # A revision's layout folder is written only with that revision's settings
 # (b0-TARGET, c0-TARGET), and any other folder only with the settings that
 # first wrote it, so that a target called without them stops here.
-REVISION_FOLDERS := a0:build/flow b0:$(B0_BUILD) c0:$(C0_BUILD) d0:build/d0/flow
+REVISION_FOLDERS := a0:build/flow b0:$(B0_BUILD) c0:$(C0_BUILD) d0:build/d0/flow c2:build/c2/flow
 $(foreach pair,$(REVISION_FOLDERS),$(if $(filter $(abspath $(lastword $(subst :, ,$(pair)))),$(abspath $(BUILD))),\
     $(if $(filter $(firstword $(subst :, ,$(pair))),$(REVISION)),,\
         $(error $(BUILD) is revision $(firstword $(subst :, ,$(pair)))'s folder, and these are $(REVISION)'s settings))))
@@ -808,3 +808,4 @@ clean:
 FORCE:
 
 include d0/Makefile.inc
+include c2/Makefile.inc

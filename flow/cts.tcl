@@ -132,6 +132,7 @@ if {$sram_clock_lead > 0} {
     foreach sram [sram_instances] {
         set clock_pin [$sram findITerm A_CLK]
         set registers [read_register_clocks $sram]
+        if {![llength $registers]} { error "[$sram getName]: no register loads its read data" }
         set levels 0
         while 1 {
             estimate_parasitics -placement

@@ -49,6 +49,7 @@ def main():
     libraries = {}
     rows = []
     added = collections.defaultdict(list)
+    idle_wen = []
     for instance in sorted(found):
         size = masters[instance]
         if size not in libraries:
@@ -58,10 +59,17 @@ def main():
         energy = {state: library.energy(cell, "A_CLK", when)[0] for state, when in STATES.items()}
         men, wen, ren = (found[instance][pin] for pin in ("A_MEN", "A_WEN", "A_REN"))
 
-        # The wrappers raise A_MEN exactly when A_REN or A_WEN is high and
-        # never both, so the states follow from the two duties alone. Taken
-        # as independent pins, the same duties give the products below.
-        exact = ren * energy["read"] + wen * energy["write"]
+        # The wrappers raise A_MEN only with a read (A_REN, never with A_WEN)
+        # or a write, so A_MEN without A_REN is a write. A_WEN may stay high
+        # in idle cycles (C1's wrappers), which is the write-idle state.
+        # Taken as independent pins, the same duties give the products below.
+        writes = men - ren
+        write_idle = wen - writes
+        if ren > men + 1e-6 or write_idle < -1e-6:
+            raise SystemExit(f"sram_power: {instance}: A_MEN {men}, A_REN {ren}, A_WEN {wen} fit no wrapper")
+        write_idle = max(write_idle, 0.0)
+        idle_wen.append(write_idle)
+        exact = ren * energy["read"] + writes * energy["write"] + write_idle * energy["write_idle"]
         independent = (men * (1 - wen) * ren * energy["read"] + men * wen * (1 - ren) * energy["write"]
                        + (1 - men) * wen * (1 - ren) * energy["write_idle"]
                        + (1 - men) * (1 - wen) * (1 - ren) * energy["idle"])
@@ -84,7 +92,10 @@ def main():
                       "# The sign-off weighs each SRAM clock state by its enables' duties taken as\n"
                       "# independent. The wrappers raise A_MEN with A_REN or A_WEN and never both,\n"
                       "# so each macro gets the difference to its reads and writes counted as they\n"
-                      "# happen (the mean over instances of one macro).\n\n[power]\n")
+                      "# happen (the mean over instances of one macro).\n")
+            if max(idle_wen) > 0:
+                out.write("# A_WEN also stays high in idle cycles, which count as the write-idle state.\n")
+            out.write("\n[power]\n")
             for size, values in sorted(added.items()):
                 out.write(f'macro_mw."RM_IHPSG13_1P_{size}_c2_bm_bist" = {sum(values) / len(values):.4f}\n')
     return 0
