@@ -612,6 +612,18 @@ if {$reset_fanout > 0} {
     }
 }
 
+# ---- Repair after the moves -----------------------------------------------
+
+# Where a revision sets stitch_repair, the nets that the moves above
+# lengthened, such as those from read registers taken to their SRAM's pins,
+# are buffered before placement's timing is judged.
+if {[info exists stitch_repair] && $stitch_repair} {
+    set_routing_layers -signal $signal_layers
+    estimate_parasitics -placement
+    set_max_transition $data_slew [current_design]
+    repair_design
+}
+
 # ---- Legal places ---------------------------------------------------------
 
 # Global placement leaves some repair buffers in the SRAM channels, and the

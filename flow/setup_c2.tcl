@@ -47,6 +47,16 @@ proc read_stage {name} {
 # and leads each SRAM's clock over their mean (specification, section 12)
 set sram_capture_at_pins 1
 
+# Their output nets, now long, are buffered at the same stage
+set stitch_repair 1
+
+# ---- Clock gates ----------------------------------------------------------
+
+# Placement repairs no setup, so before routing the loop's classes may miss
+# by this much at placement, and must be met on the clock tree
+# (specification, section 12.4). Every gate enable must be met at both.
+set gate_place_allowance 0.25
+
 # ---- Resets ---------------------------------------------------------------
 
 # The wire from each synchronizer to its tree's top gets a buffer every
