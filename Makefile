@@ -210,9 +210,9 @@ SIGNOFF_B0_ARGS ?=
 SIGNOFF_C0_ARGS ?=
 SIGNOFF_C1_ARGS ?=
 RECORDING       := $(words $(filter --record,$(SIGNOFF_ARGS) $(SIGNOFF_A1_ARGS) $(SIGNOFF_B0_ARGS) $(SIGNOFF_C0_ARGS) \
-                       $(SIGNOFF_C1_ARGS) $(SIGNOFF_D0_ARGS)))
+                       $(SIGNOFF_C1_ARGS) $(SIGNOFF_D0_ARGS) $(SIGNOFF_C2_ARGS)))
 SIGNOFF_JOBS    := $(if $(filter 0 1,$(RECORDING)),2,1)
-REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0 $(DESIGN)_c0 $(DESIGN)_c1 $(DESIGN)_d0
+REVISION_NAMES  := $(DESIGN) $(DESIGN)_a1 $(DESIGN)_b0 $(DESIGN)_c0 $(DESIGN)_c1 $(DESIGN)_d0 $(DESIGN)_c2
 
 .PHONY: signoff-runs signoff-run-a1 signoff-run-b0 signoff-run-c0 scan-check-a1 scan-check-b0 scan-check-c0 \
         xcheck-a1 xcheck-b0 xcheck-c0 slack-agreement-c0 pins-c0 test-pins release a1-all
@@ -243,12 +243,13 @@ SIGNOFF_RUNS = \
     signoff-run-c0           5  15   $(call record,$(SIGNOFF_C0_ARGS))  c0-gds \
     signoff-run-d0           5  15   $(call record,$(SIGNOFF_D0_ARGS))  d0-gds \
     signoff-run-a1           5  15   $(call record,$(SIGNOFF_A1_ARGS))  a1-all \
-    signoff-run-c1           5  15   $(call record,$(SIGNOFF_C1_ARGS))  c1-all
+    signoff-run-c1           5  15   $(call record,$(SIGNOFF_C1_ARGS))  c1-all \
+    signoff-run-c2           5  15   $(call record,$(SIGNOFF_C2_ARGS))  c2-gds
 
 # Release runs
 # A release run leaves out the kit's extra DRC rules and keeps more cores
 # busy for a shorter time, so two go side by side, as in run 18.
-SIGNOFF_RUN_LIST = signoff-run,signoff-run-a1,signoff-run-b0,signoff-run-c0,signoff-run-c1,signoff-run-d0
+SIGNOFF_RUN_LIST = signoff-run,signoff-run-a1,signoff-run-b0,signoff-run-c0,signoff-run-c1,signoff-run-d0,signoff-run-c2
 SIGNOFF_RELEASES = \
     release-ready            0  0    -  $(SIGNOFF_RUN_LIST)               \
     $(foreach name,$(REVISION_NAMES),release-$(name) 7 8 - release-ready)
@@ -263,7 +264,8 @@ SIGNOFF_FLOWS = \
     c0-gds                   5  2    c0-bench  -      \
     d0-gds                   5  2    d0-bench  -      \
     a1-all                   5  2    -         gds    \
-    c1-all                   5  2    c1-bench  c0-gds
+    c1-all                   5  2    c1-bench  c0-gds \
+    c2-gds                   5  2    c2-bench  -
 
 # Long checks
 SIGNOFF_LONG = \
@@ -274,6 +276,7 @@ SIGNOFF_LONG = \
     antenna-strict-d0        4  3.5  -         d0-gds     \
     antenna-strict-a1        4  3.5  -         a1-all     \
     antenna-strict-c1        4  3.5  -         c1-all     \
+    antenna-strict-c2        4  3.5  -         c2-gds     \
     test-base-layers         4  4    -         gds        \
     base-layers              4  4    -         gds,a1-all \
     base-layers-c1           4  4    -         c1-all     \
@@ -283,7 +286,8 @@ SIGNOFF_LONG = \
     a1-equivalence           5  4    -         a1-all     \
     b0-final-equivalence     5  4    b0-bench  b0-gds     \
     c0-final-equivalence     5  4    c0-bench  c0-gds     \
-    d0-final-equivalence     5  4    d0-bench  d0-gds
+    d0-final-equivalence     5  4    d0-bench  d0-gds     \
+    c2-final-equivalence     5  4    c2-bench  c2-gds
 
 # Hand-off views
 SIGNOFF_VIEWS = \
@@ -293,19 +297,23 @@ SIGNOFF_VIEWS = \
     handoff-c0               4  1    -  c0-gds                \
     handoff-c1               4  1    -  c1-all                \
     handoff-d0               4  1    -  d0-gds                \
+    handoff-c2               4  1    -  c2-gds                \
     handoff-check-a0         4  1    -  handoff-a0            \
     handoff-check-a1         4  1    -  handoff-a1            \
     handoff-check-b0         4  1    -  handoff-b0            \
     handoff-check-c0         4  1    -  handoff-c0            \
     handoff-check-c1         4  1    -  handoff-c1            \
     handoff-check-d0         4  1    -  handoff-d0            \
+    handoff-check-c2         4  1    -  handoff-c2            \
     clock-report-a0          4  1    -  handoff-a0            \
     clock-report-b0          4  1    -  handoff-b0            \
     clock-report-c0          4  1    -  handoff-c0            \
     clock-report-c1          4  1    -  handoff-c1            \
     clock-report-d0          4  1    -  handoff-d0            \
+    clock-report-c2          4  1    -  handoff-c2            \
     pins-c0                  1  1    -  handoff-b0,handoff-c0 \
     pins-c1                  1  1    -  handoff-c0,handoff-c1 \
+    pins-c2                  1  1    -  handoff-c0,handoff-c2 \
     test-pins                1  1    -  handoff-b0
 
 # Short checks
@@ -314,6 +322,7 @@ SIGNOFF_SHORT = \
     b0-check-floorplan       2  1    b0-bench  b0-gds         \
     c0-check-floorplan       2  1    c0-bench  c0-gds         \
     d0-check-floorplan       2  1    d0-bench  d0-gds         \
+    c2-check-floorplan       2  1    c2-bench  c2-gds         \
     d0-assertions            4  2    d0-bench  d0-gds         \
     d0-abort-sweep           4  2    d0-bench,c1-bench  c1-all \
     d0-sram-paths            4  1    -         d0-gds         \
@@ -323,16 +332,20 @@ SIGNOFF_SHORT = \
     scan-check-c0            5  2    -         c0-gds         \
     scan-check-c1            5  2    -         c1-all         \
     scan-check-d0            5  2    -         d0-gds         \
+    scan-check-c2            5  2    -         c2-gds         \
     xcheck                   5  2    -         gds            \
     xcheck-a1                5  2    -         a1-all         \
     xcheck-b0                5  2    -         b0-gds         \
     xcheck-c0                5  2    -         c0-gds         \
     xcheck-c1                5  2    -         c1-all         \
     xcheck-d0                5  2    -         d0-gds         \
+    xcheck-c2                5  2    -         c2-gds         \
+    c2-sram-paths            4  1    -         c2-gds         \
     c1-timing                4  1    -         c1-all         \
     slack-agreement-c0       1  1    -         signoff-run-c0 \
     test-slack-agreement     1  1    -         signoff-run-c0 \
-    slack-agreement-d0       1  1    -         signoff-run-d0
+    slack-agreement-d0       1  1    -         signoff-run-d0 \
+    slack-agreement-c2       1  1    -         signoff-run-c2
 
 SIGNOFF_STEPS = $(SIGNOFF_RUNS) $(SIGNOFF_RELEASES) $(SIGNOFF_FLOWS) $(SIGNOFF_LONG) $(SIGNOFF_VIEWS) $(SIGNOFF_SHORT)
 
@@ -407,6 +420,10 @@ test-slack-agreement:
 pins-c0:
 	$(PYTHON) scripts/compare_pins.py $(HANDOFF)/b0/hdc.lef $(HANDOFF)/c0/hdc.lef
 
+# C2's LEF pins and outline equal C0's.
+pins-c2:
+	$(PYTHON) scripts/compare_pins.py $(HANDOFF)/c0/hdc.lef $(HANDOFF)/c2/hdc.lef
+
 test-pins:
 	$(PYTHON) tests/compare_pins/run.py --lef $(HANDOFF)/b0/hdc.lef --work build/compare_pins
 
@@ -440,12 +457,12 @@ power-sources: $(FINAL).odb
 HANDOFF      := build/handoff
 REVISIONS    := a0 $(if $(wildcard build/a1/flow/6_final.odb),a1) $(if $(wildcard $(B0_BUILD)/6_final.odb),b0) \
                 $(if $(wildcard $(C0_BUILD)/6_final.odb),c0) $(if $(wildcard $(C1_FLOW)/6_final.odb),c1) \
-                $(if $(wildcard build/d0/flow/6_final.odb),d0)
+                $(if $(wildcard build/d0/flow/6_final.odb),d0) $(if $(wildcard build/c2/flow/6_final.odb),c2)
 VIEW_CORNERS := slow typ fast
 
-.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-d0 handoff-check-a0 \
-        handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1 handoff-check-d0 clock-report base-layers \
-        test-base-layers
+.PHONY: handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-d0 handoff-c2 \
+        handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1 handoff-check-d0 \
+        handoff-check-c2 clock-report base-layers test-base-layers
 
 handoff-a0 handoff-check-a0: REVISION_FLOW = $(BUILD)
 handoff-a1 handoff-check-a1: REVISION_FLOW = build/a1/flow
@@ -454,10 +471,12 @@ handoff-c0 handoff-check-c0: REVISION_FLOW = $(C0_BUILD)
 handoff-c1 handoff-check-c1: REVISION_FLOW = $(C1_FLOW)
 handoff-d0 handoff-check-d0: REVISION_FLOW = build/d0/flow
 handoff-d0 handoff-check-d0 clock-report-d0: export FLOW_SETTINGS = flow/setup_d0.tcl
+handoff-c2 handoff-check-c2: REVISION_FLOW = build/c2/flow
+handoff-c2 handoff-check-c2 clock-report-c2: export FLOW_SETTINGS = flow/setup_c2.tcl
 handoff-c0 handoff-check-c0 clock-report-c0 handoff-c1 handoff-check-c1 clock-report-c1: export FLOW_SETTINGS = $(C0_SETTINGS)
 handoff handoff-check handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-check-a0 handoff-check-a1 \
 handoff-check-b0 handoff-check-c0 handoff-check-c1 clock-report clock-report-a0 clock-report-b0 clock-report-c0 \
-clock-report-c1 handoff-d0 handoff-check-d0 clock-report-d0 \
+clock-report-c1 handoff-d0 handoff-check-d0 clock-report-d0 handoff-c2 handoff-check-c2 clock-report-c2 \
 base-layers test-base-layers: THREADS = 4
 
 handoff: $(addprefix handoff-,$(REVISIONS))
@@ -465,7 +484,7 @@ handoff-check: $(addprefix handoff-check-,$(REVISIONS))
 
 # The views come from a copy of the revision's final database, so that a
 # flow run meanwhile cannot mix two layouts in them.
-handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-d0: handoff-%:
+handoff-a0 handoff-a1 handoff-b0 handoff-c0 handoff-c1 handoff-d0 handoff-c2: handoff-%:
 	@for file in 6_final.odb 6_final.v 6_final.gds; do \
 	    test -f $(REVISION_FLOW)/$$file || { echo "handoff-$*: $(REVISION_FLOW)/$$file is missing"; exit 1; }; \
 	done
@@ -507,7 +526,8 @@ check_line    = printf '%-9s %-15s %-7s %-5s %s\n' $(1) >> $(HANDOFF)/$*/check.t
 check_session = $(2) > $(HANDOFF)/$*/work/logs/$(1).log 2>&1 \
                 || { failed=1; $(call check_line,session $(1) - fail "see work/logs/$(1).log"); };
 
-handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1 handoff-check-d0: handoff-check-%:
+handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-check-c1 handoff-check-d0 \
+handoff-check-c2: handoff-check-%:
 	@for view in $(HANDOFF_VIEWS) $(if $(filter a1,$*),eco/README.rst) $(if $(filter c1,$*),eco/c1.rst); do \
 	    test -f $(HANDOFF)/$*/$$view \
 	        || { echo "handoff-check-$*: $(HANDOFF)/$*/$$view is missing (make handoff)"; exit 1; }; \
@@ -534,10 +554,10 @@ handoff-check-a0 handoff-check-a1 handoff-check-b0 handoff-check-c0 handoff-chec
 
 # The report reads a revision's hand-off folder as make handoff left it:
 # clock-report for A0, clock-report-b0 for B0 (A1 has A0's trees).
-.PHONY: clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1 clock-report-d0
+.PHONY: clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1 clock-report-d0 clock-report-c2
 clock-report: clock-report-a0
 
-clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1 clock-report-d0: clock-report-%:
+clock-report-a0 clock-report-b0 clock-report-c0 clock-report-c1 clock-report-d0 clock-report-c2: clock-report-%:
 	@test -f $(HANDOFF)/$*/work/6_final.odb -a -f $(HANDOFF)/$*/hdc_slow.spef \
 	    || { echo "clock-report-$*: $(HANDOFF)/$* is not built (make handoff-$*)"; exit 1; }
 	rm -f $(HANDOFF)/$*/work/clock_insertion.txt

@@ -21,6 +21,7 @@ import sys
 CLASSES = [
     ("SRAM read registers", r"^u_(sum|raw|dly|pilot)\d*\.q\[", None),
     ("SRAM inputs", r"\.u_macro/", None),
+    ("Clock gate enables", r"/GATE$", None),
     ("Decision sums and values", r"^u_loop\.u_decide\.(vlsnr_sum|value_low|value_high)\[", None),
     ("Transform", r"^u_loop\.transform\[", None),
     ("Loop products", r"^u_loop\.product_[iq]\[", None),
