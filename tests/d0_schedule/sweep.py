@@ -66,9 +66,9 @@ def spans(offsets):
 
 # ---- One run --------------------------------------------------------------
 
-def simulate(args, design, rtl, group):
-    """Runs the bench on one design's RTL and returns its cases, trace and
-    problems."""
+def simulate(args, design, rtl, group, extra=()):
+    """Runs the bench on one design's RTL, with any extra sources, and
+    returns its cases, trace and problems."""
     work = args.work / group / design
     work.mkdir(parents=True, exist_ok=True)
     trace = work / "trace.txt"
@@ -84,6 +84,7 @@ def simulate(args, design, rtl, group):
     lines += [f"-v {SRAM / 'RM_IHPSG13_1P_core_behavioral_bm_bist.v'}"]
     lines += [f"-v {library}" for library in CELLS]
     lines += [str(source.resolve()) for source in sources]
+    lines += [str(source) for source in extra]
     lines += [str(here / "sweep_tb.sv"), f"+group={group}", f"+trace={trace}"]
     files = work / "files.f"
     files.write_text("\n".join(lines) + "\n")
@@ -187,16 +188,16 @@ def before(cases, cycle):
 
 # ---- Cases ----------------------------------------------------------------
 
-def check_cases(group, d0, c1):
+def check_cases(group, d0, c1, groups=GROUPS, names=("D0", "C1")):
     problems = []
     if d0["cases"] != c1["cases"]:
-        problems.append("D0's and C1's runs report different cases")
+        problems.append(f"{names[0]}'s and {names[1]}'s runs report different cases")
     found = {}
     for _, kind, offset, loop in d0["cases"]:
         found.setdefault(kind, []).append(offset)
         if kind in INSIDE and loop != "busy":
             problems.append(f"{kind} at H + {offset:,} with the loop idle")
-    for kind, offsets in GROUPS[group].items():
+    for kind, offsets in groups[group].items():
         seen = found.pop(kind, [])
         fixed = sorted(offset for offset in offsets if offset is not None)
         if len(seen) != len(offsets) or (fixed and sorted(seen) != fixed):

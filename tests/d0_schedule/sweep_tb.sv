@@ -14,6 +14,8 @@ module sweep_tb;
 
   localparam int ClearOffsets [4] = '{200, 800, 1300, 1565};
   localparam int ResetOffsets [4] = '{300, 1000, 1575, 1580};
+  localparam int ScanOffsets  [5] = '{5, 300, 1575, 1700, 2500};
+  localparam int ScanCycles   [5] = '{1, 8, 3, 40, 16};
 
   localparam logic [11:0] Layout  = 12'h010;
   localparam logic [11:0] Commit  = 12'h01C;
@@ -41,6 +43,9 @@ module sweep_tb;
   logic [11:0] araddr = '0;
   logic        arvalid = 1'b0;
   logic        rready = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
 
   logic [7:0]  sym_i;
   logic [7:0]  sym_q;
@@ -100,9 +105,9 @@ module sweep_tb;
     .s_axi_rvalid  (rvalid),
     .s_axi_rready  (rready),
     .irq           (irq),
-    .scan_en       (1'b0),
-    .scan_mode     (1'b0),
-    .scan_in       (8'd0),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -301,6 +306,26 @@ module sweep_tb;
     request(Commit, 32'h1);
   endtask
 
+  // The scan enable opens every clock gate for the given cycles, with
+  // scan_mode too where asked. scan_in takes a sequence of its own, so that
+  // the samples stay those of the other groups.
+  logic [7:0] scan_random = 8'hA5;
+
+  task automatic scan_at(int offset, int cycles, bit mode);
+    wait_header(offset);
+    note("scan shift");
+    scan_en = 1'b1;
+    scan_mode = mode;
+    repeat (cycles) begin
+      scan_random = {scan_random[6:0], scan_random[7] ^ scan_random[5] ^ scan_random[4] ^ scan_random[3]};
+      scan_in = scan_random;
+      next_cycle();
+    end
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+  endtask
+
   // ---- Run -----------------------------------------------------------------
 
   initial begin
@@ -365,6 +390,22 @@ module sweep_tb;
           join
           frame(FullFrame);
         end
+      end
+
+      // An offset past the frame's end falls in the next frame's header.
+      "scan": begin
+        frame(FullFrame);
+        foreach (ScanOffsets[s])
+          fork
+            begin
+              frame(FullFrame);
+              if (ScanOffsets[s] > FullFrame - Header)
+                frame(FullFrame);
+            end
+            scan_at(ScanOffsets[s], ScanCycles[s], s == 3);
+          join
+        frame(FullFrame);
+        frame(FullFrame);
       end
 
       default:
