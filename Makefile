@@ -341,11 +341,18 @@ SIGNOFF_SHORT = \
     xcheck-d0                5  2    -         d0-gds         \
     xcheck-c2                5  2    -         c2-gds         \
     c2-sram-paths            4  1    -         c2-gds         \
+    c2-gate-paths            4  1    -         c2-gds         \
+    c2-gated-paths           4  1    -         c2-gds         \
+    c2-port-compare          4  2    c2-bench,c1-bench  c2-gds,c1-all \
+    c2-gate-mutants          4  2    c2-bench,c1-bench  c2-gds,c1-all \
+    test-c2-gates            4  2    c2-bench,c1-bench  c2-gds,c1-all \
     c1-timing                4  1    -         c1-all         \
     slack-agreement-c0       1  1    -         signoff-run-c0 \
     test-slack-agreement     1  1    -         signoff-run-c0 \
     slack-agreement-d0       1  1    -         signoff-run-d0 \
-    slack-agreement-c2       1  1    -         signoff-run-c2
+    slack-agreement-c2       1  1    -         signoff-run-c2 \
+    c1-power-attribution     4  1    -         signoff-run-c1 \
+    c2-power-attribution     4  1    -         signoff-run-c2
 
 SIGNOFF_STEPS = $(SIGNOFF_RUNS) $(SIGNOFF_RELEASES) $(SIGNOFF_FLOWS) $(SIGNOFF_LONG) $(SIGNOFF_VIEWS) $(SIGNOFF_SHORT)
 
@@ -808,7 +815,8 @@ ci-flow: $(REPORTS)/place_summary.txt check-floorplan
 .PHONY: test-revision-guard
 test-revision-guard:
 	@for call in "BUILD=$(B0_BUILD) place" "BUILD=$(C0_BUILD) picture" "BUILD=$(D0_BUILD) place" \
-	             "BUILD=build/flow REVISION=b0 place" "BUILD=$(C0_BUILD) REVISION=d0 place"; do \
+	             "BUILD=build/flow REVISION=b0 place" "BUILD=$(C0_BUILD) REVISION=d0 place" \
+	             "BUILD=$(C2_BUILD) place" "BUILD=$(C0_BUILD) REVISION=c2 place"; do \
 	    if $(MAKE) --no-print-directory -n $$call > build/revision_guard.log 2>&1; then \
 	        echo "test-revision-guard: make $$call was not stopped"; exit 1; \
 	    fi; \
@@ -820,7 +828,7 @@ test-revision-guard:
 ci:
 	@$(PYTHON) scripts/run_steps.py bench ci-flow equivalence early b0-ci-flow b0-equivalence b0-early \
 	    c0-ci-flow c0-equivalence c0-early c1-bench-check d0-bench-check d0-ci-flow d0-equivalence d0-early \
-	    d0-assertions d0-abort-sweep test-revision-guard
+	    d0-assertions d0-abort-sweep c2-bench-check c2-ci-flow c2-port-compare test-revision-guard
 
 clean:
 	rm -rf $(BUILD)
