@@ -102,7 +102,6 @@ set classes [list \
     free->free   [list -from $clock_pins(free)  -to $data_pins(free)] \
     enable       [list -to $gate_enables]]
 
-set delays [expr {$corner eq "slow" ? {max min} : {min}}]
 set table [open $build/reports/gate_crossings_$corner.txt w]
 puts $table [format "registers gated %d, free %d; clock gates %d" [llength [dict get $registers gated]] \
                  [llength [dict get $registers free]] [llength $clock_gates]]
@@ -113,10 +112,6 @@ foreach {class points} $classes {
     set row [list $class $corner]
     set ends {}
     foreach delay {max min} {
-        if {$delay ni $delays} {
-            lappend row - -
-            continue
-        }
         set paths [find_timing_paths {*}$points -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
         if {![llength $paths]} { error "gated_paths: no $delay path in class $class at $corner" }
         set worst ""

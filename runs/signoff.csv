@@ -89,6 +89,24 @@ hdc_c1,setup_slack_ns,0.155705
 hdc_c1,synth_cells,45442
 hdc_c1,timed_endpoints,35596
 hdc_c1,wire_length_um,2.75607e+06
+hdc_c2,bench_fill_max,36
+hdc_c2,bench_iterations_min,3
+hdc_c2,bench_latency_max,1900
+hdc_c2,bench_latency_min,1900
+hdc_c2,bench_samples_per_cycle,1
+hdc_c2,cell_area_um2,999562
+hdc_c2,core_area_um2,2.74595e+06
+hdc_c2,die_area_um2,2.82318e+06
+hdc_c2,excepted_endpoints,2312
+hdc_c2,exceptions,8
+hdc_c2,hold_slack_ns,0.10881
+hdc_c2,max_delays_ns,16.1
+hdc_c2,period_ns,6.25
+hdc_c2,power_mw,43.4099
+hdc_c2,setup_slack_ns,0.104279
+hdc_c2,synth_cells,45447
+hdc_c2,timed_endpoints,35670
+hdc_c2,wire_length_um,2.80426e+06
 hdc_d0,bench_fill_max,36
 hdc_d0,bench_iterations_min,3
 hdc_d0,bench_latency_max,1900
