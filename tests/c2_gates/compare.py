@@ -25,6 +25,7 @@ import sweep  # noqa: E402
 
 BENCH_TOP = "hdc_tb"
 TRACE_TOP = here / "port_trace.sv"
+QUEUE_TOP = here / "queue_trace.sv"
 
 # The bench releases its first resets within its first 36 cycles. Before
 # that a domain held in reset may show unknown ports, in both designs alike.
@@ -35,6 +36,11 @@ GROUPS = dict(sweep.GROUPS, scan={"scan shift": [5, 300, 1575, 1700, 2500]})
 BENCH_END = re.compile(r"^port trace: (\d+) core cycles$")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b")
 PROBE = re.compile(r"^mutant probe: (\d+) first cycles$")
+QUEUE = re.compile(r"^queue trace: (\d+) cycles held, first in cycle (-?\d+)$")
+
+# Bench runs whose stimulus must make a word operation wait in the
+# accumulator's issue queue. No other run reaches it.
+QUEUE_RUNS = {"framing"}
 
 
 class Run:
@@ -116,7 +122,7 @@ def simulate(sim, label, rtl, run, bench_files, work, timeout, extra=None):
     trace = folder / "trace.txt"
     trace.unlink(missing_ok=True)
     result = {"trace": trace, "traced": 0, "problems": [], "seconds": 0.0, "verdict": "none", "probe": None,
-              "cases": []}
+              "queue": None, "cases": []}
 
     sources = sorted(pathlib.Path(rtl).glob("*.sv"))
     if not sources:
@@ -128,7 +134,7 @@ def simulate(sim, label, rtl, run, bench_files, work, timeout, extra=None):
     lines += [f"-v {library}" for library in sweep.CELLS]
     lines += [str(source.resolve()) for source in sources]
     lines += [str(source) for source in extra]
-    lines += [str(name) for name in bench_files] + [str(TRACE_TOP)]
+    lines += [str(name) for name in bench_files] + [str(TRACE_TOP), str(QUEUE_TOP)]
     lines += run.plusargs + [f"+trace={trace}"]
     files = folder / "files.f"
     files.write_text("\n".join(lines) + "\n")
@@ -162,12 +168,41 @@ def simulate(sim, label, rtl, run, bench_files, work, timeout, extra=None):
         result["traced"] = int(ended[-1].group(1))
         result["verdict"] = verdicts[-1]
     result["probe"] = probe_count(process.stdout)
+    result["queue"] = queue_count(process.stdout)
     return result
 
 
 def probe_count(output):
     counts = [int(match.group(1)) for match in map(PROBE.match, output.splitlines()) if match]
     return counts[-1] if counts else None
+
+
+def queue_count(output):
+    counts = [(int(match.group(1)), int(match.group(2))) for match in map(QUEUE.match, output.splitlines()) if match]
+    return counts[-1] if counts else None
+
+
+def queue_problems(run, results, names):
+    """Designs that never held an operation in the issue queue in a run of QUEUE_RUNS"""
+    problems = []
+    if run.kind != "bench" or run.name not in QUEUE_RUNS:
+        return problems
+    for name, result in zip(names, results):
+        if not result["traced"]:
+            continue
+        if result["queue"] is None:
+            problems.append(f"{name}'s queue trace did not report")
+        elif result["queue"][0] == 0:
+            problems.append(f"{name} never held an operation in the accumulator's issue queue")
+    return problems
+
+
+def queue_note(run, results, names):
+    if run.kind != "bench" or run.name not in QUEUE_RUNS:
+        return ""
+    held = [f"{name} {result['queue'][0]:,} from cycle {result['queue'][1]:,}"
+            for name, result in zip(names, results) if result["queue"]]
+    return f", issue queue held: {' and '.join(held)}"
 
 
 # ---- Traces ---------------------------------------------------------------
@@ -228,6 +263,7 @@ def compare_run(run, reference, design, names, stop=False, strict=True):
             problems += found
         except (OSError, ValueError) as error:
             problems.append(str(error))
+    problems += queue_problems(run, (reference, design) if strict else (reference,), names)
     if run.kind == "bench":
         if reference["verdict"] != "PASS" and reference["traced"]:
             problems.append(f"{names[0]}'s bench verdict is {reference['verdict']}")
@@ -306,7 +342,7 @@ def main():
         else:
             passed += 1
             print(f"PASS  {run.name:<12} {run.kind:<6} {cycles:>9,}  {seconds:>13}  {stimulus}, "
-                  f"every port alike")
+                  f"every port alike{queue_note(run, (reference, design), names)}")
 
     print(f"compare: {len(runs)} runs of {names[1]} against {names[0]} in {time.monotonic() - start:.0f} s")
     print(f"{passed} passed, {failed} failed")
