@@ -393,11 +393,25 @@ def main():
     seen = set()
     problems = []
     lengths = []
+    # A link may pass through buffers, which repair puts on long nets.
+    def buffered(net):
+        found, queue = [], [net]
+        while queue:
+            current = queue.pop()
+            found.append(current)
+            for owner, pin in loads.get(current, []):
+                if pin == "A" and re.match(r"sg13g2_(buf|dlygate)", design["components"][owner]["master"]):
+                    after = pin_of[owner].get("X")
+                    if after is not None and after not in found:
+                        queue.append(after)
+        return found
+
     for chain in range(chains):
         net = port_net.get(f"scan_in[{chain}]")
         members = []
         while net is not None:
-            following = [owner for owner, pin in loads.get(net, []) if pin == "SCD" and owner in flops]
+            following = [owner for reach in buffered(net) for owner, pin in loads.get(reach, [])
+                         if pin == "SCD" and owner in flops]
             if len(following) != 1:
                 break
             flop = following[0]
@@ -410,8 +424,7 @@ def main():
         lengths.append(len(members))
         end = members[-1] if members else None
         out = port_net.get(f"scan_out[{chain}]")
-        reached = out is not None and net is not None and (
-            net == out or any(drivers.get(out) == (owner, "X") and pin == "A" for owner, pin in loads.get(net, [])))
+        reached = out is not None and net is not None and out in buffered(net)
         if not members or not reached:
             problems.append(f"chain {chain} does not reach scan_out[{chain}]")
         clock = "clk_axi" if chain == chains - 1 else "clk_core"
