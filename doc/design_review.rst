@@ -393,6 +393,134 @@ the placed floorplan. The following table gives the findings.
      - Corrected; T3 gives the job's figures before any wire, and section 11.4 those at the routed load.
      - the specification, sections 11.4 and 11.5
 
+Revision C2's job was checked before it was filed, and the following table
+gives the faults found in it. The job was changed to avoid each of them
+before the plan was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - A stage gated on its own valid bit takes no edge in the cycle its data arrives, so it loses the data of every single valid cycle: a loop block arrives once in 16 cycles and most accumulator operations issue alone
+     - high
+     - Each stage's gate opens with the valid bit of the stage before it or with its unit's busy flag, and the valid bits stay on the free clock (the specification, section 12.3).
+     - ``make c2-gate-mutants`` (every added gate with its enable narrowed by its first valid cycle fails the port compare with C1), ``make c2-port-compare``
+   * - P2
+     - Gated registers whose bits synthesis reduces to constants keep their start state until the first load, which defeats the sign-off's register compares
+     - medium
+     - The CORDICs' phase registers and the maximum search's position bits stay on the free clock or are restructured, as in D0.
+     - the sign-off's ``equiv`` and ``rtl`` on C2's final netlist, ``make c2-final-equivalence``
+   * - P3
+     - A release bar that asked for every goal met would be unreachable while one goal stayed pending
+     - medium
+     - A goal that three well-founded attempts miss stays pending with its best figure and cause, C2 ends at SIGNOFF OPEN, and the release is declared from the six released revisions with C2's state written plainly.
+     - the README's release section
+   * - P4
+     - Power by unit cannot be read from the flat netlist, which keeps unit names only on flops, clock gates and SRAMs
+     - medium
+     - Flops, gates and SRAMs are attributed by name, leaf clock buffers by their sinks with shared leaves in a row of their own, and logic from a synthesis that keeps the hierarchy, marked as an estimate.
+     - ``make c1-power-attribution`` and ``make c2-power-attribution``, the specification, section 12.2
+   * - P5
+     - One wrong enable in one copy cannot show that gating changes no output anywhere
+     - medium
+     - Every added gate gets a narrowed copy of its own, and C2's ports are compared with C1's at every cycle over the 12 bench runs and a start-of-frame sweep.
+     - ``make c2-gate-mutants``, ``make c2-port-compare``
+
+C2's plan (the specification, section 12) was then reviewed by a reviewer
+who had no part in it, who worked the enables through a simulation of C2's
+and C1's RTL side by side (266,000 cycles with 38 loop aborts, 6 core
+resets, 3 ``CLEAR_SUMS`` and 322 frames cut inside their header), the power
+budget through the per-instance tables and the enable timing through the
+flow's reports. C2 equalled C1 at every port, and every narrowed gate but
+one was caught by the reviewer's stimulus. The following table gives the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Q1
+     - The accumulator's issue queue fills only when a start of frame cuts a header. No bench run or sweep did, so the copy with ``u_accum.u_gate_queue`` narrowed matched C1 exactly
+     - medium
+     - C2's own bench cases cut headers so that the queue fills, and the port compare counts the queue's loads and fails when there are none.
+     - ``c2/cases.py`` in the bench, ``make c2-port-compare``, ``make c2-gate-mutants`` (25 of 25)
+   * - Q2
+     - The copy with ``u_loop.u_gate_busy`` narrowed is caught only by one ``LOOP_STAT`` read after an abort at the last read of iteration 2
+     - low
+     - Left as it is: the sweep's starts of frame at the seams catch it, and the mutant check requires that.
+     - ``make c2-gate-mutants``
+   * - Q3
+     - The independent product of the SRAM enables' duties that ``scripts/sram_power.py`` takes is about 0.46 mW under what OpenSTA gives for the macros' clock pins, so the added access power may be that much too large
+     - medium
+     - Stated in the plan; the power figures keep the larger addition, which only adds margin.
+     - the specification, section 12.2
+   * - Q4
+     - The predicted and realised savings of 10.4 and 9.8 mW could not be traced to the attribution tables
+     - low
+     - Corrected to 10.65 and 9.98 mW, with 1.08 mW more in the upper tree, from the tables of run 23.
+     - the specification, section 12.2
+   * - Q5
+     - The plan gave free-flop counts and totals only, without the split by kind, the loop's stages or the ranking
+     - medium
+     - The plan gives the split by kind, and the run record carries both revisions' full tables with every loop stage and the ranking.
+     - ``runs/power_attribution_c1_run23.rst``, ``runs/power_attribution_c2_run23.rst``
+   * - Q6
+     - The plan cited a section 12.10 that did not exist
+     - low
+     - Section 12.10 gives the results.
+     - the specification, section 12.10
+   * - Q7
+     - C1's spare row counts the three spare flops that C1's change took, which C2 counts in its register units
+     - low
+     - Left as it is, about 0.02 mW.
+     - none
+   * - Q8
+     - The lead table came from the first layout's tree, not from the final one
+     - medium
+     - The table is taken from the final layout's tree, and the text says where the -1.05 ns came from and why it still covers the largest lead with its derate.
+     - ``make c2-gate-paths`` (``reports/gate_lead_4_cts.txt``)
+   * - Q9
+     - One placement latency for every gate is pessimistic for setup and credits hold at the enables, and covers the largest lead only with little room for the derate
+     - low
+     - Stated in the plan; hold is repaired and judged on the tree with propagated clocks.
+     - ``make c2-gated-paths`` (enable hold +0.141 ns at the fast corner)
+   * - Q10
+     - The 0.25 ns allowance for the loop's classes at placement is not derived
+     - low
+     - The plan says it was set from C2's layouts, with the figures seen at placement and on the tree.
+     - ``make c2-gate-paths``
+   * - Q11
+     - The paths between gated and free registers had no setup figures at the fast corner
+     - low
+     - ``flow/gated_paths.tcl`` times setup and hold at both corners.
+     - ``make c2-gated-paths``
+   * - Q12
+     - The final setup slack leaves little room for the chip's metal fill, and C2 has no fill timing of its own
+     - medium
+     - The plan compares it with C0's measured fill cost (0.039 ns at the kit's floor); C2's own fill timing stays unrun.
+     - the specification, section 12.4
+   * - Q13
+     - No table shows ``scan_en`` timed at the gates' test enables
+     - low
+     - The shift mode times ``scan_en`` at every gate's test enable at 50 MHz, and the functional mode holds it at 0.
+     - the sign-off's ``slack`` in the shift mode
+   * - Q14
+     - Text faults: runs not cited, C0's closure cited to the wrong section, an aborted CORDIC block said to be dropped by its owner queue, and no rule for placing the gates
+     - low
+     - Corrected: the block is dropped because a phase write needs ``loop_busy``, and the plan says that the gates are placed by timing-driven placement with the lead.
+     - the specification, sections 12.3 to 12.5
+
 2. Cases that held
 ==================
 

@@ -2259,3 +2259,365 @@ six release runs two at a time for 52 minutes. The least free memory seen
 was 7.3 GB of 47 GB. The final DEF and netlists of A0 to C1 were those of
 runs 16 and 17. The run record (``runs/run_021.rst``) gives the schedule and
 each step's start, end and time.
+
+12. Revision C2
+===============
+
+12.1 Aims
+---------
+
+Revision C2 is the 160 MHz grade within B0's power. It has C1's function
+and register map at C0's clocks (``clk_core`` 6.25 ns, ``clk_axi`` 12.5 ns),
+and it is laid out afresh on all layers on C0's outline, SRAM rows and
+pins, so that it takes C1's place in the chip with no change at the chip's
+level. Its goals are C0's cell area of at most 1,000,000 um2 and a power of
+at most 47.0 mW with the workload's activity at the typical corner and 160
+MHz, with the SRAM accesses counted as they happen (section 11.4). That is
+B0's budget at 140 MHz, so one supply and thermal plan serves both grades.
+The released C1 takes 54.5 mW counted this way.
+
+C2's RTL is C1's (A0's with the patches of A1 and C1) with two files of its
+own in ``c2/rtl``, the top level ``hdc`` and the accumulator ``hdc_accum``,
+and with D0's ``hdc_loop``, ``hdc_cordic``, ``hdc_loop_max`` and
+``hdc_frontend``, which serve C2 unchanged. C2 keeps C1's seven 256-word
+SRAMs, wrappers and schedules. The following changes make it:
+
+- every register stage that idles in part of a frame and is not yet gated
+  takes its clock through an instantiated clock gate (section 12.3),
+- the clock-gate enables are a path class of their own, judged at
+  placement with the gates' lead estimated and again on the tree (section
+  12.4),
+- each SRAM's read registers stand at its pins and its clock leads them by
+  0.25 ns, as in C0 (section 12.5),
+- the reset wire from each synchronizer is buffered as planned (section
+  11.8), and 8 spare flops sit on ``clk_axi`` (section 11.9),
+- the flow's final timing reads output budgets as the sign-off does
+  (section 11.10).
+
+A0 to D0 stay as released. The shared scripts gained settings that only C2
+turns on (``stitch_repair`` and the clock-gate checks), and every final DEF
+and netlist of A0 to D0 is rebuilt byte for byte.
+
+12.2 Power by unit
+------------------
+
+The sign-off writes the power of every instance, but the flat netlist keeps
+unit names only on flops, clock gates and SRAMs. ``scripts/power_attribution.py``
+therefore attributes flops, gates and SRAMs by name, and a flop counts as
+gated when its clock net leads back through the tree to a clock gate. A
+leaf clock buffer goes to the unit of its sinks, a leaf whose sinks lie in
+several units to a row of its own, and the buffers above the leaves to the
+unit below them where there is one. Logic, repair, hold and port buffers
+keep their own power, which is split over the registers and gate enables
+that each cell drives, through further logic. A synthesis that keeps the
+hierarchy (the one that ``make size-table`` runs) gives the split by area
+beside it, and both are estimates. The SRAM rows add each macro's access
+power as it happens (section 11.4). ``make c1-power-attribution`` and
+``make c2-power-attribution`` write the tables.
+
+The following table gives the main groups on C1's layout (C0's, rebuilt
+byte for byte, with C1's sign-off run of run 23) against C2's final layout
+(run 23), in mW with the SRAM accesses counted.
+
+===========================================  =========  ========  =========  ========
+Group                                        C1 free    C1 (mW)   C2 free    C2 (mW)
+                                             flops                flops
+===========================================  =========  ========  =========  ========
+Front end                                    647        8.43      459        7.21
+Payload derotator                            433        4.24      433        4.22
+Loop decision (``u_decide``)                 135        2.24      135        2.32
+Pilot phase estimate (``u_reest``)           311        2.25      311        2.28
+Loop raw block line and block transform      0          4.88      0          4.88
+Delay line control (``u_delay``)             79         1.01      79         1.02
+Accumulator                                  334        3.05      15         0.81
+Loop partial sums, correlation, products     294        3.41      2          1.31
+Loop CORDIC                                  263        1.94      75         0.61
+Loop maximum search                          332        3.07      3          0.54
+Other loop stages                            209        1.76      90         1.20
+SRAMs with wrappers and accesses             7          11.05     7          10.79
+AXI, registers, header port, resets          160        0.95      161        0.93
+Spare cells                                  105        0.85      114        1.04
+Clock tree, shared leaves and upper levels   0          5.34      0          4.27
+Total                                        3,309      54.49     1,884      43.41
+===========================================  =========  ========  =========  ========
+
+The following table gives the same totals by kind, in mW.
+
+============================  ========  ========
+Kind                          C1        C2
+============================  ========  ========
+Flops behind a gate           6.64      7.81
+Flops on the free clock       21.71     12.33
+Clock gates                   0.58      0.65
+Clock tree                    9.64      7.48
+Logic and buffers (estimate)  5.88      5.36
+SRAMs with accesses           10.04     9.78
+Total                         54.49     43.41
+============================  ========  ========
+
+C1's table ranks each group by the power that gates on its free flops
+would save: their internal power and their leaves' share, times the
+fraction of the workload in which the group idles. For the groups that C2
+gates it gives 10.65 mW, and C2 saves 9.98 mW in them, with 1.08 mW more
+in the clock tree above and between them, 11.08 mW in all. The plan's
+budget, C1's 54.49 mW less the 10.65 mW, was 43.8 mW against the goal of
+47.0 mW. The same ranking on C2's layout names what is left. The pilot
+phase estimate idles 98% of the workload and would save about 2.3 mW, the
+payload derotator idles 51% and would save about 1.8 mW, and the loop's
+decision registers about 1.0 mW. These stay on the free clock in C2, which
+meets its goal without them (section 12.10). The spare flops take 1.0 mW
+and must stay on the free clock. The full tables, with every loop stage
+and the ranking, are in the run record of run 23
+(``runs/power_attribution_c1_run23.rst`` and
+``runs/power_attribution_c2_run23.rst``).
+
+The SRAM rows take the sign-off's own figure for each macro and add the
+difference between its accesses counted as they happen and the
+independent product of its enables' duties (section 11.4). The plan's
+review timed the macros' clock pins at the same duties with OpenSTA and
+found the independent product about 0.46 mW higher for the seven macros
+than ``scripts/sram_power.py`` takes it, which would make the added power
+that much smaller. That difference was not reconciled with the sign-off's
+own figure, so the power figures here keep the larger addition.
+
+12.3 Clock enables
+------------------
+
+A stage takes an edge only when the stage before it holds valid data or its
+unit is busy. The valid bits stay on the free clock and are reset, so a
+reset, an abort or a flush closes every gate that they drive, and the gated
+registers then keep stale data that nothing reads without its valid bit.
+A stage is never gated on its own valid bit, because that bit is set in
+the cycle after the data it marks arrives: a loop block arrives once in 16
+cycles and most accumulator operations issue alone, so such a gate would
+lose the data of every single valid cycle. In scan shift ``scan_en`` drives
+each gate's test enable, so every flop shifts.
+
+The following table gives the gates that C2 adds to C1's, with the
+enable of each.
+
+========================================  =====  ==========================================  ===============================================
+Gated registers                           Gates  Enable                                      At reset, abort, gap and ``CLEAR_SUMS``
+========================================  =====  ==========================================  ===============================================
+Loop slot pipeline, coefficients, lane    1      ``loop_busy`` (replaces C1's raw-line        Low from reset; falls at an abort and after the
+data and raw block line (``u_loop``)             gate ``u_gate_raw`` on the same enable)      last phase write; no gaps inside the loop
+Loop partial sums                         1      ``best_valid``, the decided block            Cleared by reset and by the abort's flush
+Loop correlation                          1      ``partial_valid``                            Cleared by reset and abort
+Loop CORDIC x and y, stages 0 to 5,       7      ``in_valid``, then ``stage_valid[k-1]``      Cleared by reset; a block in flight at an abort
+and its phase register                                                                        is dropped, since a phase write needs ``loop_busy``
+Loop maximum search, three stages         3      ``in_valid``, ``valid_pipe[0]``, ``[1]``      Cleared by reset and by the abort's flush
+Front end CORDIC (``u_frontend``)         7      as the loop's CORDIC                         Gaps in the samples leave ``in_valid`` low
+Accumulator pending symbol                1      an even header symbol                        Symbols arrive only in a header
+Accumulator queue                         1      ``head_valid``, an operation at the head     Idle outside a header
+Accumulator read-modify-write stages      3      ``issue``, ``s1_valid``, ``s2_valid``         Idle outside a header; ``CLEAR_SUMS`` only
+                                                                                              sets the fresh flag that each operation carries
+========================================  =====  ==========================================  ===============================================
+
+The CORDICs' phase registers ``z`` and the maximum search's position bits
+stay on the free clock or are restructured, since synthesis reduces some
+of their bits to constants, and a gated copy keeps its start state until
+its first load and would defeat the register compares (section 11.12).
+Synthesis adds 75 gates of its own where a register has an enable that does
+not depend on a register of the synchronized reset, as in C1. C2 has 213
+clock gates in all.
+
+12.4 Timing of the enables and the loop
+---------------------------------------
+
+C0 closed at +0.156 ns with its loop classes within 0.17 ns (integration notes, section 12.3),
+and C2 puts clock gates in front of those registers. A gate stands above
+its registers in the tree, so its clock pin leads theirs by the gate's
+delay and the leaf levels below it, and its enable is due that much
+earlier than the registers' data. OCV applies to the branches that the
+gate and the enable's source do not share, and the sign-off's timer and
+the router's take it so on the built tree.
+
+Placement has ideal clocks. Its constraints (``constraints/hdc_c2_place.sdc``)
+therefore give every gate's clock pin a latency of -1.05 ns and set the
+gated clocks back to the ideal edge. The value is the largest mean lead of
+a gate over its registers on the tree of C2's first layout (1.036 ns at
+``u_loop.u_decide.u_gate_pls_first``, run 22), rounded up. On the final
+layout's tree the largest is 0.963 ns at ``u_loop.u_gate_busy``, and with
+the 5% derate on the branch below the gate (about 0.05 ns) it stays within
+1.05 ns. One value for every gate is pessimistic for setup at most gates
+and credits hold at their enables, which placement does not repair. Hold
+is repaired and judged on the tree with propagated clocks. The following
+table gives the leads on the final layout's tree (``flow/gate_paths.tcl``,
+``reports/gate_lead_4_cts.txt`` of run 23).
+
+===========================  =====  ===================  ===================
+Tree levels below the gate   Gates  Registers per gate   Lead at slow (ns)
+===========================  =====  ===================  ===================
+0                            14     3.6                  0.155 to 0.245
+1                            91     6.0                  0.275 to 0.384
+2                            91     19.2                 0.457 to 0.630
+3                            12     83.2                 0.599 to 0.816
+4                            5      574.2                0.872 to 0.963
+===========================  =====  ===================  ===================
+
+Before the tree is built, ``flow/gate_paths.tcl`` times the enables and
+the loop's decision, transform and product registers at placement and on
+the tree database, and global routing waits for it (``make
+c2-gate-paths``). Every enable must be met at both stages, and the loop's
+classes on the tree. Placement repairs slew and load but not setup, so at
+placement the loop's classes may miss by up to 0.25 ns. That allowance was
+set from C2's layouts rather than derived: the product class missed by
+1.04 ns at the placement of run 22, before the nets from the SRAM read
+registers were buffered, and by 0.20 ns at that of run 23, and the tree
+stage's repair brought it to +0.23 ns.
+
+A gate adds its own delay to its group's clock unless the tree balances it,
+against loop slacks of about 0.16 ns. ``flow/gated_paths.tcl`` times the
+final layout's paths between gated and free registers, in both
+directions, setup and hold at the slow and the fast corner, each corner in
+a session of its own (``make c2-gated-paths``).
+
+The following table gives those paths on C2's final layout (run 23), with
+the enables beside them, setup at the slow corner and hold at both.
+
+==================  ========  ========  ========  ========
+Paths               Setup ns  Hold ns   Setup ns  Hold ns
+                    slow      slow      fast      fast
+==================  ========  ========  ========  ========
+Gated to free       +0.458    +0.574    +3.753    +0.171
+Free to gated       +0.234    +0.424    +3.714    +0.144
+Gated to gated      +0.103    +0.428    +3.669    +0.153
+Free to free        +0.128    +0.451    +3.725    +0.149
+Gate enables        +1.198    +0.451    +4.171    +0.141
+==================  ========  ========  ========  ========
+
+The worst setup path of the layout, +0.103 ns, runs between two gated
+groups of the loop (``u_loop.done_block`` to ``u_loop.u_decide.vlsnr_sum``).
+The worst enable for setup comes from the header FIFO's read pointer, and
+the least enable hold margin is 0.141 ns at the fast corner, at the front
+end CORDIC's fifth stage gate.
+
+The final setup slack of +0.103 ns holds C0's measured cost of the chip's
+metal fill over the block, 0.039 ns at the kit's density floor (section
+9.6), with 0.064 ns to spare. C2's own fill timing was not run. The
+functional mode holds ``scan_en`` at 0, and the shift mode times it at the
+gates' test enables at 50 MHz.
+
+12.5 Clock trees, gates and SRAM leads
+--------------------------------------
+
+The tree builder keeps C0's settings. A clock gate is a node of the tree,
+so its group's tree hangs below it and the builder places no buffer
+between the root's branch and the gate but those that the gate's distance
+needs. The gates have no placement rule of their own: timing-driven
+placement places each by its enable's path and its clock's, with the lead
+of section 12.4. The trees are about 0.55 ns deeper than C1's at the slow
+corner (integration notes, section 15.3), since the free registers are
+balanced to the gated ones. C2's first layout, whose placement had no gate
+lead, built them 0.43 ns shallower. The cause was not isolated further. Each SRAM's clock is taken up the tree until it leads the mean
+arrival of its read registers by at least 0.25 ns at the slow corner
+(section 9.4). The read registers stand at their SRAM's pins, past the
+channel, as in D0, so that no placement buffer stands between the SRAM and
+them, and the nets from them into the band are buffered at the same stage
+(``stitch_repair``). Every SRAM read and input path at the slow corner must
+be met at placement, with the lead as a pin latency, and on the tree
+(``make c2-sram-paths``), before routing.
+
+12.6 Resets
+-----------
+
+The reset wires are built as in D0 (section 11.8): a ``buf_8`` beside each
+bypass multiplexer and one every 250 um along the wire to the tree's top,
+kept from repair. The asynchronous reset inputs keep C0's bound of 6.1 ns.
+
+12.7 Spares
+-----------
+
+The spare plan is D0's (section 11.9) on C0's grid: B0's mix and
+``clk_core`` flop density, a flop in every cluster of the north-east
+corner, and the 8 spare flops nearest the AXI registers on ``clk_axi``.
+Every spare flop stands on a leaf of the free clock, behind no functional
+gate, and in a scan chain.
+
+12.8 Floorplan
+--------------
+
+C2's floorplan is C0's: B0's outline (2,363.52 x 1,194.48 um), the three
+SRAM rows of section 7 and every pin at C0's place and layer, from B0's
+final DEF. The only change to the placement's guides is the move of every
+SRAM's read registers to its pins after global placement (section 12.5).
+
+12.9 Function checks
+--------------------
+
+C2 is judged on C1's testbench, whose 12 runs it passes at C0's clocks.
+Beyond the sign-off, three checks cover the gates.
+
+- ``make c2-port-compare`` runs C2's and C1's RTL side by side and compares
+  every output port at every cycle over the 12 bench runs and over starts
+  of frame swept across the loop's seams and its last reads, ``CLEAR_SUMS``
+  and core resets, as D0's sweep does.
+- ``make c2-gate-mutants`` makes, for each gate that C2 adds, a copy of the
+  RTL whose enable is held low in the first cycle of every run of the
+  enable, so that the stage loses its first valid cycle, and runs the
+  compare on it. Each copy must fail. An enable that is too wide cannot
+  fail the compare, so only narrowed enables are tried.
+- ``make c2-final-equivalence`` proves C2's final netlist equal to its RTL.
+
+C2's own bench part (``c2/cases.py``) plays inside the ``framing`` run,
+after a core reset, since the bench allows 12 runs. A fresh frame is cut
+after 124 samples of its header, so that its last symbol is 106 and its
+lone even word 56 is written as the next frame's first symbol arrives. The
+next frame's symbols then reach the accumulator one a cycle, its word 4
+meets the write of word 56 on one bank three cycles later, and the issue
+queue holds an operation in 31 cycles of the burst. Without such a cut no
+run fills the queue. The port compare counts those cycles and fails when
+there are none. With the part in, ``make c2-port-compare`` finds C2 equal to
+C1 at every port in all 17 runs (the 12 bench runs and five sweeps, 1.85
+million cycles), and ``make c2-gate-mutants`` sees all 25 narrowed copies
+fail.
+
+12.10 Results
+-------------
+
+C2's final layout (run 23, commit 13c8286's flow) ended SIGNOFF PASS at
+``hdc_c2`` with 29 checks passed and nothing pending. The following table
+gives its figures against C1's and the goals.
+
+==================================================  ==============  ==============  ==============
+Figure                                              C1 (run 17)     C2 (run 23)     Target or goal
+==================================================  ==============  ==============  ==============
+Setup slack, functional, slow corner                +0.156 ns       +0.104 ns       at least 0
+Hold slack, fast corner                             +0.103 ns       +0.109 ns       at least 0
+Standard-cell area, fill left out                   994,716 um2     999,560 um2     at most 1,000,000
+Power, SRAM accesses counted                        54.50 mW        43.41 mW        at most 47.0
+Die area                                            2,823,177 um2   2,823,177 um2   B0's outline
+Clock gates                                         188             213
+Flops behind a gate, spares included                4,776 of 8,085  6,213 of 8,097
+Cells                                               58,156          58,895
+==================================================  ==============  ==============  ==============
+
+The area goal is met by 440 um2. The clock gates and the buffers on the
+nets from the read registers at the SRAM pins cost about 4,800 um2 over
+C1, which had 5,284 um2 of room. The power goal is met by 3.59 mW. The
+following table gives the sign-off's slack by path class against C1's
+(``scripts/slack_classes.py``, setup at the slow corner and hold at the
+fast one).
+
+=================================  ========  ========  ========  ========
+Path class                         C1 setup  C2 setup  C1 hold   C2 hold
+=================================  ========  ========  ========  ========
+SRAM read registers                +0.304    +0.234    +0.118    +0.118
+SRAM inputs                        +0.854    +1.114    +0.103    +0.109
+Clock gate enables                 +0.861    +1.198    +0.236    +0.141
+Decision sums and values           +0.165    +0.104    +0.134    +0.133
+Transform                          +0.156    +0.129    +0.122    +0.137
+Loop products                      +0.170    +0.161    +0.142    +0.148
+Derotator and arctangent           +0.380    +0.234    +0.156    +0.141
+Sample inputs                      +1.946    +1.635    +0.124    +0.183
+Symbol and header outputs          +1.501    +1.505    +0.200    +0.196
+AXI and interrupt ports            +1.286    +1.970    +0.152    +0.147
+Scan ports                         +1.663    +1.374    +0.143    +0.151
+Reset release                      +1.760    +3.235    +0.377    +0.423
+Other ``clk_core`` paths           +0.236    +0.262    +0.128    +0.126
+``clk_axi`` to ``clk_core``        +4.213    +4.588    +0.230    +0.253
+``clk_core`` to ``clk_axi``        +4.327    +4.479    +0.226    +0.149
+=================================  ========  ========  ========  ========
+
+The reset release gains 1.5 ns from the planned reset wire. The loop's
+decision sums lose 0.061 ns, the most of any class, and stay met.
