@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==================================================
-Juterbog-HDC integration notes, revisions A0 to D0
+Juterbog-HDC integration notes, revisions A0 to C2
 ==================================================
 
 1. Block
@@ -24,6 +24,9 @@ where they differ.
 
 Revision D0 is a full-layer revision with C1's function on five SRAMs, laid
 out from its own RTL on an outline of its own. Section 14 gives its figures.
+Revision C2 replaces C1 in the 160 MHz grade, with C1's function, outline
+and pins within B0's power, and section 15 gives its figures, with the
+power of every revision counted with its SRAM accesses (section 15.1).
 
 The die of A0 is 2,390.40 x 1,202.04 um with the origin at its south-west
 corner, and the core lies 10.08 um inside the west and east edges and 11.34
@@ -1794,3 +1797,111 @@ flat netlist over the 308 port slacks of each corner.
      - ``s_axi_araddr[2]``
      - +0.5
      - ``scan_in[4]``
+
+15. Revision C2
+===============
+
+C2 is the 160 MHz grade within B0's power and replaces C1 in the chip. It
+has C1's function, ports and registers at 160 and 80 MHz, with clock gates
+on its idle pipelines, and it is laid out afresh on all layers on C0's
+outline, SRAM rows and pins (the specification, section 12). The layers,
+clock relation, port budgets, resets and scan of sections 2 to 6 hold as
+for C0 and C1. The figures below come from C2's final layout of run 23,
+whose final DEF has the hash b528d0988ee83ff0... and netlist the hash
+6451a4b3cdee306d..., and from that run's sign-off, views and clock report.
+
+15.1 Power
+----------
+
+The sign-off weighs each SRAM clock state by its enables' duties taken as
+independent, and so counts too little SRAM power where the enables are
+exclusive (the specification, section 11.4). The following table gives
+every revision's power with the workload's activity at the typical corner,
+as its sign-off figures it and with the SRAM accesses counted as they
+happen. The figures of A0 to C0 and D0 come from ``signoff run --only
+power`` on their layouts as rebuilt in run 23, byte for byte those of run
+21, C1's from its sign-off run of run 23, and C2's from its sign-off run
+of run 23. ``scripts/sram_power.py`` gives the accesses from each run's
+activity.
+
+==========  ========  =============  ==============  ============  =====================
+Revision    Clock     Sign-off (mW)  Accesses added  Counted (mW)  Goal (mW)
+==========  ========  =============  ==============  ============  =====================
+A0          140 MHz   49.19          4.82            54.01         none
+A1          140 MHz   49.20          4.82            54.02         none
+B0          140 MHz   43.04          4.82            47.86         47.0, missed by 0.86
+C0          160 MHz   48.98          5.51            54.49         53.7, missed by 0.79
+C1          160 MHz   48.99          5.51            54.50         53.7, missed by 0.80
+D0          140 MHz   32.10          6.41            38.51         47.0
+C2          160 MHz   37.90          5.51            43.41         47.0
+==========  ========  =============  ==============  ============  =====================
+
+D0's and C2's sign-off configurations add the accesses themselves, so
+their sign-off runs report 38.51 and 43.41 mW. B0, C0 and C1 miss their
+goals when the accesses are counted. C2 replaces C1 in the fast grade, at
+3.59 mW under B0's budget of 47.0 mW. B0 has no replacement yet. Every
+figure leaves out glitch power, since the sign-off's activity comes from a
+simulation without cell delays.
+
+15.2 Outline, pins and supply
+-----------------------------
+
+C2's outline, core, SRAM rows, pins and supply straps are C0's, and its
+feed points are C0's (``signoff/hdc_c2_power.toml``). ``make pins-c2``
+compares C2's LEF abstract with C0's: the outline (2,363.52 x 1,194.48 um)
+and all 196 pins, with their 473 shapes, are equal.
+
+15.3 Clocks
+-----------
+
+C2 has 213 clock gates, all ``sg13g2_slgcp_1``: 138 instantiated in the RTL
+and 75 inferred by synthesis. 6,213 of its 8,097 flops, spares included,
+sit behind a gate, against 4,776 of C1's 8,085. The following table gives the
+insertion delay of C2's trees from ``make clock-report-c2`` on the views of
+section 15.5, each corner timed in a session of its own.
+
+=========  ============  ==================  ==========  =========  ============
+Corner     Clock         Sinks               Least (ns)  Mean (ns)  Greatest (ns)
+=========  ============  ==================  ==========  =========  ============
+slow       ``clk_core``  73 port registers   1.924       2.026      2.108
+slow       ``clk_core``  7 SRAMs             1.621       1.673      1.730
+slow       ``clk_axi``   80 port sinks       1.821       2.063      2.088
+typical    ``clk_core``  73 port registers   1.203       1.265      1.319
+typical    ``clk_axi``   80 port sinks       1.129       1.280      1.297
+fast       ``clk_core``  73 port registers   0.792       0.831       0.870
+fast       ``clk_axi``   80 port sinks       0.763       0.861       0.876
+=========  ============  ==================  ==========  =========  ============
+
+The trees are 0.55 ns deeper than C1's at the slow corner (1.479 ns mean at
+the port registers), 0.31 ns at the typical and 0.18 ns at the fast corner,
+because every clock gate stands a level above its registers and the tree
+balances the free registers to the gated ones. The chip's clock tree must
+be balanced to C2's views, which carry these delays. The ``clk_axi`` port
+may lag the ``clk_core`` port by 0.149 ns or lead it by 0.253 ns at the
+fast corner, and by 0.489 and 0.670 ns at the slow corner, before a
+crossing fails.
+
+The port budgets of section 4.2 hold in ns, counted from these mean
+arrivals. Each SRAM's clock leads its read registers by 0.285 to 0.385 ns
+at the slow corner (``reports/4_cts_sram_clocks.txt``).
+
+15.4 Resets, scan and spares
+----------------------------
+
+The reset wires are built as in D0 (section 14.4), with buffers every
+250 um kept from repair. The scan chains hold 1,143 or 1,144 flops each on
+``clk_core`` and 90 on ``clk_axi``, and ``make scan-check-c2`` traces and
+shifts every chain of the final netlist. The 367 spare clusters take 47,320
+um2, 5.1% of the cell area at the spares stage, with 114 flops, of which the 8 nearest the AXI
+registers are on ``clk_axi``. Every spare flop stands on a leaf of the free
+clock and in a scan chain. Unlike C1, C2 therefore has 8 spare ``clk_axi``
+registers for a later change.
+
+15.5 Views
+----------
+
+``make handoff`` builds C2's views in ``build/handoff/c2`` as for the other
+revisions (section 11), timed at 160 MHz, and ``make handoff-check`` reads
+them back. In run 23 every view passed, and the Liberty models gave port
+slacks within -8.1 to +0.9 ps of the flat netlist's at the slow corner,
+-8.0 to +0.3 ps at the typical and -4.0 to +0.5 ps at the fast corner.
