@@ -2584,7 +2584,7 @@ Figure                                              C1 (run 17)     C2 (run 23) 
 ==================================================  ==============  ==============  ==============
 Setup slack, functional, slow corner                +0.156 ns       +0.104 ns       at least 0
 Hold slack, fast corner                             +0.103 ns       +0.109 ns       at least 0
-Standard-cell area, fill left out                   994,716 um2     999,560 um2     at most 1,000,000
+Standard-cell area, fill left out                   994,716 um2     999,562 um2     at most 1,000,000
 Power, SRAM accesses counted                        54.50 mW        43.41 mW        at most 47.0
 Die area                                            2,823,177 um2   2,823,177 um2   B0's outline
 Clock gates                                         188             213
@@ -2592,7 +2592,7 @@ Flops behind a gate, spares included                4,776 of 8,085  6,213 of 8,0
 Cells                                               58,156          58,895
 ==================================================  ==============  ==============  ==============
 
-The area goal is met by 440 um2. The clock gates and the buffers on the
+The area goal is met by 438 um2. The clock gates and the buffers on the
 nets from the read registers at the SRAM pins cost about 4,800 um2 over
 C1, which had 5,284 um2 of room. The power goal is met by 3.59 mW. The
 following table gives the sign-off's slack by path class against C1's

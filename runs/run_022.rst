@@ -33,7 +33,7 @@ pins and removes those buffers after global placement (304 registers moved,
 =========
 
 The sign-off ended ``SIGNOFF PASS hdc_c2: 29 passed`` in 38 minutes, with
-setup +0.122 ns, hold +0.118 ns, 999,710 um2 of cells and 43.64 mW with the
+setup +0.122 ns, hold +0.118 ns, 999,707 um2 of cells and 43.64 mW with the
 SRAM accesses counted. Its figures were not kept, since run 23 judged a
 changed layout.
 

@@ -31,7 +31,7 @@ same layout.
 
 The sign-off ended ``SIGNOFF PASS hdc_c2: 29 passed; not applicable:
 frozen, rebuilt, levels, faults, record`` in 40 minutes, 32 of them in DRC,
-with no marker. The goals passed with 43.41 mW against 47.0 mW, 999,560 um2
+with no marker. The goals passed with 43.41 mW against 47.0 mW, 999,562 um2
 against 1,000,000 um2 and the die of 2,823,177 um2. Coverage is 98.9% of
 lines and 97.4% of branches. Mutants reached 26 of 30 and 19 of 20, at the
 bar of 26: the survivor that is new against C1 inverts a bit of the front
@@ -44,7 +44,7 @@ Figure                            C1          C2, run 22  C2, run 23  Goal
 ================================  ==========  ==========  ==========  ==========
 Setup slack, func, slow (ns)      +0.156      +0.122      +0.104      0
 Hold slack, fast (ns)             +0.103      +0.118      +0.109      0
-Cell area (um2)                   994,716     999,710     999,560     1,000,000
+Cell area (um2)                   994,716     999,707     999,562     1,000,000
 Power, accesses counted (mW)      54.50       43.64       43.41       47.0
 Wire length (m)                   2.76        2.76        2.80
 ================================  ==========  ==========  ==========  ==========
@@ -116,4 +116,4 @@ bench, coverage, mutants and gate-level runs with it in ran in run 24.
 - The trees are 0.43 ns deeper than in run 22 (1.79 to 2.11 ns at the slow
   corner). The cause was not isolated; the change of placement with the
   gates' lead is the likely one.
-- The cell area is 440 um2 under its goal.
+- The cell area is 438 um2 under its goal.

@@ -20,5 +20,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,place_overflow,drc,cell_are
 19,2026-12-24,7de9754,routed and filled (D0 first layout; sign-off FAIL on drc NW.b1 beside u_raw and the first record; SRAM access power counted after it),0.096,0.000,0.112,,1,27,971315
 20,2026-12-25,c1af4e3,routed and filled (D0 signed off and recorded after the well keep-outs and the clock enables; own checks pass),0.124,0.000,0.114,0,0.0991,0,968369
 21,2026-12-25,6b278a8,routed and filled (clean make signoff of six revisions: 74 of 74 steps in 174 min; all six signed off and released; release 5.0),0.124,0.000,0.114,0,0.0991,0,968369
-22,2026-12-25,cb5b756,routed and filled (C2 first layout; SIGNOFF PASS on the working build; read registers' nets unbuffered at placement),0.122,0.000,0.118,0,0.0989,0,999710
-23,2026-12-25,13c8286,routed and filled (C2 final layout; SIGNOFF PASS hdc_c2 recorded; 43.41 mW with the SRAM accesses; own checks pass),0.104,0.000,0.109,0,0.0987,0,999560
+22,2026-12-25,cb5b756,routed and filled (C2 first layout; SIGNOFF PASS on the working build; read registers' nets unbuffered at placement),0.122,0.000,0.118,0,0.0989,0,999707
+23,2026-12-25,13c8286,routed and filled (C2 final layout; SIGNOFF PASS hdc_c2 recorded; 43.41 mW with the SRAM accesses; own checks pass),0.104,0.000,0.109,0,0.0987,0,999562
