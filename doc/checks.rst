@@ -319,7 +319,70 @@ run 20 and the bad input that each was seen to fail on.
      - an activity without one macro's ``A_WEN``, and a macro list short
        of ``u_sum1``
 
-7. Final netlists against the RTL
+7. Checks of revision C2
+========================
+
+C2 passes the floorplan, scan, four-state and strict antenna checks of the
+other full-layer revisions (``c2-check-floorplan``, ``scan-check-c2``,
+``xcheck-c2``, ``antenna-strict-c2``) and the following checks of its own,
+each of which exits 1 on a miss. The following table gives them with their
+results in run 23 and the bad input that each was seen to fail on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Target
+     - Check and result in run 23
+     - Seen to fail on
+   * - ``c2-port-compare``
+     - C2's RTL against C1's at every output port and every cycle, over the
+       12 bench runs and sweeps of starts of frame at the loop's seams and
+       last reads, ``CLEAR_SUMS``, core resets and scan enables; counts the
+       cycles in which the accumulator's issue queue holds an operation in
+       ``framing`` and fails on none; 17 of 17 runs alike, the queue used
+       in 31 cycles
+     - a copy with one gate narrowed, a trace cut short, a run that does
+       not finish, and C1's cases before C2's own part (queue never used)
+   * - ``c2-gate-mutants``
+     - for each of the 25 clock gates that C2 adds to C1, a copy whose
+       enable loses the first cycle of every run of it must fail the port
+       compare; 25 of 25 fail
+     - ``test-c2-gates``: an unmutated copy and one with a gate wrapped but
+       not narrowed are both reported as survivors
+   * - ``c2-gate-paths``
+     - every clock gate enable and the loop's decision, transform and
+       product registers at placement, with the gates' lead of -1.05 ns,
+       and on the tree; C2's global routing waits for it; enables +0.907
+       and +1.001 ns, the loop's classes within the 0.25 ns allowance at
+       placement and +0.232 ns or more on the tree
+     - a lead of -3.0 ns (enables -1.510 ns at 50 gates) and constraints
+       at 5.6 ns (every loop class negative on the tree)
+   * - ``c2-gated-paths``
+     - setup and hold between gated and free registers in both directions
+       and at the enables, on the final layout, each corner in a session
+       of its own; least setup +0.103 ns, least hold +0.141 ns (fast)
+     - constraints at 5.6 ns with 0.5 ns of hold uncertainty (every class
+       negative)
+   * - ``c2-sram-paths``
+     - every SRAM read and input path at placement and on the tree; met
+     - as ``d0-sram-paths``
+   * - ``slack-agreement-c2``
+     - the flow's final slack against the sign-off's on every endpoint;
+       within 11 ps
+     - the bad tables of ``test-slack-agreement``
+   * - ``c1-power-attribution``, ``c2-power-attribution``
+     - power by unit and loop stage from a sign-off run's per-instance
+       table, adding up to the run's total with the SRAM accesses within
+       0.1%; C1 54.49 mW, C2 43.41 mW
+     - a per-instance table cut in mid-line or at a line boundary, and a
+       cut activity file
+   * - ``pins-c2``
+     - C2's LEF pins and outline against C0's; 196 pins and 473 shapes
+       equal
+     - as ``pins-c0`` (``test-pins``)
+
+8. Final netlists against the RTL
 =================================
 
 The sign-off's compare of the final netlist with the RTL (``rtl``) passes
