@@ -286,3 +286,16 @@ Core reset during the loop's reads                      the loop and the accumul
 In simulation of the RTL, each single-port wrapper fails the run with an
 error when a read and a write share an edge, and the accumulator does when a header
 word issues while the loop reads.
+
+8. Revision C2
+==============
+
+Revision C2 has C1's ports, registers and behaviour at C0's clocks
+(``clk_core`` 160 MHz, ``clk_axi`` 80 MHz), cycle by cycle, on C0's
+outline and pins. Its clock gates change no output in any cycle: C2's RTL
+gives C1's value at every output port in every cycle of the 12 bench runs
+and of starts of frame swept across the loop's seams and last reads,
+``CLEAR_SUMS``, core resets and scan enables (the specification, section
+12.9). Its SRAMs, their wrappers and every access schedule of section 4 are
+C1's. In scan shift ``scan_en`` opens every clock gate, so every scan flop
+shifts as in C1.
