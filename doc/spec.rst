@@ -2619,5 +2619,14 @@ Other ``clk_core`` paths           +0.236    +0.262    +0.128    +0.126
 ``clk_core`` to ``clk_axi``        +4.327    +4.479    +0.226    +0.149
 =================================  ========  ========  ========  ========
 
-The reset release gains 1.5 ns from the planned reset wire. The loop's
+The reset release gains 1.5 ns from the planned reset wire (670 um with 4
+``buf_8``, against repair's string of buffers in C0 and C1). The loop's
 decision sums lose 0.061 ns, the most of any class, and stay met.
+
+The router's repair warns, on C2's extracted routes, that switching
+neighbours could move two nets ahead of reset pins by up to 0.63 of the
+supply (``rst_core_wire_3``), and it gave the same warning on D0's routes
+(``rst_core_tree_1_3``, 0.62) and, at global routing, on C0's. The
+sign-off has no noise check, and this coupling was not analysed further.
+A reset wire kept apart from its neighbours or shielded would answer it
+in a later revision.
