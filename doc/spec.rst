@@ -2282,8 +2282,11 @@ and with D0's ``hdc_loop``, ``hdc_cordic``, ``hdc_loop_max`` and
 ``hdc_frontend``, which serve C2 unchanged. C2 keeps C1's seven 256-word
 SRAMs, wrappers and schedules. The following changes make it:
 
-- every register stage that idles in part of a frame and is not yet gated
-  takes its clock through an instantiated clock gate (section 12.3),
+- the idle pipelines that D0 gates, in the loop, its CORDIC and maximum
+  search and the front end's CORDIC, and the accumulator's stages take
+  their clock through instantiated clock gates (section 12.3), while the
+  pilot phase estimate, the payload derotator and the loop's decision
+  registers stay on the free clock (section 12.2),
 - the clock-gate enables are a path class of their own, judged at
   placement with the gates' lead estimated and again on the tree (section
   12.4),
@@ -2295,8 +2298,11 @@ SRAMs, wrappers and schedules. The following changes make it:
   (section 11.10).
 
 A0 to D0 stay as released. The shared scripts gained settings that only C2
-turns on (``stitch_repair`` and the clock-gate checks), and every final DEF
-and netlist of A0 to D0 is rebuilt byte for byte.
+turns on (``stitch_repair``), an error where an SRAM has no read register
+at the clock tree stage, and a floorplan check that follows scan links
+through buffers, and every final DEF and netlist of A0 to D0 is rebuilt
+byte for byte. The clock trees of C2 are deeper than C1's, so the chip's
+clock must be balanced to C2's views (integration notes, section 15.3).
 
 12.2 Power by unit
 ------------------
@@ -2417,9 +2423,8 @@ The CORDICs' phase registers ``z`` and the maximum search's position bits
 stay on the free clock or are restructured, since synthesis reduces some
 of their bits to constants, and a gated copy keeps its start state until
 its first load and would defeat the register compares (section 11.12).
-Synthesis adds 75 gates of its own where a register has an enable that does
-not depend on a register of the synchronized reset, as in C1. C2 has 213
-clock gates in all.
+Synthesis adds 75 gates of its own from register enables, as it added
+C1's. C2 has 213 clock gates in all.
 
 12.4 Timing of the enables and the loop
 ---------------------------------------
