@@ -403,7 +403,7 @@ on a proof.
 
    * - Target
      - Netlist
-     - Result on run 21's build
+     - Result on run 21's build, and again in run 24
    * - ``final-equivalence``
      - A0's ``build/flow/6_final.v``
      - equivalent, certificate accepted
@@ -422,8 +422,12 @@ on a proof.
    * - ``d0-final-equivalence``
      - D0's final netlist
      - equivalent, certificate accepted
+   * - ``c2-final-equivalence``
+     - C2's final netlist
+     - equivalent, certificate accepted (run 23's build, 38 s)
 
-Run 21's ``make signoff`` ran ``c1-equivalence`` as one of its steps. The
+Run 24's ``make signoff`` ran all seven targets as steps, and each proved
+its netlist equivalent. Run 21's ``make signoff`` ran ``c1-equivalence`` as one of its steps. The
 other five targets were run after it, on its build, whose layouts are
 those that commit 6b278a8 builds, and ``make signoff`` runs them as steps from the commit that adds
 them. On a copy of D0's final netlist with one XOR of the payload
