@@ -16,35 +16,37 @@ failure, and a check that cannot run (a missing netlist or RTL file, a
 simulator error, a time-out) counts as failed. Neither target rebuilds a
 netlist: both read a copy of what the flow last wrote.
 
-The following table gives the checks on the final netlists of run 8 (a clean
-checkout of commit a2b9d8d). ``scan-check`` and ``xcheck`` ran in that run's
-``make signoff``, and the two tests of the checks ran afterwards on the same
-build. The times are wall times; the two tests took 5.0 s together.
+The following table gives the checks on the final netlists of run 25, in
+which ``make signoff``'s steps ran ``scan-check`` and ``xcheck`` on every
+revision's final layout, and ``scan-check`` of the full-layer revisions on
+the stitched netlist as well. The times are wall times. The tests of the
+checks give their results of run 8 (a clean checkout of commit a2b9d8d),
+on A0's netlist of that run; they were not run in run 25.
 
-====================  =========  ==========================================================  ========
-Target                Result     Figures                                                     Time (s)
-====================  =========  ==========================================================  ========
-``scan-check``        34 passed  chains of 1,154, 1,154, 1,154, 1,155, 1,154, 1,154, 1,155     3.7
-                                 and 82 flops (8,162) in both netlists, as the stitch
-                                 reported; 2,342 shift cycles, 0 wrong bits
-``test-scan-check``   1 passed   4 faults caught: chain 2 traced to 399 flops, 739 flops     \-
-                                 on no chain, 778 wrong bits on chain 2, chain 5 unknown
-``xcheck``            28 passed  3,992 cycles checked in each design, 0 unknown; 169         1.3
-                                 ``sym_valid`` cycles, 1 ``hdr_valid``, 4 AXI responses
-``test-xcheck``       1 passed   ``s_axi_bvalid`` unknown in 86 cycles from the release,     \-
-                                 ``s_axi_awready`` and ``s_axi_wready`` in 64, 3 of 4
-                                 responses
-====================  =========  ==========================================================  ========
-
-Run 14 (a clean checkout of commit 6d8bfb8) ran the same checks inside its
-``make signoff`` on all three revisions, and all passed. On B0,
-``scan-check`` passed 34 items on the final and the stitched netlists:
-chains of 1,143, 1,143, 1,143, 1,144, 1,143, 1,143, 1,144 and 82 flops, the
-flops behind the clock gates that synthesis added among them, and 0 wrong
-bits in every shift. ``xcheck`` passed 28 items on B0's final netlist
-against A1's RTL: 3,992 cycles with no unknown output, 169 ``sym_valid``
-cycles, 1 ``hdr_valid`` and 4 of 4 AXI responses. A0 and A1 gave the
-figures of the table above again.
+=====================  =========  ==========================================================  ========
+Target                 Result     Figures in run 25                                           Time (s)
+=====================  =========  ==========================================================  ========
+``scan-check``         34 passed  A0: chains of 1,155 flops each on ``clk_core`` and 79 on       4.0
+                                  ``clk_axi`` (8,164) in both netlists, as the stitch
+                                  reported; 2,342 shift cycles, 0 wrong bits
+``scan-check-a1``      17 passed  A1's final netlist: A0's chains, 0 wrong bits                  5.0
+``scan-check-b0``,     34 passed  chains of 1,144 flops each and 79 (8,087) in both              4.0
+``scan-check-c0``                 netlists; 2,320 shift cycles, 0 wrong bits
+``scan-check-c1``      17 passed  C1's final netlist: C0's chains, 0 wrong bits                  2.0
+``scan-check-d0``      34 passed  chains of 1,130 or 1,131 flops and 87 (8,002) in both          4.0
+                                  netlists; 2,294 shift cycles, 0 wrong bits
+``scan-check-c2``      34 passed  chains of 1,144 or 1,145 flops and 87 (8,099) in both          4.0
+                                  netlists; 2,322 shift cycles, 0 wrong bits
+``xcheck`` and the     28 passed  on each of the seven final netlists and its RTL: 3,992         2.0
+six revision targets   each       cycles checked in each design, 0 unknown; 169
+                                  ``sym_valid`` cycles, 1 ``hdr_valid``, 4 AXI responses
+``test-scan-check``    1 passed   run 8: 4 faults caught: chain 2 traced to 399 flops, 739     \-
+                                  flops on no chain, 778 wrong bits on chain 2, chain 5
+                                  unknown
+``test-xcheck``        1 passed   run 8: ``s_axi_bvalid`` unknown in 86 cycles from the        \-
+                                  release, ``s_axi_awready`` and ``s_axi_wready`` in 64, 3
+                                  of 4 responses
+=====================  =========  ==========================================================  ========
 
 2. Floorplan check
 ==================
@@ -192,7 +194,9 @@ DEF and netlists equal run 8's.
 
 Each run took 4 threads. The run 8 files were checked beside the sign-off
 runs of run 10, run 11 ran A0 and A1 side by side after its sign-off runs,
-and run 14 ran the three revisions side by side.
+and run 14 ran the three revisions side by side. In run 25 the check
+passed with 0 markers in 31 rules on the GDS of all seven revisions of that
+run, in 10 to 18 minutes each.
 
 
 4. Checks of revision C0
@@ -209,19 +213,19 @@ that it cannot read.
 
    * - Target
      - Check
-     - Results in runs 15 and 16
+     - Results in run 25
    * - ``slack-agreement-c0``
      - the flow's final slack of each of the sign-off's 200 worst endpoints, setup at the slow corner and hold at the fast one, within 0.03 ns of the sign-off's (the specification, section 9.5)
-     - pass in run 15 on build 1, a trial layout: setup within 3 ps (mean -1 ps), hold within 10 ps. Pass in run 16 on the final layout: setup within 7 ps (mean -1 ps), hold within 7 ps, the same in run 17
+     - pass on the final layout: setup within 6 ps (mean -1 ps), hold within 3 ps
    * - ``pins-c0``
      - the outline and every pin's name, direction, use, layer and rectangle in C0's LEF abstract equal B0's
-     - pass in both: 196 pins with 473 shapes
+     - pass: 196 pins with 473 shapes
    * - ``c0-fill-timing``
      - metal fill on a copy of the final database with two rule sets, filled and unfilled copies extracted and timed alike, table of the change (integration notes, section 12.4)
-     - written in both: -0.039 ns of setup with the denser rules, -0.036 ns with the platform's
+     - written: -0.048 ns of setup with the denser rules, -0.034 ns with the platform's
    * - ``c0-kit-fill``
      - the kit's fill macros on a copy of the final GDS, the shapes read into a copy of the database as fill and timed as above, and the sign-off's DRC with the kit's density rules on the filled GDS (integration notes, section 12.4)
-     - run 17 only: -0.018 ns of setup; the sign-off's density rules fail on Metal1 to Metal5, TopMetal1, TopMetal2 and Activ, as recorded there
+     - the fill, densities and timing written: -0.019 ns of setup; stopped before the sign-off's DRC of the filled GDS, whose verdict is run 17's: the density rules fail on Metal1 to Metal5, TopMetal1, TopMetal2 and Activ
 
 ``test-slack-agreement`` runs the agreement on copies of the flow's slacks
 with every setup slack 0.05 ns better (must fail), and with the slow
@@ -246,7 +250,7 @@ own. Each exits 1 on a difference and 2 on an input that it cannot read.
 
    * - Target
      - Check
-     - Results in run 17
+     - Results in run 25
    * - ``base-layers-c1``
      - every layer below Metal1 of C1's GDS equals C0's
      - pass: Activ, GatPoly, Cont, pSD and NWell equal
@@ -255,10 +259,10 @@ own. Each exits 1 on a difference and 2 on an input that it cannot read.
      - pass: 196 pins with 473 shapes
    * - ``c1-timing``
      - the worst setup and hold slack of each group of new paths on the flow's extraction, at the slow and fast corners (the specification, section 10.4)
-     - written: +1.264 ns of setup and +0.215 ns of hold at worst
+     - written: +1.344 ns of setup and +0.206 ns of hold at worst
    * - ``scan-check-c1``
      - the chains of C1's final netlist, the three spare flops among them
-     - 17 passed: chain 7 traced through 82 flops, 0 wrong bits
+     - 17 passed: chain 7 traced through 79 flops, 0 wrong bits
    * - ``xcheck-c1``
      - no control output unknown after reset, on C1's RTL and final netlist
      - 28 passed
@@ -284,14 +288,14 @@ the other full-layer revisions (``d0-check-floorplan`` with D0's row table
 of the specification, section 11.5, ``scan-check-d0``, ``xcheck-d0``,
 ``antenna-strict-d0``) and the following checks of its own, each of which
 exits 1 on a miss. The following table gives them with their results in
-run 20 and the bad input that each was seen to fail on.
+run 25 and the bad input that each was seen to fail on.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Target
-     - Check and result in run 20
+     - Check and result in run 25
      - Seen to fail on
    * - ``d0-assertions``
      - the one-port wrappers' and the accumulator's RTL checks: silent on
@@ -311,11 +315,13 @@ run 20 and the bad input that each was seen to fail on.
        ns at placement)
    * - ``slack-agreement-d0``
      - the flow's final slack against the sign-off's on every endpoint;
-       within 4 ps
+       within 4 ps on the layout and sign-off run that D0 had before it
+       took its released pins in run 25, and not run on the final layout
      - the bad tables of ``test-slack-agreement``
    * - ``d0-sram-power``
      - writes the SRAM access power of D0's sign-off from a D0 sign-off
-       run's enable duties; equal from run 19's and run 20's activity
+       run's enable duties; equal from run 19's and run 20's activity (not
+       a step of ``make signoff``, not run in run 25)
      - an activity without one macro's ``A_WEN``, and a macro list short
        of ``u_sum1``
 
@@ -326,14 +332,14 @@ C2 passes the floorplan, scan, four-state and strict antenna checks of the
 other full-layer revisions (``c2-check-floorplan``, ``scan-check-c2``,
 ``xcheck-c2``, ``antenna-strict-c2``) and the following checks of its own,
 each of which exits 1 on a miss. The following table gives them with their
-results in run 23 and the bad input that each was seen to fail on.
+results in run 25 and the bad input that each was seen to fail on.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Target
-     - Check and result in run 23
+     - Check and result in run 25
      - Seen to fail on
    * - ``c2-port-compare``
      - C2's RTL against C1's at every output port and every cycle, over the
@@ -353,15 +359,15 @@ results in run 23 and the bad input that each was seen to fail on.
    * - ``c2-gate-paths``
      - every clock gate enable and the loop's decision, transform and
        product registers at placement, with the gates' lead of -1.05 ns,
-       and on the tree; C2's global routing waits for it; enables +0.907
-       and +1.001 ns, the loop's classes within the 0.25 ns allowance at
-       placement and +0.232 ns or more on the tree
+       and on the tree; C2's global routing waits for it; enables +1.043
+       and +0.940 ns, the loop's classes within the 0.25 ns allowance at
+       placement and +0.376 ns or more on the tree
      - a lead of -3.0 ns (enables -1.510 ns at 50 gates) and constraints
        at 5.6 ns (every loop class negative on the tree)
    * - ``c2-gated-paths``
      - setup and hold between gated and free registers in both directions
        and at the enables, on the final layout, each corner in a session
-       of its own; least setup +0.103 ns, least hold +0.141 ns (fast)
+       of its own; least setup +0.162 ns, least hold +0.136 ns (fast)
      - constraints at 5.6 ns with 0.5 ns of hold uncertainty (every class
        negative)
    * - ``c2-sram-paths``
@@ -369,12 +375,12 @@ results in run 23 and the bad input that each was seen to fail on.
      - as ``d0-sram-paths``
    * - ``slack-agreement-c2``
      - the flow's final slack against the sign-off's on every endpoint;
-       within 11 ps
+       not run in run 25; within 11 ps on C2's layout of run 23
      - the bad tables of ``test-slack-agreement``
    * - ``c1-power-attribution``, ``c2-power-attribution``
      - power by unit and loop stage from a sign-off run's per-instance
        table, adding up to the run's total with the SRAM accesses within
-       0.1%; C1 54.49 mW, C2 43.41 mW
+       0.1%; C1 54.58 mW, C2 43.36 mW
      - a per-instance table cut in mid-line or at a line boundary, and a
        cut activity file
    * - ``pins-c2``
@@ -403,7 +409,7 @@ on a proof.
 
    * - Target
      - Netlist
-     - Result on run 21's build, and again in run 24
+     - Result in run 25
    * - ``final-equivalence``
      - A0's ``build/flow/6_final.v``
      - equivalent, certificate accepted
@@ -418,19 +424,17 @@ on a proof.
      - equivalent, certificate accepted
    * - ``c1-equivalence``
      - C1's final netlist
-     - equivalent, certificate accepted (a step of run 21)
+     - equivalent, certificate accepted
    * - ``d0-final-equivalence``
      - D0's final netlist
      - equivalent, certificate accepted
    * - ``c2-final-equivalence``
      - C2's final netlist
-     - equivalent, certificate accepted (run 23's build, 38 s)
+     - equivalent, certificate accepted
 
-Run 24's ``make signoff`` ran all seven targets as steps, and each proved
-its netlist equivalent. Run 21's ``make signoff`` ran ``c1-equivalence`` as one of its steps. The
-other five targets were run after it, on its build, whose layouts are
-those that commit 6b278a8 builds, and ``make signoff`` runs them as steps from the commit that adds
-them. On a copy of D0's final netlist with one XOR of the payload
+In run 25 the seven targets ran as steps of ``make signoff``'s own checks
+on the final netlists of that run, and each proved its netlist equivalent
+(``tools/logs/final_equivalence_run25.txt``). On a copy of D0's final netlist with one XOR of the payload
 derotator's ``prod_is`` sum made an XNOR, the check gave no proof and exited
 2 (no relation between the registers was found), so the target fails on
 it. As for A1's wrong netlists (``eco/README.rst``), the checker reports no

@@ -251,17 +251,17 @@ document and the plan alone.
      - The core reset's input to ``PLS_CHANGED`` had no budget, and the farthest leaf leaves only 1.75 ns
      - medium
      - A row for the reset and one for ``clear_stats``, with the registers' places; the leaf taken is the one at ``u_regs.core_ready``.
-     - ``make c1-timing`` (+3.136 ns for every input of the flop) and the sign-off's ``slack`` in run 17
+     - ``make c1-timing`` (+2.993 ns for every input of the flop) and the sign-off's ``slack``, in run 25
    * - D4
      - The AXI reset leaf of the enables was ambiguous: a leaf of the inverted tree holds them in reset, and both on one leaf give it 9 loads
      - medium
      - The leaves are those of the tree at ``IRQ_EN[0]``'s reset pin, same polarity, one load each, and recovery and removal have a row.
-     - equivalence, ``make c1-timing`` (recovery +10.630 ns, removal +0.429 ns), the sign-off's ``electrical`` in run 17
+     - equivalence, ``make c1-timing`` (recovery +10.877 ns, removal +0.414 ns), the sign-off's ``electrical``, in run 25
    * - D5
      - The hold row gave no figure, no tap point and no crossing margin; the path from ``s_axi_wdata`` through one MUX2 may come within 0.1 ns of zero
      - medium
      - The plan names the taps (after the input buffers, ahead of C0's hold buffers) and gives the hold slack of each group from the routed layout; a hold miss takes a spare ``dlygate4sd3_1`` in its change.
-     - ``make c1-timing`` (+0.215 ns at the fast corner on the write path), the sign-off's ``slack``, the clock report in run 17
+     - ``make c1-timing`` (+0.206 ns at the fast corner on the write path), the sign-off's ``slack``, the clock report, in run 25
    * - D6
      - The interface document had no C1 section, still said that ``irq`` covers bits 3 to 0 and that ``DEC_CHANGED`` has no enable, and the plan left out the combined-sums caveat and what A0 to C0 read
      - medium

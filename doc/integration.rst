@@ -43,9 +43,13 @@ um inside the south and north edges (the specification, section 7).
 Unless a figure names another source, the figures of each revision come
 from its final DEF, netlist, flow reports and sign-off of run 25, which laid
 out every revision again from the current RTL. A0's final DEF has the hash
-ee15eae26f57c4b9... and its netlist 9df701b6360054b9.... Figures of the
-clock reports, the views and other checks that were not run on run 25's
-layouts name the earlier run and layout that they come from.
+ee15eae26f57c4b9... and its netlist 9df701b6360054b9.... The views and
+their read-back (section 11) and the scan shift of every revision, and the
+clock report of every revision but A1, which has none of its own, were
+made on these layouts in run 25. A figure that comes from an earlier run
+names it. These layouts are not released: the views of
+release 6.0 were built from the layouts before the mends of the RTL, whose
+figures the integration notes of that release give.
 
 2. Outline and routing
 ======================
@@ -202,11 +206,10 @@ paths need no hold buffers. In shift mode both ports carry the same 50 MHz
 shift clock.
 
 The following table gives the insertion delay of each tree in A0, least,
-mean and greatest, from ``make clock-report`` in run 10 on A0's
-layout of release 1.1. Run 11 wrote the same report, and the report was not
-made on run 25's layout. Each corner is timed in a session of
-its own on the extracted parasitics. A port register is a register on an
-input or output port.
+mean and greatest, from ``make clock-report`` on A0's layout of run 25.
+Each corner is timed in a session of its own on the extracted parasitics.
+A port register is a register on an input or output port. A1 has no
+report of its own, since its clock tree cells are A0's.
 
 .. list-table::
    :header-rows: 1
@@ -221,65 +224,65 @@ input or output port.
    * - slow
      - ``clk_core``
      - 73 port registers
-     - 1.652
-     - 1.684
-     - 1.736
+     - 1.759
+     - 1.819
+     - 1.874
    * - slow
      - ``clk_core``
      - 7 SRAMs
-     - 1.456
-     - 1.545
-     - 1.757
+     - 1.577
+     - 1.680
+     - 1.893
    * - slow
      - ``clk_axi``
      - 74 port registers
-     - 1.769
-     - 1.787
-     - 1.807
+     - 1.785
+     - 1.796
+     - 1.809
    * - typical
      - ``clk_core``
      - 73 port registers
-     - 1.053
-     - 1.076
-     - 1.111
+     - 1.102
+     - 1.140
+     - 1.172
    * - typical
      - ``clk_core``
      - 7 SRAMs
-     - 0.938
-     - 0.993
-     - 1.129
+     - 0.994
+     - 1.056
+     - 1.176
    * - typical
      - ``clk_axi``
      - 74 port registers
-     - 1.094
-     - 1.105
-     - 1.118
+     - 1.109
+     - 1.116
+     - 1.125
    * - fast
      - ``clk_core``
      - 73 port registers
-     - 0.706
-     - 0.726
-     - 0.758
+     - 0.727
+     - 0.755
+     - 0.779
    * - fast
      - ``clk_core``
      - 7 SRAMs
-     - 0.644
-     - 0.680
-     - 0.769
+     - 0.661
+     - 0.705
+     - 0.770
    * - fast
      - ``clk_axi``
      - 74 port registers
-     - 0.737
-     - 0.744
+     - 0.746
      - 0.751
+     - 0.758
 
-The ``clk_axi`` tree reaches its port registers 0.103 ns (slow), 0.029 ns
-(typical) and 0.018 ns (fast) after the ``clk_core`` tree reaches its own.
-The same report of run 10 gives the margin that the paths between the two
+The ``clk_axi`` tree reaches its port registers 0.023 ns (slow), 0.024 ns
+(typical) and 0.004 ns (fast) before the ``clk_core`` tree reaches its own.
+The same report gives the margin that the paths between the two
 clocks leave for skew that the chip adds between the two ports, with the
 sign-off's derates and uncertainty included. The fast corner binds: the
-``clk_axi`` port may lag the ``clk_core`` port by at most 0.152 ns and lead
-it by at most 0.264 ns. The following table gives the margin at each
+``clk_axi`` port may lag the ``clk_core`` port by at most 0.141 ns and lead
+it by at most 0.198 ns. The following table gives the margin at each
 corner.
 
 .. list-table::
@@ -290,14 +293,14 @@ corner.
      - ``clk_axi`` port late by at most (ns)
      - ``clk_axi`` port early by at most (ns)
    * - slow
-     - 0.419
-     - 0.789
+     - 0.480
+     - 0.538
    * - typical
-     - 0.264
-     - 0.431
+     - 0.279
+     - 0.311
    * - fast
-     - 0.152
-     - 0.264
+     - 0.141
+     - 0.198
 
 4.2 Port budgets
 ----------------
@@ -488,9 +491,7 @@ The following table gives the differences.
 
 B0 behaves as A1 in the items of section 9. Its figures below come from the
 final DEF, netlist and stage logs of run 25, whose final DEF has the hash
-364a8755781cd7ca... and netlist b6c6238a005e49c0.... The clock report of
-section 10.3 and the views of section 11 were built from B0's layout of
-run 13 and not from run 25's.
+364a8755781cd7ca... and netlist b6c6238a005e49c0....
 
 10.1 Outline and pins
 ---------------------
@@ -588,12 +589,12 @@ arrival close to that of ``clk_core``. Synthesis built 74 clock gates in B0
 beside the 114 of the RTL, all ``sg13g2_slgcp_1``.
 
 The following table gives the insertion delay of each tree in B0, from
-``make clock-report-b0`` in run 13 on the views of section 11, and was
-not made on run 25's layout. Each corner
-is timed in a session of its own on the extracted parasitics. The 75 port
-sinks of ``clk_axi`` are 74 port registers and one clock gate of synthesis
-whose enable comes from ``s_axi_awaddr``, and the tree reaches that gate
-earlier than any register.
+``make clock-report-b0`` on the views of section 11 of B0's layout of run
+25. Each corner is timed in a session of its own on the extracted
+parasitics. The port sinks of ``clk_axi`` are the registers, and the clock
+gates of synthesis, that capture an input or launch an output, and the
+tree reaches the earliest of them 0.24 ns before the mean at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -608,67 +609,68 @@ earlier than any register.
    * - slow
      - ``clk_core``
      - 73 port registers
-     - 1.506
-     - 1.601
-     - 1.655
+     - 1.443
+     - 1.508
+     - 1.596
    * - slow
      - ``clk_core``
      - 7 SRAMs
-     - 1.321
-     - 1.459
-     - 1.617
+     - 1.230
+     - 1.331
+     - 1.554
    * - slow
      - ``clk_axi``
      - 75 port sinks
-     - 1.417
-     - 1.673
-     - 1.706
+     - 1.310
+     - 1.547
+     - 1.577
    * - typical
      - ``clk_core``
      - 73 port registers
-     - 0.969
-     - 1.027
-     - 1.070
+     - 0.924
+     - 0.971
+     - 1.018
    * - typical
      - ``clk_core``
      - 7 SRAMs
-     - 0.855
-     - 0.941
-     - 1.046
+     - 0.787
+     - 0.856
+     - 0.981
    * - typical
      - ``clk_axi``
      - 75 port sinks
-     - 0.878
-     - 1.036
-     - 1.062
+     - 0.815
+     - 0.961
+     - 0.983
    * - fast
      - ``clk_core``
      - 73 port registers
-     - 0.666
-     - 0.704
-     - 0.740
+     - 0.631
+     - 0.667
+     - 0.691
    * - fast
      - ``clk_core``
      - 7 SRAMs
-     - 0.595
-     - 0.650
-     - 0.721
+     - 0.532
+     - 0.587
+     - 0.658
    * - fast
      - ``clk_axi``
      - 75 port sinks
-     - 0.594
-     - 0.695
-     - 0.717
+     - 0.551
+     - 0.647
+     - 0.665
 
-The ``clk_axi`` tree reaches its port sinks 0.072 ns (slow) and 0.009 ns
-(typical) after the ``clk_core`` tree reaches its own, and 0.009 ns before
-it at the fast corner. The same report of run 13 gives the margin for skew
-that the chip adds between the two ports, with the sign-off's derates and
-uncertainty included. The fast corner binds again: the ``clk_axi`` port may
-lag the ``clk_core`` port by at most 0.150 ns and lead it by at most 0.267
-ns. A chip that must take any of the three revisions keeps within 0.150 ns
-late and 0.264 ns early (runs 10 and 13). The following table gives the
-margin of B0 at each corner.
+The ``clk_axi`` tree reaches its port sinks 0.039 ns after the
+``clk_core`` tree reaches its own at the slow corner, and 0.010 ns
+(typical) and 0.021 ns (fast) before it. The same report gives the margin
+for skew that the chip adds between the two ports, with the sign-off's
+derates and uncertainty included. The fast corner binds again: the
+``clk_axi`` port may lag the ``clk_core`` port by at most 0.149 ns and lead
+it by at most 0.209 ns. A chip that must take any of the seven revisions
+keeps within 0.141 ns late and 0.198 ns early, A0's and A1's margins (section
+4.1); the margins of C0, C1, D0 and C2 are in sections 12.2, 13, 14.3 and
+15.3. The following table gives the margin of B0 at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -678,14 +680,14 @@ margin of B0 at each corner.
      - ``clk_axi`` port late by at most (ns)
      - ``clk_axi`` port early by at most (ns)
    * - slow
-     - 0.363
-     - 0.878
+     - 0.411
+     - 0.643
    * - typical
-     - 0.243
-     - 0.478
+     - 0.260
+     - 0.359
    * - fast
-     - 0.150
-     - 0.267
+     - 0.149
+     - 0.209
 
 10.4 Resets and scan
 --------------------
@@ -789,8 +791,12 @@ checked.
 
 ``make handoff`` builds the views of each revision that is built into
 ``build/handoff/a0``, ``build/handoff/a1``, ``build/handoff/b0``,
-``build/handoff/c0``, ``build/handoff/c1`` and ``build/handoff/d0``. They
-are not committed.
+``build/handoff/c0``, ``build/handoff/c1``, ``build/handoff/d0`` and
+``build/handoff/c2``. They are not committed. The views that this section
+and sections 12 to 15 describe were built from the layouts of run 25,
+which are not released. The views of release 6.0 are built by ``make
+handoff`` at that release's commit, from its layouts, before the mends of
+the RTL.
 
 The following table gives the views of each revision.
 
@@ -815,72 +821,76 @@ The following table gives the views of each revision.
    * - ECO record
      - A1 and C1 only, the spare cells that the change uses
 
+C0's, C1's and C2's views are timed at 160 MHz. The SPEF of C0, C1, D0 and
+C2 comes from the sign-off's extraction method, and that of A0, A1 and B0
+from the layout tool's own extraction.
+
 ``make handoff-check`` reads every view back in a session of its own and
 writes ``check.txt`` beside the views; ``make signoff`` runs it after
 ``make handoff``. The following table gives the tool that read each view
-and what it held the view to, with the results of run 11 for A0 and A1, of
-run 13 for B0 and of run 15 for C0. Run 16, a clean rebuild of the four
-revisions, read every view back again with the same results. No view was
-built from the layouts of run 25. C0's views are timed at 160 MHz, and its SPEF comes from the sign-off's extraction
-method.
+and what it held the view to. In run 25 every view of the seven revisions
+passed, read back from views built from each revision's final layout of
+that run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 11 31 15 15 15
+   :widths: 16 14 70
 
    * - View
      - Read by
      - Check
-     - A0 and A1, run 11
-     - B0, run 13
-     - C0, runs 15 and 16
    * - LEF abstract
      - the router
      - outline, the 194 signal pins against the Liberty model, VDD and VSS
        on TopMetal1, obstructions by layer
-     - pass
-     - pass, 2,363.52 x 1,194.48 um
-     - pass, equal to B0's (section 12.1)
    * - Verilog netlist
      - OpenSTA
      - links with the cell and SRAM views at each corner
-     - pass, 158,016 instances, 194 ports
-     - pass, 147,158 instances, 194 ports
-     - pass, 148,330 instances, 194 ports
    * - SPEF
      - OpenSTA
      - every loaded net of the netlist annotated, at each corner
-     - pass
-     - pass
-     - pass
    * - Liberty
      - OpenSTA
      - the model's pins equal the netlist's ports; each port's setup and
        hold slack in a shell around the model lies within 50 ps under and
        5 ps over the flat netlist's, on the same plain constraints
-     - pass, 308 port slacks a corner, from 11 ps under to 1 ps over
-     - pass, 308 port slacks a corner, from 11.5 ps under to 2.7 ps over
-     - pass, 308 port slacks a corner, from 7.1 ps under to 0.6 ps over
    * - SDC
      - OpenSTA
      - each mode's constraints read on the netlist and parasitics at each
        corner with no warning, and met
-     - pass
-     - pass
-     - pass, setup +0.156 ns (slow), hold +0.103 ns (fast)
    * - GDS
      - KLayout
-     - top cell, outline equal to the LEF's, the seven SRAMs placed as in
-       the netlist and drawn down to the base layers
-     - pass
-     - pass
-     - pass
+     - top cell, outline equal to the LEF's, the SRAMs placed as in the
+       netlist and drawn down to the base layers
    * - ECO record
      - not read by a tool
      - \-
-     - \-
-     - \-
-     - \-
+
+The following table gives the read-back's figures for each revision in
+run 25: the netlist's instances, the least and greatest difference of
+model minus flat netlist over the 308 port slacks of all three corners,
+and the functional mode's worst setup slack at the slow corner and hold
+slack at the fast corner on the views.
+
+========  ===========  ===================  ==================  =================
+Revision  Instances    Liberty window (ps)  Setup, slow (ns)    Hold, fast (ns)
+========  ===========  ===================  ==================  =================
+A0        158,421      -12.5 to +0.5        +0.290              +0.084
+A1        158,421      -15.1 to +0.5        +0.290              +0.084
+B0        147,568      -8.3 to +1.3         +0.280              +0.109
+C0        148,964      -8.2 to +1.4         +0.132              +0.108
+C1        148,964      -7.1 to +1.4         +0.132              +0.108
+D0        150,390      -14.8 to +1.1        +0.263              +0.116
+C2        147,168      -10.4 to +1.5        +0.164              +0.103
+========  ===========  ===================  ==================  =================
+
+The setup slack of C0, C1, D0 and C2 on their views equals the sign-off's.
+A0's and A1's read +0.290 ns and B0's +0.280 ns against the sign-off's
++0.408 and +0.349 ns, since their SPEF comes from the layout tool's
+extraction. In shift mode the hold slack at the fast corner equals the
+functional mode's or lies within 1 ps of it, except in D0, where it is
++0.093 ns, D0's hold slack at the sign-off. D0's GDS holds its five SRAMs,
+the others seven.
 
 The timing models are written as the block was signed off. The layout
 tool's timer, by default, times the inputs of one gate that carry one
@@ -905,18 +915,18 @@ C0 is the block of the 160 MHz grade: ``clk_core`` at 6.25 ns and
 shift at 50 MHz. It behaves as A1 in the items of section 9 and takes B0's
 place in the chip. Its figures below come from the final DEF, netlist, flow
 reports and sign-off of run 25, whose final DEF has the hash
-1b7974c7bf8af1d1... and netlist 43b7f690266309a3.... The clock report of
-section 12.2, the fill analyses of section 12.4 and the views of section 11
-were made on C0's layouts of runs 15 and 17 and not on run 25's.
+1b7974c7bf8af1d1... and netlist 43b7f690266309a3..., except the sign-off's
+density rules on the filled GDS of section 12.4, which name run 17.
 
 12.1 Outline, pins and supply
 -----------------------------
 
 The outline, core, SRAM rows and supply straps of C0 are those of B0 in
-sections 10.1 and 10.2. Its pins are placed from B0's final DEF of run 13
-(section 10.1), and ``make pins-c0`` compares C0's LEF abstract with B0's
-of run 13: the outline (2,363.52 x 1,194.48 um) and all 196 pins, with
-their 473 shapes, are equal in name, direction, layer and rectangle. The
+sections 10.1 and 10.2. Its pins are placed from B0's released final DEF
+(``flow/pins_c0.tcl``, section 10.1), and ``make pins-c0`` compares C0's
+LEF abstract with B0's: in run 25 the outline (2,363.52 x 1,194.48 um) and
+all 196 pins, with their 473 shapes, are equal in name, direction, layer
+and rectangle. The
 same check fails on a pin moved by 0.48 um, on a pin moved to another layer
 and on a taller outline (``make test-pins``). C0's feed points are B0's
 (``signoff/hdc_c0_power.toml``), and on them the sign-off of run 25 gives
@@ -934,8 +944,9 @@ leads its read registers by at least 0.25 ns (the specification, section
 9.4), so the SRAMs are clocked earlier than in B0.
 
 The following table gives the insertion delay of C0's trees, from ``make
-clock-report-c0`` on the views of section 11 of run 15, each corner timed
-in a session of its own.
+clock-report-c0`` on the views of section 11 of C0's layout of run 25,
+each corner timed in a session of its own. The port sinks of ``clk_axi``
+are as in B0 (section 10.3).
 
 .. list-table::
    :header-rows: 1
@@ -950,49 +961,64 @@ in a session of its own.
    * - slow
      - ``clk_core``
      - 73 port registers
-     - 1.405
-     - 1.479
-     - 1.514
+     - 1.544
+     - 1.635
+     - 1.663
    * - slow
      - ``clk_core``
      - 7 SRAMs
-     - 1.104
-     - 1.157
-     - 1.198
+     - 1.294
+     - 1.315
+     - 1.353
    * - slow
      - ``clk_axi``
      - 75 port sinks
-     - 1.291
-     - 1.508
-     - 1.554
+     - 1.411
+     - 1.653
+     - 1.680
    * - typical
      - ``clk_core``
      - 73 port registers
-     - 0.902
-     - 0.953
-     - 0.985
+     - 0.982
+     - 1.043
+     - 1.066
+   * - typical
+     - ``clk_core``
+     - 7 SRAMs
+     - 0.822
+     - 0.840
+     - 0.867
    * - typical
      - ``clk_axi``
      - 75 port sinks
-     - 0.803
-     - 0.937
-     - 0.969
+     - 0.875
+     - 1.026
+     - 1.045
    * - fast
      - ``clk_core``
      - 73 port registers
-     - 0.606
-     - 0.655
-     - 0.685
+     - 0.664
+     - 0.706
+     - 0.727
+   * - fast
+     - ``clk_core``
+     - 7 SRAMs
+     - 0.545
+     - 0.570
+     - 0.591
    * - fast
      - ``clk_axi``
      - 75 port sinks
-     - 0.544
-     - 0.632
-     - 0.657
+     - 0.592
+     - 0.690
+     - 0.707
 
-The ``clk_axi`` port may lag the ``clk_core`` port by 0.398 ns (slow),
-0.249 ns (typical) and 0.142 ns (fast), and lead it by 0.807, 0.431 and
-0.227 ns, before a crossing fails.
+The ``clk_axi`` tree reaches its port sinks 0.018 ns after the
+``clk_core`` tree reaches its own at the slow corner, and 0.017 ns
+(typical) and 0.016 ns (fast) before it. The ``clk_axi`` port may lag the
+``clk_core`` port by 0.559 ns (slow), 0.330 ns (typical) and 0.185 ns
+(fast), and lead it by 0.752, 0.410 and 0.236 ns, before a crossing
+fails.
 
 12.3 Timing
 -----------
@@ -1033,11 +1059,11 @@ project's denser rules, and times each filled copy against the unfilled one
 by the same extraction (the specification, section 9.6). ``make
 c0-kit-fill`` fills a copy of C0's final GDS on Metal1 to TopMetal1 with the
 kit's own fill macros, reads the shapes into a copy of the final database
-as fill, and times it the same way. The following table gives the density
-over the core, less the SRAMs' obstructions, from the first analysis on
-C0's build of run 15 and from the kit's macros in run 17. Run 17's
-measurement of the unfilled GDS gives the same figures as the first
-column.
+as fill, and times it the same way. Both ran on C0's layout of run 25,
+where ``make c0-kit-fill`` was stopped after the fill, the densities and
+the timing, before the sign-off's DRC of the filled GDS, which the table
+further below gives from run 17. The following table gives the density
+over the core, less the SRAMs' obstructions, in run 25.
 
 .. list-table::
    :header-rows: 1
@@ -1056,35 +1082,35 @@ column.
      - 24.8%
      - 24.8%
      - 35%
-     - 18,813
+     - 18,832
    * - Metal2
-     - 6.4%
-     - 19.8%
+     - 6.3%
+     - 19.5%
      - 36.6%
-     - 18.4%
+     - 18.3%
      - 35%
-     - 287,234
+     - 285,845
    * - Metal3
      - 9.2%
-     - 24.0%
-     - 37.1%
-     - 18.5%
+     - 23.9%
+     - 36.8%
+     - 18.2%
      - 35%
-     - 222,834
+     - 218,044
    * - Metal4
-     - 13.7%
-     - 32.2%
-     - 38.5%
+     - 13.5%
+     - 32.3%
+     - 38.8%
      - 24.5%
      - 35%
-     - 288,148
+     - 294,944
    * - Metal5
-     - 12.3%
-     - 32.2%
-     - 38.4%
-     - 23.0%
+     - 12.2%
+     - 32.3%
+     - 39.0%
+     - 23.3%
      - 35%
-     - 313,854
+     - 328,041
    * - TopMetal1
      - 8.7%
      - 30.2%
@@ -1093,8 +1119,8 @@ column.
      - 25%
      - 459,000
 
-The following table gives the change of the worst slack by path group. The
-unfilled slack of run 17 equals run 15's.
+The following table gives the change of the worst slack by path group in
+run 25.
 
 .. list-table::
    :header-rows: 1
@@ -1108,45 +1134,45 @@ unfilled slack of run 17 equals run 15's.
      - Kit's macros
    * - setup, slow
      - ``clk_core``
-     - 0.077
-     - -0.036
-     - -0.039
-     - -0.018
+     - 0.039
+     - -0.034
+     - -0.048
+     - -0.019
    * - setup, slow
      - ``clk_axi``
-     - 2.087
+     - 1.154
+     - -0.007
+     - -0.011
      - -0.003
-     - -0.003
-     - -0.002
    * - recovery, slow
      - resets
-     - 1.750
-     - -0.089
-     - -0.121
-     - -0.032
+     - 1.867
+     - -0.077
+     - -0.099
+     - -0.020
    * - hold, fast
      - ``clk_core``
-     - 0.105
-     - +0.005
+     - 0.109
      - +0.007
-     - +0.001
+     - +0.010
+     - +0.003
 
 The unfilled slack of this analysis reads lower than the sign-off's on the
-same layout (+0.156 ns), because the layout tool's extraction, which sees the fill,
-gives about 4% more capacitance than the sign-off's. Only the change is
+same layout (+0.132 ns), because the layout tool's extraction, which sees the fill,
+gives more capacitance than the sign-off's. Only the change is
 taken from it. With the denser fill the worst setup endpoints are in the
 loop's decision sums, transform and products, and none of the ten worst
-loses more than 0.056 ns (``u_loop.product_q[1][22]``). With the kit's
-fill the ten worst are in the same paths and lose 0.017 to 0.024 ns. These
-costs were not measured on run 25's layout. C0's sign-off setup slack of
-run 25, +0.132 ns, holds either cost with about 0.09 ns to spare, and hold
-gains from the fill.
+loses more than 0.062 ns (``u_loop.u_decide.vlsnr_sum[56]``). With the
+kit's fill the ten worst are in the same paths and lose 0.013 to 0.027 ns.
+C0's sign-off setup slack, +0.132 ns, holds either cost with about 0.08 ns
+to spare, and hold gains from the fill.
 
 The kit's Metal1 macro draws squares of 1 and 3.5 um at 0.42 um from other
-Metal1. In run 17 it placed 5,572 squares. Of these, 1,085, all of 1 um,
-lie in the rows, one more lies in the core, and the other 4,486 lie in the
-margin between the core and the die's edge. Metal1 over the rows, which leave out the SRAMs, rises from 24.9 to
-25.0%, so the kit's own fill leaves Metal1 under its floor as well.
+Metal1. In run 25 it placed 5,591 squares. In run 17 it placed 5,572, of
+which 1,085, all of 1 um, lay in the rows, one more in the core, and the
+other 4,486 in the margin between the core and the die's edge. Metal1 over
+the rows, which leave out the SRAMs, rises from 24.9 to 25.0% in run 25,
+so the kit's own fill leaves Metal1 under its floor as well.
 
 The sign-off's DRC, with the kit's density rules, judged the GDS filled by
 the kit's macros (``signoff run signoff/hdc_c0_fill.toml --only drc``, run
@@ -1261,18 +1287,18 @@ chains as for B0.
 C1 is a metal-only respin of C0 and takes C0's place in the chip. Its
 outline, pins, SRAM rows, supply straps, clock trees and feed points are
 C0's, and ``make pins-c1`` finds C1's LEF abstract equal to C0's in the
-outline and all 196 pins with their 473 shapes (run 17). At the ports it
+outline and all 196 pins with their 473 shapes (run 25). At the ports it
 adds ``STATUS`` bit 5 (``PLS_CHANGED``) and ``IRQ_EN`` bits 5 and 4, whose
 function the interface document gives (section 6). The figures below come
 from C1's build and sign-off of run 25, on C0's layout of that run, whose
-final DEF has the hash 7140dbbb699c10fb... and netlist 5dea30670324de43...,
-unless they name run 17, whose clock report, LEF comparison and views were
-not made again on run 25's layout.
+final DEF has the hash 7140dbbb699c10fb... and netlist 5dea30670324de43....
 
-The port budgets and the timing of section 12.2 hold. C1's clock report of
-run 17 gave C0's insertion delays, and the ``clk_axi`` port may lag the
-``clk_core`` port by 0.143 ns or lead it by 0.229 ns at the fast corner
-before a crossing fails (C0: 0.142 and 0.227 ns). The new paths reach the
+The port budgets and the timing of section 12.2 hold. ``make
+clock-report-c1`` on C1's views of run 25 gives C0's insertion delays
+within 6 ps at every corner, with 77 port sinks on ``clk_axi`` against
+C0's 75, and the ``clk_axi`` port may lag the ``clk_core`` port by 0.185
+ns or lead it by 0.236 ns at the fast corner before a crossing fails, as
+in C0. The new paths reach the
 AXI read data and ``irq``. In run 25 they keep at least +1.340 ns of setup
 at the slow corner, and the worst setup slack of the AXI ports at the
 sign-off goes from C0's +1.195 ns to +1.190 ns. The chip must allow for
@@ -1285,9 +1311,7 @@ spare flops on ``clk_core`` stay free. The ECO record gives the cells that
 C1 takes.
 
 ``make handoff`` builds C1's views with the ECO record (``eco/c1.rst``), and
-``make handoff-check`` reads them back. In run 17 every view passed, and
-C1's Liberty models gave port slacks within -7.4 to +0.6 ps of the flat
-netlist's at the slow corner.
+``make handoff-check`` reads them back (section 11).
 
 14. Revision D0
 ===============
@@ -1303,9 +1327,7 @@ section 5 and scan as in section 6 hold for D0.
 
 The figures below come from the final DEF, netlist and stage logs of run
 25, whose final DEF has the hash 47c7a9818c9109dd... and netlist the hash
-fe0a4fd4fb0b1b1f.... The views of section 14.6 and the clock report of
-section 14.3 were built from D0's layout of run 20, whose clock trees
-differ from run 25's, and were not made on run 25's layout.
+fe0a4fd4fb0b1b1f....
 
 14.1 Outline, pins and macros
 -----------------------------
@@ -1503,12 +1525,11 @@ gives the leads at the clock tree stage of run 25
      - 0.533
 
 The following table gives the insertion delay of each tree in D0, from
-``make clock-report-d0`` in run 20 on the views of section 14.6, and was
-not made on run 25's layout. Each
-corner is timed in a session of its own on the extracted parasitics. The
-80 port sinks of ``clk_axi`` are 78 port registers and two clock gates of
-synthesis whose enables depend on ``s_axi_wstrb``, and the tree reaches a
-gate before any register.
+``make clock-report-d0`` on the views of D0's layout of run 25 (section
+14.6). Each corner is timed in a session of its own on the extracted
+parasitics. The port sinks of ``clk_axi`` are as in B0 (section 10.3),
+and the tree reaches the earliest of them 0.19 ns before the mean at the
+slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -1523,64 +1544,64 @@ gate before any register.
    * - slow
      - ``clk_core``
      - 73 port registers
-     - 1.621
+     - 1.563
+     - 1.641
      - 1.693
-     - 1.794
    * - slow
      - ``clk_core``
      - 5 SRAMs
-     - 1.180
-     - 1.200
-     - 1.218
+     - 1.099
+     - 1.121
+     - 1.150
    * - slow
      - ``clk_axi``
-     - 80 port sinks
-     - 1.577
-     - 1.784
-     - 1.865
+     - 79 port sinks
+     - 1.593
+     - 1.781
+     - 1.846
    * - typical
      - ``clk_core``
      - 73 port registers
-     - 1.014
-     - 1.061
-     - 1.124
+     - 0.970
+     - 1.024
+     - 1.057
    * - typical
      - ``clk_core``
      - 5 SRAMs
-     - 0.736
-     - 0.751
-     - 0.766
+     - 0.677
+     - 0.696
+     - 0.718
    * - typical
      - ``clk_axi``
-     - 80 port sinks
-     - 0.976
-     - 1.104
-     - 1.156
+     - 79 port sinks
+     - 0.984
+     - 1.103
+     - 1.145
    * - fast
      - ``clk_core``
      - 73 port registers
+     - 0.635
+     - 0.674
+     - 0.699
+   * - fast
+     - ``clk_core``
+     - 5 SRAMs
+     - 0.437
+     - 0.455
+     - 0.471
+   * - fast
+     - ``clk_axi``
+     - 79 port sinks
      - 0.663
-     - 0.700
-     - 0.741
-   * - fast
-     - ``clk_core``
-     - 5 SRAMs
-     - 0.481
-     - 0.492
-     - 0.508
-   * - fast
-     - ``clk_axi``
-     - 80 port sinks
-     - 0.661
-     - 0.743
-     - 0.779
+     - 0.742
+     - 0.771
 
-The ``clk_axi`` tree reaches its port sinks 0.091 ns (slow), 0.043 ns
-(typical) and 0.044 ns (fast) after the ``clk_core`` tree reaches its own.
+The ``clk_axi`` tree reaches its port sinks 0.140 ns (slow), 0.079 ns
+(typical) and 0.067 ns (fast) after the ``clk_core`` tree reaches its own.
 The same report gives the margin for skew that the chip adds between the
 two ports, with the sign-off's derates and uncertainty included. The fast
 corner binds, where the ``clk_axi`` port may lag the ``clk_core`` port by
-at most 0.149 ns and lead it by at most 0.285 ns. The following table
+at most 0.152 ns and lead it by at most 0.330 ns. The following table
 gives the margin at each corner.
 
 .. list-table::
@@ -1591,14 +1612,14 @@ gives the margin at each corner.
      - ``clk_axi`` port late by at most (ns)
      - ``clk_axi`` port early by at most (ns)
    * - slow
-     - 0.451
-     - 0.817
+     - 0.493
+     - 0.898
    * - typical
-     - 0.270
-     - 0.460
+     - 0.284
+     - 0.525
    * - fast
-     - 0.149
-     - 0.285
+     - 0.152
+     - 0.330
 
 14.4 Resets and scan
 --------------------
@@ -1659,8 +1680,9 @@ following table gives the chains of D0 as the stitch of run 25 built them.
 
 The chains hold the 7,902 flops of the design and the 100 spare flops, and
 the ``clk_axi`` chain holds 79 flops of the design and the 8 spare flops on
-``clk_axi``. ``make scan-check-d0`` traced and shifted the chains of run
-20's layout and was not run on run 25's.
+``clk_axi``. ``make scan-check-d0`` traces them in the final and the
+stitched netlists of run 25 and shifts patterns through every chain of
+both, with no wrong bit.
 
 14.5 Spares and fill
 --------------------
@@ -1772,67 +1794,9 @@ netlist of run 25). The rows of D0 are filled with 94,614 filler cells
 ----------
 
 ``make handoff`` builds D0's views in ``build/handoff/d0`` as for the other
-revisions (section 11), without an ECO record, and ``make handoff-check``
-reads them back and writes ``check.txt`` beside them. In run 20 every view
-passed. The following table gives the results.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 68
-
-   * - View
-     - Read by
-     - Result, run 20
-   * - LEF abstract
-     - the router
-     - pass, 2,314.08 x 1,171.80 um, the 194 signal pins as the Liberty
-       model's, VDD and VSS on TopMetal1
-   * - Verilog netlist
-     - OpenSTA
-     - pass, 149,989 instances, 194 ports, at each corner
-   * - SPEF
-     - OpenSTA
-     - pass
-   * - Liberty
-     - OpenSTA
-     - pass, 308 port slacks a corner
-   * - SDC
-     - OpenSTA
-     - pass, functional setup +0.124 ns (slow) and hold +0.114 ns (fast),
-       shift hold +0.114 ns (fast)
-   * - GDS
-     - KLayout
-     - pass, the five SRAMs placed as in the netlist and drawn down to the
-       base layers
-
-The Liberty models lie within the window of section 11 at every corner.
-The following table gives the least and greatest difference of model minus
-flat netlist over the 308 port slacks of each corner.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 18 24 18 24
-
-   * - Corner
-     - Least (ps)
-     - Port
-     - Greatest (ps)
-     - Port
-   * - slow
-     - -8.2
-     - ``s_axi_wstrb[0]``
-     - +1.1
-     - ``scan_in[1]``
-   * - typical
-     - -5.5
-     - ``s_axi_araddr[2]``
-     - +1.1
-     - ``scan_in[2]``
-   * - fast
-     - -4.7
-     - ``s_axi_araddr[2]``
-     - +0.5
-     - ``scan_in[4]``
+revisions, without an ECO record, and ``make handoff-check`` reads them
+back and writes ``check.txt`` beside them. Section 11 gives the checks and
+D0's figures of run 25.
 
 15. Revision C2
 ===============
@@ -1845,8 +1809,7 @@ clock relation, port budgets, resets and scan of sections 2 to 6 hold as
 for C0 and C1. The figures below come from C2's final layout of run 25,
 laid out by the flow of commit 2b694e2, whose final DEF has the hash
 463868a9d085ad8a... and netlist the hash 9891afdd64723709..., and from
-that layout's sign-off. The clock report of section 15.3 and the views of
-section 15.5 were made on C2's layout of run 23 and not on run 25's.
+that layout's sign-off, views and clock report.
 
 15.1 Power
 ----------
@@ -1892,31 +1855,34 @@ and all 196 pins, with their 473 shapes, are equal.
 C2 has 213 clock gates, all ``sg13g2_slgcp_1``: 138 instantiated in the RTL
 and 75 inferred by synthesis. In run 25, 6,197 of its 8,099 flops, spares
 included, sit behind a gate, against 4,760 of C1's 8,087. The following
-table gives the insertion delay of C2's trees of run 23 from ``make
+table gives the insertion delay of C2's trees of run 25 from ``make
 clock-report-c2`` on the views of section 15.5, each corner timed in a
 session of its own.
 
 =========  ============  ==================  ==========  =========  ============
 Corner     Clock         Sinks               Least (ns)  Mean (ns)  Greatest (ns)
 =========  ============  ==================  ==========  =========  ============
-slow       ``clk_core``  73 port registers   1.924       2.026      2.108
-slow       ``clk_core``  7 SRAMs             1.621       1.673      1.730
-slow       ``clk_axi``   80 port sinks       1.821       2.063      2.088
-typical    ``clk_core``  73 port registers   1.203       1.265      1.319
-typical    ``clk_axi``   80 port sinks       1.129       1.280      1.297
-fast       ``clk_core``  73 port registers   0.792       0.831       0.870
-fast       ``clk_axi``   80 port sinks       0.763       0.861       0.876
+slow       ``clk_core``  73 port registers   1.759       1.881      1.930
+slow       ``clk_core``  7 SRAMs             1.475       1.531      1.587
+slow       ``clk_axi``   79 port sinks       1.715       1.912      2.008
+typical    ``clk_core``  73 port registers   1.104       1.178      1.199
+typical    ``clk_core``  7 SRAMs             0.927       0.956      0.989
+typical    ``clk_axi``   79 port sinks       1.061       1.183      1.244
+fast       ``clk_core``  73 port registers   0.724       0.776      0.799
+fast       ``clk_core``  7 SRAMs             0.607       0.623      0.646
+fast       ``clk_axi``   79 port sinks       0.718       0.797      0.838
 =========  ============  ==================  ==========  =========  ============
 
-In run 23 the trees were 0.55 ns deeper than C1's at the slow corner (1.479
-ns mean at the port registers), 0.31 ns at the typical and 0.18 ns at the
-fast corner,
-because every clock gate stands a level above its registers and the tree
-balances the free registers to the gated ones. The chip's clock tree must
-be balanced to C2's views, which carry these delays. The ``clk_axi`` port
-may lag the ``clk_core`` port by 0.149 ns or lead it by 0.253 ns at the
-fast corner, and by 0.489 and 0.670 ns at the slow corner, before a
-crossing fails.
+The trees are 0.243 ns deeper than C1's at the port registers at the slow
+corner (C1's mean 1.638 ns in its clock report of run 25), 0.134 ns at
+the typical and 0.069 ns at the fast corner, because every clock gate stands a level above
+its registers and the tree balances the free registers to the gated ones.
+The chip's clock tree must be balanced to C2's views, which carry these
+delays. The ``clk_axi`` tree reaches its port sinks 0.031 ns (slow), 0.005
+ns (typical) and 0.021 ns (fast) after the ``clk_core`` tree reaches its
+own. The ``clk_axi`` port may lag the ``clk_core`` port by 0.172 ns or
+lead it by 0.276 ns at the fast corner, and by 0.482 and 0.772 ns at the
+slow corner, before a crossing fails.
 
 The port budgets of section 4.2 hold in ns, counted from these mean
 arrivals. In run 25 each SRAM's clock leads the mean of its read registers
@@ -1940,7 +1906,5 @@ registers for a later change.
 ----------
 
 ``make handoff`` builds C2's views in ``build/handoff/c2`` as for the other
-revisions (section 11), timed at 160 MHz, and ``make handoff-check`` reads
-them back. In run 23 every view passed, and the Liberty models gave port
-slacks within -8.1 to +0.9 ps of the flat netlist's at the slow corner,
--8.0 to +0.3 ps at the typical and -4.0 to +0.5 ps at the fast corner.
+revisions, timed at 160 MHz, and ``make handoff-check`` reads them back.
+Section 11 gives the checks and C2's figures of run 25.

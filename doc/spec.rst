@@ -1532,9 +1532,8 @@ On C0's final layout of run 25 the fill at the floor costs 0.048 ns of the
 worst setup slack at the slow corner, and no endpoint among the ten worst
 loses more than 0.062 ns. The platform's rules cost 0.034 ns. Hold gains 10
 ps at the fast corner. The kit's fill, which adds Metal1 that the other two
-do not, cost 0.018 ns of setup on C0's layout of run 17, no more than 0.024
-ns on any of the ten worst endpoints, and gained 1 ps of hold; it was not
-run on run 25's layout. C0 is closed with at least 0.10 ns of setup
+do not, costs 0.019 ns of setup, no more than 0.027 ns on any of the ten
+worst endpoints, and gains 3 ps of hold. C0 is closed with at least 0.10 ns of setup
 slack at the sign-off, about twice the cost at the floor, and its sign-off
 of run 25 gives +0.132 ns. The integration notes give the
 tables.
@@ -1809,23 +1808,22 @@ taken again on C1's layout by the clock report.
 
 The flow's timing of C1's final layout, with the sign-off's extraction
 method (section 9.5), checks these budgets. The following table gives the
-worst slack of each group of new paths on run 17's layout (``make
-c1-timing``), which was not run on run 25's. C1 needed no repeater, no hold
-delay and no resizing in either run. On run 25's layout the sign-off gives
-the new endpoints at least +1.340 ns of setup at the slow corner and
-+0.207 ns of hold at the fast one (Juterbog-HDC revision C1, metal-only
-changes, section 3.3).
+worst slack of each group of new paths on C1's layout of run 25 (``make
+c1-timing``). C1 needed no repeater, no hold delay and no resizing. The
+sign-off gives the new endpoints at least +1.340 ns of setup at the slow
+corner and +0.207 ns of hold at the fast one (Juterbog-HDC revision C1,
+metal-only changes, section 3.3).
 
 ========================================  =========  =========  =========  =========
 Paths                                     Setup      Hold       Setup      Hold
                                           slow (ns)  slow (ns)  fast (ns)  fast (ns)
 ========================================  =========  =========  =========  =========
-(a) to ``PLS_CHANGED``, reset included    +3.136     +0.919     +5.004     +0.330
-(a) ``STATUS`` read, read data 5          +1.264     +1.523     +3.707     +0.552
-(b) ``IRQ_EN`` [5:4] write                +1.434     +0.674     +3.737     +0.215
-(b) ``IRQ_EN`` read, read data 4 and 5    +1.264     +1.238     +3.707     +0.428
-(b) ``irq``                               +4.327     +0.854     +5.381     +0.334
-(b) AXI reset of ``IRQ_EN`` [5:4]         +10.630    +1.167     +11.643    +0.429
+(a) to ``PLS_CHANGED``, reset included    +2.993     +0.956     +4.971     +0.318
+(a) ``STATUS`` read, read data 5          +1.344     +1.330     +3.744     +0.483
+(b) ``IRQ_EN`` [5:4] write                +1.467     +0.657     +3.730     +0.206
+(b) ``IRQ_EN`` read, read data 4 and 5    +1.344     +1.120     +3.744     +0.389
+(b) ``irq``                               +4.395     +0.803     +5.398     +0.304
+(b) AXI reset of ``IRQ_EN`` [5:4]         +10.877    +1.125     +11.730    +0.414
 ========================================  =========  =========  =========  =========
 
 10.5 Registering the compare
@@ -2376,31 +2374,32 @@ beside it, and both are estimates. The SRAM rows add each macro's access
 power as it happens (section 11.4). ``make c1-power-attribution`` and
 ``make c2-power-attribution`` write the tables.
 
-The following table gives the main groups on C1's layout of run 23 (C0's,
-rebuilt byte for byte, with C1's sign-off run of run 23) against C2's
-layout of run 23, in mW with the SRAM accesses counted. The attribution
-was not made on the layouts of run 25, whose totals section 12.10 gives.
+The following table gives the main groups on C1's layout of run 25, with
+C1's sign-off run of run 25, against C2's layout of the same run, in mW
+with the SRAM accesses counted (``runs/power_attribution_c1_run25.rst``
+and ``runs/power_attribution_c2_run25.rst``, which hold every loop stage
+and the ranking).
 
 ===========================================  =========  ========  =========  ========
 Group                                        C1 free    C1 (mW)   C2 free    C2 (mW)
                                              flops                flops
 ===========================================  =========  ========  =========  ========
-Front end                                    647        8.43      459        7.21
-Payload derotator                            433        4.24      433        4.22
-Loop decision (``u_decide``)                 135        2.24      135        2.32
-Pilot phase estimate (``u_reest``)           311        2.25      311        2.28
-Loop raw block line and block transform      0          4.88      0          4.88
-Delay line control (``u_delay``)             79         1.01      79         1.02
-Accumulator                                  334        3.05      15         0.81
-Loop partial sums, correlation, products     294        3.41      2          1.31
-Loop CORDIC                                  263        1.94      75         0.61
-Loop maximum search                          332        3.07      3          0.54
-Other loop stages                            209        1.76      90         1.20
-SRAMs with wrappers and accesses             7          11.05     7          10.79
-AXI, registers, header port, resets          160        0.95      161        0.93
-Spare cells                                  105        0.85      114        1.04
-Clock tree, shared leaves and upper levels   0          5.34      0          4.27
-Total                                        3,309      54.49     1,884      43.41
+Front end                                    647        8.42      459        7.22
+Payload derotator                            433        4.20      433        4.17
+Loop decision (``u_decide``)                 135        2.32      135        2.29
+Pilot phase estimate (``u_reest``)           332        2.36      332        2.38
+Loop raw block line and block transform      0          4.86      0          4.91
+Delay line control (``u_delay``)             79         1.01      79         1.01
+Accumulator                                  334        3.04      15         0.78
+Loop partial sums, correlation, products     294        3.42      2          1.33
+Loop CORDIC                                  263        1.95      75         0.61
+Loop maximum search                          332        3.11      3          0.54
+Other loop stages                            209        1.78      90         1.18
+SRAMs with wrappers and accesses             7          11.02     7          10.75
+AXI, registers, header port, resets          157        0.95      158        0.89
+Spare cells                                  105        0.82      114        1.02
+Clock tree, shared leaves and upper levels   0          5.34      0          4.30
+Total                                        3,327      54.58     1,902      43.36
 ===========================================  =========  ========  =========  ========
 
 The following table gives the same totals by kind, in mW.
@@ -2408,30 +2407,26 @@ The following table gives the same totals by kind, in mW.
 ============================  ========  ========
 Kind                          C1        C2
 ============================  ========  ========
-Flops behind a gate           6.64      7.81
-Flops on the free clock       21.71     12.33
+Flops behind a gate           6.63      7.82
+Flops on the free clock       21.80     12.46
 Clock gates                   0.58      0.65
-Clock tree                    9.64      7.48
-Logic and buffers (estimate)  5.88      5.36
+Clock tree                    9.59      7.36
+Logic and buffers (estimate)  5.94      5.30
 SRAMs with accesses           10.04     9.78
-Total                         54.49     43.41
+Total                         54.58     43.36
 ============================  ========  ========
 
-C1's table ranks each group by the power that gates on its free flops
-would save: their internal power and their leaves' share, times the
-fraction of the workload in which the group idles. For the groups that C2
-gates it gives 10.65 mW, and C2 saves 9.98 mW in them, with 1.08 mW more
-in the clock tree above and between them, 11.08 mW in all. The plan's
-budget, C1's 54.49 mW less the 10.65 mW, was 43.8 mW against the goal of
-47.0 mW. The same ranking on C2's layout names what is left. The pilot
-phase estimate idles 98% of the workload and would save about 2.3 mW, the
-payload derotator idles 51% and would save about 1.8 mW, and the loop's
-decision registers about 1.0 mW. These stay on the free clock in C2, which
-meets its goal without them (section 12.10). The spare flops take 1.0 mW
-and must stay on the free clock. The full tables, with every loop stage
-and the ranking, are in the run record of run 23
-(``runs/power_attribution_c1_run23.rst`` and
-``runs/power_attribution_c2_run23.rst``).
+C2 takes 11.22 mW less than C1. Each table ranks each group by the power
+that gates on its free flops would save: their internal power and their
+leaves' share, times the fraction of the workload in which the group
+idles. The plan set C2's gates from C1's ranking on the layouts of run 23,
+whose groups gave 10.65 mW, for a budget of 43.8 mW against the goal of
+47.0 mW. C2's ranking names what is left. The pilot phase estimate idles
+98% of the workload and would save about 2.4 mW, the payload derotator
+idles 51% and would save about 1.8 mW, and the loop's decision registers
+about 1.0 mW. These stay on the free clock in C2, which meets its goal
+without them (section 12.10). The spare flops take 1.0 mW and must stay
+on the free clock.
 
 The SRAM rows take the sign-off's own figure for each macro and add the
 difference between its accesses counted as they happen and the
@@ -2498,22 +2493,22 @@ therefore give every gate's clock pin a latency of -1.05 ns and set the
 gated clocks back to the ideal edge. The value is the largest mean lead of
 a gate over its registers on the tree of C2's first layout (1.036 ns at
 ``u_loop.u_decide.u_gate_pls_first``, run 22), rounded up. On the final
-layout's tree the largest is 0.963 ns at ``u_loop.u_gate_busy``, and with
+layout's tree of run 25 the largest is 0.923 ns at ``u_loop.u_gate_busy``, and with
 the 5% derate on the branch below the gate (about 0.05 ns) it stays within
 1.05 ns. One value for every gate is pessimistic for setup at most gates
 and credits hold at their enables, which placement does not repair. Hold
 is repaired and judged on the tree with propagated clocks. The following
 table gives the leads on the final layout's tree (``flow/gate_paths.tcl``,
-``reports/gate_lead_4_cts.txt`` of run 23).
+``reports/gate_lead_4_cts.txt`` of run 25).
 
 ===========================  =====  ===================  ===================
 Tree levels below the gate   Gates  Registers per gate   Lead at slow (ns)
 ===========================  =====  ===================  ===================
-0                            14     3.6                  0.155 to 0.245
-1                            91     6.0                  0.275 to 0.384
-2                            91     19.2                 0.457 to 0.630
-3                            12     83.2                 0.599 to 0.816
-4                            5      574.2                0.872 to 0.963
+0                            14     3.6                  0.181 to 0.256
+1                            95     6.0                  0.305 to 0.396
+2                            90     20.3                 0.422 to 0.768
+3                            9      97.6                 0.595 to 0.789
+4                            5      574.2                0.885 to 0.923
 ===========================  =====  ===================  ===================
 
 Before the tree is built, ``flow/gate_paths.tcl`` times the enables and
@@ -2524,8 +2519,9 @@ classes on the tree. Placement repairs slew and load but not setup, so at
 placement the loop's classes may miss by up to 0.25 ns. That allowance was
 set from C2's layouts rather than derived: the product class missed by
 1.04 ns at the placement of run 22, before the nets from the SRAM read
-registers were buffered, and by 0.20 ns at that of run 23, and the tree
-stage's repair brought it to +0.23 ns.
+registers were buffered, and by 0.20 ns at that of run 23. On the layout
+of run 25 it misses by 0.186 ns at placement, and the tree stage's repair
+brings it to +0.454 ns.
 
 A gate adds its own delay to its group's clock unless the tree balances it,
 against loop slacks of about 0.16 ns. ``flow/gated_paths.tcl`` times the
@@ -2533,18 +2529,18 @@ final layout's paths between gated and free registers, in both
 directions, setup and hold at the slow and the fast corner, each corner in
 a session of its own (``make c2-gated-paths``).
 
-The following table gives those paths on C2's final layout (run 23), with
-the enables beside them, setup at the slow corner and hold at both.
+The following table gives those paths on C2's final layout of run 25,
+with the enables beside them, setup at the slow corner and hold at both.
 
 ==================  ========  ========  ========  ========
 Paths               Setup ns  Hold ns   Setup ns  Hold ns
                     slow      slow      fast      fast
 ==================  ========  ========  ========  ========
-Gated to free       +0.458    +0.574    +3.753    +0.171
-Free to gated       +0.234    +0.424    +3.714    +0.144
-Gated to gated      +0.103    +0.428    +3.669    +0.153
-Free to free        +0.128    +0.451    +3.725    +0.149
-Gate enables        +1.198    +0.451    +4.171    +0.141
+Gated to free       +0.415    +0.558    +3.774    +0.189
+Free to gated       +0.630    +0.441    +3.818    +0.149
+Gated to gated      +0.162    +0.370    +3.708    +0.136
+Free to free        +0.335    +0.431    +3.728    +0.139
+Gate enables        +1.272    +0.447    +4.201    +0.152
 ==================  ========  ========  ========  ========
 
 On the layout of run 25 the worst setup path, +0.164 ns, runs into the
@@ -2567,10 +2563,10 @@ so its group's tree hangs below it and the builder places no buffer
 between the root's branch and the gate but those that the gate's distance
 needs. The gates have no placement rule of their own: timing-driven
 placement places each by its enable's path and its clock's, with the lead
-of section 12.4. In run 23 the trees were about 0.55 ns deeper than C1's at
-the slow corner (integration notes, section 15.3), since the free registers are
-balanced to the gated ones. C2's first layout, whose placement had no gate
-lead, built them 0.43 ns shallower. The cause was not isolated further. Each SRAM's clock is taken up the tree until it leads the mean
+of section 12.4. On the layout of run 25 the trees are 0.24 ns deeper
+than C1's at the port registers at the slow corner (integration notes,
+section 15.3), since the free registers are balanced to the gated ones.
+Each SRAM's clock is taken up the tree until it leads the mean
 arrival of its read registers by at least 0.25 ns at the slow corner
 (section 9.4). The read registers stand at their SRAM's pins, past the
 channel, as in D0, so that no placement buffer or inverter pair stands

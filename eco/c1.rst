@@ -276,19 +276,18 @@ since the nine MUX2 near the AXI registers come from control clusters up to
 The following table gives the worst slack of the paths through the new nets
 in the functional mode, timed by ``make c1-timing`` on the flow's
 extraction of C1's final layout (the sign-off's method, the specification,
-section 9.5), one corner to a session. The table is of run 17's layout. The
-target was not run on run 25's, whose new endpoints the next table gives.
+section 9.5), one corner to a session, on C1's layout of run 25.
 
 ========================================  =========  =========  =========  =========
 Paths                                     Setup      Hold       Setup      Hold
                                           slow (ns)  slow (ns)  fast (ns)  fast (ns)
 ========================================  =========  =========  =========  =========
-(a) to ``PLS_CHANGED``, every input       +3.136     +0.919     +5.004     +0.330
-(a) ``STATUS`` read, read data 5          +1.264     +1.523     +3.707     +0.552
-(b) ``IRQ_EN`` [5:4] write                +1.434     +0.674     +3.737     +0.215
-(b) ``IRQ_EN`` read, read data 4 and 5    +1.264     +1.238     +3.707     +0.428
-(b) ``irq``                               +4.327     +0.854     +5.381     +0.334
-(b) AXI reset of ``IRQ_EN`` [5:4]         +10.630    +1.167     +11.643    +0.429
+(a) to ``PLS_CHANGED``, every input       +2.993     +0.956     +4.971     +0.318
+(a) ``STATUS`` read, read data 5          +1.344     +1.330     +3.744     +0.483
+(b) ``IRQ_EN`` [5:4] write                +1.467     +0.657     +3.730     +0.206
+(b) ``IRQ_EN`` read, read data 4 and 5    +1.344     +1.120     +3.744     +0.389
+(b) ``irq``                               +4.395     +0.803     +5.398     +0.304
+(b) AXI reset of ``IRQ_EN`` [5:4]         +10.877    +1.125     +11.730    +0.414
 ========================================  =========  =========  =========  =========
 
 The following table gives the flow's slack at the new endpoints
@@ -376,8 +375,9 @@ layout stays C0's on ``clk_core`` (+0.132 ns setup at the slow corner,
 
 The netlist of C1's final database is proved equal to C1's RTL by ``make
 c1-equivalence``, with C1's own synthesis stages as hints, ``scan_en`` held
-at 0 and the scan outputs taken off both designs, as for A1. In run 17 the
-target took 62 s with an exit of 0 (equivalent).
+at 0 and the scan outputs taken off both designs, as for A1. On C1's
+final netlist of run 25 the target took 24 s with an exit of 0
+(equivalent).
 
 The script's first version took the clock gate's enable alone as the load of
 the new enables. The check refused that netlist (not equivalent, a
@@ -429,9 +429,9 @@ them counted C1 takes 54.58 mW and misses the goal of 53.7 mW by 0.88 mW
 
 The base layers of C1's GDS equal C0's (``make base-layers-c1``: Activ,
 GatPoly, Cont, pSD and NWell), and C1's LEF pins and outline equal C0's
-(``make pins-c1``: 196 pins with 473 shapes), both in run 17. Neither
-target was run on run 25's layout, where the sign-off's ``frozen`` check
-found the base layers and pins unchanged.
+(``make pins-c1``: 196 pins with 473 shapes), both on the layouts of run
+25, where the sign-off's ``frozen`` check also found the base layers and
+pins unchanged.
 
 5. Building C1
 ==============
@@ -1045,9 +1045,8 @@ which now takes 142,565 cycles instead of 56,753.
 7. Open points
 ==============
 
-The figures of sections 2 and 3 come from C0's final database of run 25,
-except the table of path groups in section 3.3, which is of run 17's layout.
-C0's targets rebuild that database byte for byte. A later C0 database needs
+The figures of sections 2 and 3 come from C0's final database of run 25
+and C1's layout made from it in the same run. C0's targets rebuild that database byte for byte. A later C0 database needs
 ``make c1-gds`` and a new sign-off run, and the instances, rounds and wire
 lengths can then differ.
 
