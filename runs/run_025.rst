@@ -63,8 +63,8 @@ by the sign-off's method and repairs them on it, as C0 does (commit
 Each revision's sign-off ran with ``--record`` in a checkout of its own at
 commit c77927c over the same build folder, so that no two runs wrote one
 ``runs/signoff.csv``; the rows of each were then taken into the
-repository's. The own checks of ``make signoff`` ran on the same build,
-apart from C0's kit fill, which was not run.
+repository's. The own checks of ``make signoff`` ran on the same build
+(section 3).
 
 2. Result
 =========
@@ -117,11 +117,13 @@ against 53.7, as before the mends.
 3. Own checks
 =============
 
-Every own check of ``make signoff`` passed on the final layouts, from the
-scripts of ``scripts/run_steps.py`` on the working build (C0's kit fill,
-last run in run 17, was not run):
+The own checks of ``make signoff`` ran from ``scripts/run_steps.py`` on
+the working build, and each passed that ran. The following ran on the
+final layouts, netlists and sign-off runs of this run, which the hashes
+that their logs name, or the times of their logs against those of the
+final layouts, tie them to:
 
-- floorplan targets on A0, B0, C0, D0 and C2, scan shift through all 8
+- floorplan targets on A0, C0, D0 and C2, scan shift through all 8
   chains and four-state outputs on all seven, base layers of A1 against
   A0 and of C1 against C0, strict antenna ratios of the seven GDS;
 - ``make pins-c0``, ``pins-c1`` and ``pins-c2``: 196 pins with 473 shapes
@@ -131,9 +133,10 @@ last run in run 17, was not run):
   (``tools/logs/final_equivalence_run25.txt``), and C1's and A1's
   equivalence;
 - C0's fill costs on its layout of this run: 0.048 ns of setup at the
-  kit's density floor and 0.034 ns with the platform's rules;
-- slack agreement of the flow and the sign-off on every endpoint: C0 within
-  6 ps, D0 within 5 ps, C2 within 3 ps;
+  kit's density floor and 0.034 ns with the platform's rules, and 0.019 ns
+  with the kit's fill macros;
+- C0's slack agreement of the flow and the sign-off on the 200 worst
+  endpoints: within 6 ps;
 - D0's SRAM path gate, schedule assertions and start-of-frame sweep
   against C1; C2's gates on the enable, loop and SRAM paths, gated and
   free register paths, port compare with C1 in every cycle of 17 runs, the
@@ -143,7 +146,25 @@ last run in run 17, was not run):
   the seven final layouts at the 50 MHz shift clock, C2 by +5.825 ns and
   B0 by +0.668 ns at the slow corner (``doc/checks.rst``, sections 9 and
   10);
-- hand-off views, their read-back and the clock reports of all seven.
+- the hand-off views of all seven, built from the final databases of this
+  run, and their read-back (``make handoff-check``), and the clock reports
+  of A0, B0, C0, C1, D0 and C2 on those views (A1 has no report of its
+  own); ``doc/integration.rst`` gives their figures (sections 4.1 and 11
+  to 15).
+
+The following did not run on the final layouts:
+
+- ``make c0-kit-fill`` was stopped after the fill, the densities and the
+  timing, before the sign-off's DRC of the filled GDS, which was last run
+  in run 17;
+- ``make slack-agreement-d0`` ran once, within 4 ps, on the layout and
+  sign-off run that D0 had before it took its released pins, and not on
+  the final layout;
+- ``make slack-agreement-c2`` was not run;
+- ``make b0-check-floorplan`` passed on B0's build before its final one,
+  whose every stage from the floorplan on was redone when B0's routing
+  took the sign-off's extraction, and was not repeated on the final
+  build's placement.
 
 CI on a clean clone of commit 2ff525d passed 29 of 29 steps in 684 s.
 
@@ -170,3 +191,12 @@ CI on a clean clone of commit 2ff525d passed 29 of 29 steps in 684 s.
   tree. Each meets the check, B0 by the least.
 - No release was cut: a clean checkout's ``make signoff`` and the release
   runs were not run on these layouts.
+- C0's views in the build folder were built once more, late in the run,
+  from the same final database (sha256 7b632eff of its ``6_final.odb``).
+  Their read-back and clock report ran on the views built before from that
+  database and were not repeated on the later copy.
+- The views of A0, A1 and B0 carry the layout tool's own extraction, and
+  their functional setup slack on the views reads +0.290 and +0.280 ns
+  against the sign-off's +0.408 and +0.349 ns. B0's flow repairs on the
+  sign-off's extraction from this run on, but its views were not moved to
+  it. The views of C0, C1, D0 and C2 give the sign-off's slack.
