@@ -149,8 +149,8 @@ final layouts, tie them to:
 - the hand-off views of all seven, built from the final databases of this
   run, and their read-back (``make handoff-check``), and the clock reports
   of A0, B0, C0, C1, D0 and C2 on those views (A1 has no report of its
-  own); ``doc/integration.rst`` gives their figures (sections 4.1 and 11
-  to 15).
+  own); the integration notes give their figures (sections 4.1 and 11 to
+  15).
 
 The following did not run on the final layouts:
 
